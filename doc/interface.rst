@@ -1,0 +1,451 @@
+==========================
+Kinloss-SF slice interface
+==========================
+
+The slice has four data ports and a register port, all on the one clock ``clk``. Every transfer happens at a rising edge of ``clk``. The effect of each op on the filter's entries is given in the plan, section Function. This document gives what is seen at the ports and registers, and the outcome wherever two requests meet on one line, set, bank slot or tracker.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asserted asynchronously
+   * - ``req_valid``
+     - in
+     - 1
+     - a request is offered
+   * - ``req_ready``
+     - out
+     - 1
+     - the slice takes the request at this edge
+   * - ``req_data``
+     - in
+     - 64
+     - request word
+   * - ``rsp_valid``
+     - out
+     - 1
+     - a response, one cycle, no backpressure
+   * - ``rsp_data``
+     - out
+     - 48
+     - response word
+   * - ``snoop_valid``
+     - out
+     - 1
+     - a snoop message is offered to the mesh stop
+   * - ``snoop_ready``
+     - in
+     - 1
+     - the mesh stop takes it at this edge
+   * - ``snoop_data``
+     - out
+     - 64
+     - snoop message word
+   * - ``snoop_rsp_valid``
+     - in
+     - 1
+     - a snoop answer, one cycle, no backpressure
+   * - ``snoop_rsp_data``
+     - in
+     - 32
+     - answer word
+   * - ``reg_req``
+     - in
+     - 1
+     - register access requested, held until ``reg_ack``
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - byte address, bits 1:0 ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - one-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 28
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 28
+     - scan chain outputs
+
+
+Requests and responses
+======================
+
+A request transfers at an edge where ``req_valid`` and ``req_ready`` are both high. That edge is the request's acceptance. Once ``req_valid`` is high, the LLC holds it and ``req_data`` steady until the transfer.
+
+.. list-table:: ``req_data``
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 39:0
+     - line
+     - line address (physical address bits 45:6). Bits 4:0 select the slice upstream and are ignored.
+   * - 43:40
+     - cluster
+     - requesting cluster, 0 to 15
+   * - 46:44
+     - op
+     - 0 read_shared, 1 read_unique, 2 evict, 3 query, 4 to 7 reserved
+   * - 58:47
+     - id
+     - returned in the response, need not be unique
+   * - 63:59
+     - reserved
+     - ignored
+
+The ops mean the following:
+
+* read_shared: the cluster wants a shared copy.
+* read_unique: the cluster wants the only copy. The LLC invalidates every holder listed in the response.
+* evict: the cluster has dropped its copy (clean, or after writing it back).
+* query: report the line's state without changing it.
+
+``rsp_valid`` is high for one cycle for each response, with ``rsp_data`` valid in that cycle. There is at most one response a cycle.
+
+.. list-table:: ``rsp_data``
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - id
+     - the request's id
+   * - 15:12
+     - cluster
+     - the requester
+   * - 18:16
+     - op
+     - the request's op, reserved codes included
+   * - 34:19
+     - holders
+     - Clusters other than the requester that may hold the line. This is the entry's presence before the request, plus unanswered back-invalidation targets, plus discovered holders, less the requester. It is 0 for evict.
+   * - 35
+     - hit
+     - An entry for the line was present. After a discovery, a cluster answered that it held the line.
+   * - 36
+     - owned
+     - The line is owned by one of the holders. After a discovery, a cluster answered owned.
+   * - 37
+     - discovered
+     - the request met a discovery (its own, or one it was parked behind) and has no latency bound
+   * - 38
+     - error
+     - the lookup that produced this response met an uncorrectable tag error, or the op is reserved
+   * - 47:39
+     - reserved
+     - zero
+
+Latency and order
+-----------------
+
+If a request is accepted at edge t and meets no discovery in flight, its response register loads at edge t + 8, or at t + 9 when the steering held it for its bank slot. So ``rsp_valid`` rises at most 9 cycles after acceptance. Such responses have ``discovered`` = 0 and leave in the order of acceptance. A request that meets a discovery has ``discovered`` = 1 and no latency bound.
+
+For each line, the filter behaves as if the lookups took effect one at a time, in the order in which their responses leave. A request that is parked or discovers takes effect when its replay or reinstall is answered. The testbench can therefore check every response against a model that applies the requests in response order, with the holders that the clusters report in their answers.
+
+``req_ready`` is low during reset and the sweep after it, while any credit is short, and for single cycles in which the steering makes room for a held request, a reinstall or a replay. With requests spread round-robin over the four banks (``req_data`` bits 6:5 counting 0, 1, 2, 3), no discovery in flight and ``snoop_ready`` high, ``req_ready`` stays high and one request is accepted every cycle.
+
+
+Snoop messages and answers
+==========================
+
+A snoop message transfers at an edge where ``snoop_valid`` and ``snoop_ready`` are both high. Once ``snoop_valid`` is high, the slice holds it and ``snoop_data`` steady until the transfer. Messages leave in the order in which their notices reached the discovery partition.
+
+.. list-table:: ``snoop_data``
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 39:0
+     - line
+     - bits 39:5 from the tracker's line, bits 4:0 from register SLICE_ID
+   * - 55:40
+     - targets
+     - clusters addressed, all 16 for a discovery
+   * - 56
+     - kind
+     - 0 discovery broadcast (does the cluster hold the line), 1 back-invalidation (drop it)
+   * - 61:57
+     - tracker
+     - tracker number, 0 to 23, echoed in the answers
+   * - 63:62
+     - reserved
+     - zero
+
+Each target answers every message exactly once, some time after the message's transfer. ``snoop_rsp_valid`` is high for one cycle for each answer, at most one answer a cycle, and the slice takes every answer.
+
+.. list-table:: ``snoop_rsp_data``
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 4:0
+     - tracker
+     - echo of the message's tracker
+   * - 6:5
+     - bank
+     - echo of line bits 6:5
+   * - 14:7
+     - set
+     - echo of line bits 14:7
+   * - 18:15
+     - cluster
+     - the cluster that answers
+   * - 19
+     - held
+     - For a discovery, the cluster holds the line. Ignored for a back-invalidation, whose target has dropped its copy.
+   * - 20
+     - owned
+     - for a discovery, the cluster holds the line owned
+   * - 31:21
+     - reserved
+     - ignored
+
+A discovery is complete when all 16 clusters have answered, and its reinstall follows. A back-invalidation frees its tracker when every target has answered.
+
+
+Register port
+=============
+
+The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``. ``reg_ack`` is high for one cycle, at most 8 cycles after ``reg_req`` rises, and ``reg_rdata`` is valid in that cycle for a read. After ``reg_ack`` the master drops ``reg_req`` for at least one cycle. Every access is acknowledged.
+
+``reg_addr[11:8]`` selects the unit and ``reg_addr[7:0]`` the register in it. Unit 0 is the top, units 1 to 4 are banks 0 to 3, and unit 5 is discovery. Other units, and unused offsets within a unit, read 0 and ignore writes. Writes to read-only registers are ignored. Counters reset to 0 and saturate at 0xFFFF_FFFF, except REQUESTS, which wraps.
+
+.. list-table:: Top (unit 0)
+   :header-rows: 1
+   :widths: 10 22 10 58
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x5F5F_0001
+   * - 0x04
+     - SLICE_ID
+     - RW
+     - bits 4:0, reset 0, giving line bits 4:0 of every snoop message
+   * - 0x08
+     - STATUS
+     - RO
+     - bit 0 init_done (every bank has finished its sweep), bits 15:8 requests accepted and not yet answered
+   * - 0x0C
+     - REQUESTS
+     - RO
+     - accepted requests
+   * - 0x10
+     - RESPONSES
+     - RO
+     - responses sent
+
+.. list-table:: Bank (units 1 to 4)
+   :header-rows: 1
+   :widths: 10 22 10 58
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - CORRECTED
+     - RO
+     - corrected single-bit tag errors, one per way and lookup
+   * - 0x04
+     - UNCORRECTABLE
+     - RO
+     - uncorrectable tag errors, one per way and lookup
+   * - 0x08
+     - PARITY
+     - RO
+     - presence parity errors, one per way and lookup
+   * - 0x0C
+     - META_ERRORS
+     - RO
+     - corrected and uncorrectable stash-word errors
+   * - 0x10
+     - SATURATIONS
+     - RO
+     - drops refused because the stash counter was 7
+   * - 0x14
+     - INJECT
+     - RW
+     - bit 0 flips tag bit 0, bit 1 flips tag bits 0 and 1, bit 2 flips presence bit 0, bit 3 flips meta bit 15, bit 4 flips meta bits 15 and 16, bits 10:8 give the way (see Errors)
+   * - 0x18
+     - LAST_ERROR
+     - RO
+     - last tag error: bits 7:0 set, bits 10:8 way, bit 12 uncorrectable
+   * - 0x1C
+     - LOST_SETS
+     - RO
+     - lookups that found a set's lost bit clear and set it, and lookups that found its stash word uncorrectable
+
+.. list-table:: Discovery (unit 5)
+   :header-rows: 1
+   :widths: 10 22 10 58
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - DISCOVERIES
+     - RO
+     - discovery broadcasts started
+   * - 0x04
+     - BACK_INVALIDATIONS
+     - RO
+     - back-invalidations started
+   * - 0x08
+     - DROPPED_ANSWERS
+     - RO
+     - answers dropped by the echo check
+   * - 0x0C
+     - BUSY
+     - RO
+     - bits 4:0 busy trackers, bits 13:8 held requests
+   * - 0x10
+     - CANCELLED_REINSTALLS
+     - RO
+     - reinstalls that found their line present
+   * - 0x14
+     - REPLAYS
+     - RO
+     - held requests replayed
+
+Register accesses and requests are not ordered against each other. A read returns the value its register held at some edge between the rise of ``reg_req`` and ``reg_ack``, and a write takes effect at some edge in that interval.
+
+
+Where requests meet
+===================
+
+Two requests to one line in flight
+----------------------------------
+
+A lookup dispatched one or two cycles behind an older lookup of the same set takes the older lookup's rows by forwarding, and a lookup four or more behind reads them from the SRAM. Either way the younger request sees the older one's effect. For example, with line X absent and its set's counter at 0, a read_unique from cluster 1 and a read_shared from cluster 2, accepted in consecutive cycles, are answered in that order. The first gets hit 0 and holders 0. The second gets hit 1, holders {1} and owned 1, and the entry ends as {1, 2}, not owned.
+
+A request to a line under discovery
+-----------------------------------
+
+A request to a line under discovery is parked on the discovery's tracker and gets no response then. This holds from the moment the discovering lookup is dispatched, including requests dispatched right behind it. After the reinstall's response, the parked requests replay one at a time, in the order in which they were accepted, and each response has ``discovered`` = 1. Each replay sees the entry as the reinstall and the replays before it left it. If a replay misses and needs holders again (for example after an evict in between), it starts a new discovery on the same tracker and the requests behind it stay parked until that discovery's reinstall.
+
+A request just after a reinstall
+--------------------------------
+
+The tracker keeps matching for 6 cycles after its reinstall's update, which is 4 cycles after the reinstall's response register loads. A request to the line accepted before the reinstall's response leaves is parked. One accepted in the 4 cycles after may be parked or not. If parked, it replays after the reinstall (at once, if its park reaches the tracker after it closed) and is answered with ``discovered`` = 1. If not, it is answered as an ordinary request within the bound. In both cases its response reflects the reinstalled entry. Requests accepted later are ordinary requests and may be answered before older parked requests of the same line.
+
+An overtaken reinstall
+----------------------
+
+If the line is present when a reinstall reaches compare, the reinstall is cancelled. The discovered holders are discarded, the original request is answered as a hit on the present entry with its op applied and ``discovered`` = 1, and CANCELLED_REINSTALLS counts it. The testbench reaches this through an uncorrectable tag error in another way of the line's set, which sends a read of a present line to discovery.
+
+A request to the victim of a pending back-invalidation
+------------------------------------------------------
+
+A request to a line whose back-invalidation has targets that have not answered yet is not held. It is answered within the bound with ``discovered`` = 0, and those targets are counted as holders. They stay in the presence of any entry that a read_shared allocates, and a read_unique lists them for the LLC to invalidate. For example, a read_shared of line X evicts line V, held by clusters 3 and 4, and sends a back-invalidation while ``snoop_ready`` is low. A read_unique of V from cluster 2 four cycles later, in a set whose counter is 0, is answered with hit 0 and holders {3, 4}, and the new entry for V is {2}, owned. The ``owned`` bit of such a response does not reflect the targets.
+
+Same set, different lines
+-------------------------
+
+Two lookups of different lines in one set see each other's effect in the order of their responses, by forwarding or through the SRAM. An allocation takes the lowest-numbered invalid way, else the pseudo-LRU victim as the older lookups left the tree. If the younger lookup's line is the older one's victim, it sees the victim as gone. When the victim was sent for back-invalidation, the younger lookup counts the targets as holders (the case above). When the victim was dropped silently, the set's counter is now nonzero, so a read_shared or read_unique of it discovers and an evict or query is answered as a miss.
+
+One bank slot
+-------------
+
+Every lookup reads its set and writes it back three cycles later, so no lookup is dispatched to a bank whose read would fall on another lookup's write slot. A request whose slot is taken waits one cycle at the steering, and its response loads at t + 9. No request waits longer, because the steering lowers ``req_ready`` in advance when the next request might. Reinstalls and replays take slots too. New requests come first, but a reinstall or replay that has waited 16 cycles takes the next slot, and ``req_ready`` is lowered for it in advance.
+
+Credits
+-------
+
+A new request is accepted only while the trackers (``TRACKER_ENTRIES``, 24 planned), the hold entries (32) and the snoop queue (16) each have at least two free entries beyond the lookups in flight. When any of them runs short, ``req_ready`` stays low until entries free. The last entry of each is kept for reinstalls and replays, so discoveries and back-invalidations always complete once the mesh answers. With ``snoop_ready`` held low the snoop queue fills and acceptance stops. No response with ``discovered`` = 0 is delayed by this, and every accepted request is answered once ``snoop_ready`` returns.
+
+Answers that match no tracker
+-----------------------------
+
+An answer is dropped, and counted in DROPPED_ANSWERS, when its tracker is not busy, when its bank or set differs from the tracker's line, or when its cluster is not among the tracker's targets that have not answered yet (a second answer from one cluster, say).
+
+
+Errors
+======
+
+A write to a bank's INJECT register arms one fault. It is applied to the next row that the bank writes after the register write takes effect, in the way given by bits 10:8, and then INJECT clears itself. Every lookup writes its set, so the fault lands in the set of the bank's next lookup. The fault is applied to the SRAM data only, not to the rows forwarded to younger lookups, so it is seen by the next lookup that reads that set from the SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Fault
+     - What is seen
+   * - one tag bit
+     - Responses are unchanged. CORRECTED counts it, LAST_ERROR records set and way, and the row is written back corrected.
+   * - two tag bits
+     - The way is invalidated and the set's lost bit set. UNCORRECTABLE and LOST_SETS count it, and LAST_ERROR records it with bit 12. The lookup discovers if it is a read_shared or read_unique, and is otherwise answered with hit 0 and error 1.
+   * - one presence bit
+     - The way's presence reads as all 16 clusters and is written back so. PARITY counts it.
+   * - one meta bit (counter bit 0)
+     - Corrected, and counted in META_ERRORS.
+   * - two meta bits (counter bits 0 and 1)
+     - The set reads as lost with counter 7 and is written back so. META_ERRORS and LOST_SETS count it, and every later miss in the set that needs holders discovers.
+
+The lost bit of a set stays set until reset. An error in a way that is not valid is handled and counted the same way as in a valid one.
+
+
+Reset
+=====
+
+Asserting ``rst_n`` resets the slice together with the cluster caches and the mesh stop that it serves. There is one clock domain. ``rst_n`` must stay low for at least 4 cycles with ``clk`` running.
+
+* ``req_ready``, ``reg_ack``, ``rsp_valid`` and ``snoop_valid`` fall as soon as ``rst_n`` falls, so no transfer happens at an edge where ``rst_n`` is low.
+* Requests accepted before the reset are never answered, and snoop messages not yet taken are never sent. Answers that arrive during reset are ignored.
+* Every register and counter returns to its reset value. The SRAM rows are cleared by the sweep below.
+
+After ``rst_n`` rises, the release passes a two-flop synchronizer. The register port then works, and an access presented in the first cycle after ``rst_n`` rises is acknowledged within 10 cycles. Each bank then writes zeros to all 256 rows of its four SRAMs, the four banks together. ``req_ready`` rises only when every bank has finished, and never later than 270 cycles after ``rst_n`` rises. STATUS.init_done is 1 from then on. A request offered in the first cycle after ``rst_n`` rises is accepted when ``req_ready`` rises and answered as a miss in an empty filter.
+
+An answer to a snoop sent before the reset finds no busy tracker, or one reused with other bank and set bits, and is dropped and counted.
