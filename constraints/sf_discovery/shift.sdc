@@ -1,0 +1,77 @@
+# CLOCK
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# The slice tree delivers the clock to this partition's clk port 260 ps after the slice's clk pin at SS.
+# The FF figure repeats it until the partition's own tree gives one.
+set tap_latency_ss 260
+set tap_latency_ff 260
+set tap_latency $tap_latency_ss
+if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) in {FF BC}} {
+  set tap_latency $tap_latency_ff
+}
+set_clock_latency -source $tap_latency [get_clocks core_clk]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Scan shift: every scan flop takes its SI pin.
+set_case_analysis 1 [get_ports scan_en]
+# Clock gates are held open in test mode, so that every flop shifts.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+# The functional split holds in shift too: 60% of the 10 ns period outside the pin, 40% inside.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set input_budget [expr {0.60 * 10000}]
+set output_budget [expr {0.60 * 10000}]
+
+# Match request from the steer register
+set_input_delay {*}$outside -max $input_budget [get_ports {sm_*}]
+set_input_delay {*}$outside -min 0 [get_ports {sm_*}]
+
+# Match result to the banks
+set_output_delay {*}$outside -max $output_budget [get_ports {mt_*}]
+set_output_delay {*}$outside -min 0 [get_ports {mt_*}]
+
+# Notices from the merge register
+set_input_delay {*}$outside -max $input_budget [get_ports {nt_*}]
+set_input_delay {*}$outside -min 0 [get_ports {nt_*}]
+
+# Reinstalls and replays to the steering
+set_output_delay {*}$outside -max $output_budget [get_ports {dq_valid dq_source* dq_op* dq_cluster* dq_id* dq_line* dq_tracker* dq_presence* dq_owned}]
+set_output_delay {*}$outside -min 0 [get_ports {dq_valid dq_source* dq_op* dq_cluster* dq_id* dq_line* dq_tracker* dq_presence* dq_owned}]
+set_input_delay {*}$outside -max $input_budget [get_ports dq_ready]
+set_input_delay {*}$outside -min 0 [get_ports dq_ready]
+
+# Credits
+set_output_delay {*}$outside -max $output_budget [get_ports {free_*}]
+set_output_delay {*}$outside -min 0 [get_ports {free_*}]
+
+# Snoop messages and answers, through the slice's snoop registers
+set_output_delay {*}$outside -max $output_budget [get_ports {snoop_valid snoop_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {snoop_valid snoop_data*}]
+set_input_delay {*}$outside -max $input_budget [get_ports {snoop_ready snoop_rsp_* slice_id*}]
+set_input_delay {*}$outside -min 0 [get_ports {snoop_ready snoop_rsp_* slice_id*}]
+
+# Register fabric
+set_input_delay {*}$outside -max $input_budget [get_ports {rg_req rg_write rg_addr* rg_wdata*}]
+set_input_delay {*}$outside -min 0 [get_ports {rg_req rg_write rg_addr* rg_wdata*}]
+set_output_delay {*}$outside -max $output_budget [get_ports {rg_ack rg_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {rg_ack rg_rdata*}]
+
+# Reset and test
+set_input_delay {*}$outside -max $input_budget [get_ports {rst_n scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in*}]
+set_output_delay {*}$outside -max $output_budget [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

@@ -1,0 +1,65 @@
+# CLOCK
+create_clock -name core_clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they take 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# MODE
+# The layout flow leaves scan_en and test_mode free (FLOW_TEST_INPUTS_FREE), so that shift paths get hold
+# repair with the functional ones.
+if {![info exists ::env(FLOW_TEST_INPUTS_FREE)]} {
+  # Scan shift is off in functional mode.
+  set_case_analysis 0 [get_ports scan_en]
+  # Clock gates follow their functional enables, and the reset synchronizer is not bypassed.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [get_ports {snoop_valid snoop_data*}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set period 943
+
+# Requests and responses, beside the LLC pipeline
+set_input_delay {*}$outside -max 380 [get_ports {req_valid req_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data*}]
+set_output_delay {*}$outside -max 380 [get_ports {req_ready rsp_valid rsp_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {req_ready rsp_valid rsp_data*}]
+
+# Snoop messages and answers, to and from the mesh stop
+set_input_delay {*}$outside -max 470 [get_ports {snoop_ready snoop_rsp_valid snoop_rsp_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {snoop_ready snoop_rsp_valid snoop_rsp_data*}]
+set_output_delay {*}$outside -max 470 [get_ports {snoop_valid snoop_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {snoop_valid snoop_data*}]
+
+# Register port
+set_input_delay {*}$outside -max 500 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$outside -max 500 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Test
+set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+
+# RESET
+# rst_n asserts the reset synchronizer asynchronously and is released on clk by its two stages, so it is
+# no clocked input. Its wire to the synchronizer is bounded to 40% of the period instead, and it has no
+# hold check because assertion may come at any time.
+set_max_delay [expr {0.40 * $period}] -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

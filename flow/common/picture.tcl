@@ -1,0 +1,11 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [glob -nocomplain $platform/lef/fakeram*_256x*.lef] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 0.1 $::env(PICTURE)

@@ -1,0 +1,47 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR ?= $(abspath $(FLOW_DIR)/../build/sf_discovery)
+
+export DESIGN_NAME = sf_discovery
+export PLATFORM = asap7
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth.v
+export SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/sf_discovery/func.sdc)
+export FLOW_TEST_INPUTS_FREE = 1
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# LIBRARIES
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The platform's list also bars the scan flops that the floorplan swaps in, so it is replaced here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sf_discovery/floorplan.tcl
+export CORE_UTILIZATION_TARGET = 0.58
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/sf_discovery/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/sf_discovery/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_LENGTH = 600
+export SCAN_PIN_EDGE = top
+export PLACE_DENSITY = 0.66
+
+# CLOCK TREE
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/wire_rc.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
