@@ -1,6 +1,9 @@
 // Field widths, codes and row layouts shared by every Kinloss-SF unit.
 package sf_pkg;
 
+  // Each unit uses only some of these fields.
+  /* verilator lint_off UNUSEDPARAM */
+
   // LINE ADDRESS
   localparam int LINE_BITS = 40;
   localparam int TAG_BITS = 25;
@@ -30,11 +33,11 @@ package sf_pkg;
   localparam logic [2:0] NOTICE_PARK = 3'd3;
   localparam logic [2:0] NOTICE_REINSTALL_DONE = 3'd4;
   localparam logic [2:0] NOTICE_REPLAY_DONE = 3'd5;
+  localparam logic [2:0] NOTICE_REINSTALL_CANCELLED = 3'd6;
 
   // TRACKERS AND QUEUES
   localparam int TRACKER_BITS = 5;
   localparam int HOLD_ENTRIES = 32;
-  localparam int SNOOP_QUEUE = 4;
 
   // SCAN CHAINS PER LEVEL
   localparam int BANK_CHAINS = 4;
@@ -85,5 +88,7 @@ package sf_pkg;
   localparam logic [3:0] UNIT_BANK0 = 4'd1;
   localparam logic [3:0] UNIT_DISCOVERY = 4'd5;
   localparam logic [31:0] SLICE_ID_CODE = 32'h5F5F_0001;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
