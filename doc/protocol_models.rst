@@ -1,0 +1,128 @@
+Protocol models
+===============
+
+The coherence rules of the slice are checked in two Murphi models before the bank and discovery RTL are written. ``model/messages.m`` follows the messages between the clusters, one bank set, the discovery partition and the mesh. ``model/pipeline.m`` follows one bank cycle by cycle, with its SRAM port, forwarding and bank window, and the discovery timing that the bank sees. Both are checked with rumur. ``make model`` (``mk/model.mk``) builds and runs them outside CI, with 4 threads and a limit of five minutes each, and it also runs two variants that must fail.
+
+Message model
+-------------
+
+The bank lookup is one atomic step. Notices from the bank to discovery wait in an ordered queue, and a lookup treats the notices still in that queue as the bank window. Discovery takes notices in order, opens trackers, queues snoop messages and issues reinstalls and replays back into the lookup queue. The mesh takes the head of the snoop queue, and every target acts on it at once. Its answer then travels on its own until discovery takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - clusters
+     - 2 (scalarset)
+   * - lines
+     - 3, all in one set
+   * - ways
+     - 2, with a pseudo-LRU bit
+   * - stash counter
+     - saturates at 1
+   * - trackers, hold slots, snoop slots
+     - 3 each
+   * - lookups and notices in flight
+     - 3 each
+
+With 2 trackers and one of each resource kept back for reinstalls and replays, a new request is only accepted while every tracker is free, so no request could meet a discovery. We therefore use 3 trackers, 3 hold slots and 3 snoop slots.
+
+The model checks:
+
+- at most one owner, and the owner is the only holder;
+- every cluster that holds a line is in its entry's presence, or is an unanswered target of a back-invalidation, or the line has no entry and the stash counter or lost bit is set;
+- at most one entry per line, and an owned entry has exactly one presence bit;
+- at most one discovery tracker per line;
+- held requests for one line replay in their arrival order;
+- every request is answered, as a liveness property for each cluster;
+- no notice, snoop, tracker or hold slot is ever needed beyond what the credits allow, and no message reaches a state that does not expect it (each is an ``error`` in the model).
+
+Pipeline model
+--------------
+
+One rule is one clock edge. A lookup moves through steer (edge 1), bank input, read (edge 3), check, compare and update (edge 6), and its notice reaches discovery at edge 8. The SRAM is read at edge 3 and written with the rebuilt row at edge 6. Compare takes the row from the update register of the lookup one ahead, else from the delayed copy of the lookup two ahead, else the read data. The discovery match is sampled at edge 3 from the tracker state before that edge. The bank window holds back-invalidation and discover notices for 8 cycles after the update. A tracker matches for 6 cycles after its reinstall's update, and a park that reaches a closed tracker replays at once. Steering never issues a lookup three cycles behind another one, and new requests take the steering slot before reinstalls and replays.
+
+The set has one way, 2 lines, 2 clusters, a stash counter that saturates at 1, 3 trackers, 3 hold slots and 4 window entries. The mesh answers a whole snoop message in one cycle, at any time after it is sent. The model checks the same invariants as the message model in every cycle, and also that compare always sees the row that a one-lookup-at-a-time bank would hold, that no edge has both a read and a write, and that the bank window never overflows.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - messages
+     - 2,480,133
+     - 5,137,590
+     - 80 s
+     - no error, liveness proved
+   * - pipeline
+     - 1,153,302
+     - 2,045,090
+     - 95 s
+     - no error
+   * - pipeline, discover notices kept 2 cycles only
+     - 768,782
+     - 1,362,726
+     - 51 s
+     - no error
+   * - pipeline, back-invalidate notices kept 2 cycles only
+     - 11,586
+     - 13,821
+     - under 1 s
+     - fails as expected (ownership)
+   * - messages, tracker stops matching after its reinstall
+     - 7,896,298 (3 clusters, tag errors on)
+     - 24,797,536
+     - 150 s
+     - fails as expected (replay order), not yet rerun at the sizes above
+
+What the models leave out
+-------------------------
+
+- Reset is not modelled. Every run starts with empty caches, an empty filter and idle trackers.
+- Query is not modelled, because it never changes state. Reserved ops are left out for the same reason.
+- A cluster drops its copy when it sends the evict. Silent drops by a cluster without an evict are left out, since they only leave presence larger than needed.
+- The message model runs without uncorrectable tag errors to stay within five minutes. With them on (a valid way is lost and the lost bit set) and 3 clusters it reached 14 million states without finishing, and found no fault other than the order fault below.
+- The steering wait of one cycle, the 16-cycle replay priority, register accesses and error counters are left out. Presence parity and meta-word errors are left out.
+- The pipeline model has one way, so every allocation has a victim, and one bank, so the slot calendar only meets its own lookups.
+
+Decisions taken in the models
+-----------------------------
+
+- The LLC's fill of the requester and its snoop or invalidation of the listed holders happen in the same step as the update. The LLC and the mesh stop must keep a fill from passing a later snoop to the same cluster.
+- The mesh delivers snoops to each cluster in the order discovery issued them. The stash counter rule depends on it. If a discovery broadcast could pass an earlier back-invalidation of the same line, a target would answer held for a copy that is about to go, the reinstall would count the stash counter down, and a silently dropped line elsewhere in the set would lose its cover.
+- The plan's invariant must also count the targets of a back-invalidation notice that has left the bank but not yet reached discovery. The bank window is what covers these clusters, and the invariant fails without that case at any size.
+- A held request is removed from the hold list when its replay issues. The replay counts as in flight until its notice reaches discovery.
+- A replay that rediscovers reuses its tracker, so the tracker stays open while its hold list is not empty.
+
+Findings
+--------
+
+F1, replay order (message model, fixed in the model by ``MATCH_UNTIL_CLOSE``). A tracker that stops matching 6 cycles after its reinstall still holds requests for the line, and a new request can then overtake them:
+
+#. c2 read_unique X misses with the counter set and becomes discovery T. c0 read_shared X parks on T.
+#. The reinstall allocates X owned by c2, and X then leaves the set (an uncorrectable error in the trace, an eviction does the same).
+#. T stops matching. c1 read_shared X misses and sends a discover notice, which discovery parks on T.
+#. c0's replay meets that notice in the bank window and parks again, now behind c1, so c1 replays before c0.
+
+We propose that a tracker keeps matching until it closes, with the 6 cycles counted from its last reinstall or replay update. Testbench case: three requests to one line, the first discovered, the second held, the line evicted after the reinstall, the third arriving once the reinstall has completed. The responses must follow arrival order.
+
+F2, notice encoding. A bank result carries one notice code. A reinstall or replay that evicts a shared victim needs both back_invalidate and reinstall_done (or replay_done), and a replay that parks or rediscovers must also close the replay. Without it the tracker never closes and its held requests are never answered. We propose an ``rs_source`` field in the result (and ``nt_source`` at discovery), so that any notice from a reinstall or replay also ends it. Discovery already knows which tracker that is, because only one reinstall or replay is in flight. The model carries the source (``NOTICE_SOURCE``). Testbench case: snoop_ready stalled while a discovery completes with a shared victim, then released.
+
+F3, own reinstall in the bank window (pipeline model, fixed in the model). A discover notice enters the bank window before its tracker number is known, so the window cannot tell the discovery's own reinstall from another lookup, and parks it if the answers arrive within 8 cycles of the discovery's update. With 16 answers on one port this cannot happen, but the rule should not rest on that. We propose that a discover entry in the bank window never parks a reinstall, since a line has only one discovery. Testbench case: a discovery whose answers all arrive in the fewest cycles the interface allows.
+
+F4, lookup four cycles behind the eviction of its line (pipeline variant with back-invalidate notices kept only 2 cycles, expected to fail):
+
+#. c1 read_unique X allocates X owned. c0 read_shared X four cycles later hits, and X is shared by c0 and c1.
+#. c1 read_shared Y misses with the counter at 0 and evicts X, which sends a back-invalidation to c0 and c1.
+#. c0 read_unique X, steered four cycles behind Y, samples the match before discovery has the tracker and reads the row after Y's write. It misses with the counter at 0, allocates X owned by c0 and lists no holders, while c1 still holds X.
+
+The 8-cycle bank window covers this. Testbench case: read_unique to a shared victim 3, 4 and 5 cycles after the request that evicts it, with snoop_ready low.
+
+F5, read_unique overtaking a discovery's tracker creation (pipeline variant with discover notices kept only 2 cycles). The variant did not fail. A lookup that misses the new tracker and becomes a second discovery sends a discover notice, and discovery parks it on the open tracker of its line. The case is covered twice, and we keep the window for it because it saves a needless discover notice. Testbench case: read_unique to a line 3, 4 and 5 cycles after a read_shared of it that becomes a discovery.

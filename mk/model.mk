@@ -1,0 +1,46 @@
+# PROTOCOL MODELS
+
+MODEL_BUILD := build/model
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
+
+.PHONY: model
+model: $(MODEL_BUILD)/messages.pass $(MODEL_BUILD)/pipeline.pass \
+       $(MODEL_BUILD)/messages_match.fail $(MODEL_BUILD)/pipeline_window.fail
+
+# variants that switch one rule off and must fail
+$(MODEL_BUILD)/messages_match.m: model/messages.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  MATCH_UNTIL_CLOSE: true;/  MATCH_UNTIL_CLOSE: false;/' $< > $@
+
+$(MODEL_BUILD)/pipeline_window.m: model/pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  BACK_INVALIDATE_WINDOW: true;/  BACK_INVALIDATE_WINDOW: false;/' $< > $@
+
+$(MODEL_BUILD)/messages_match.expect := held requests replayed out of arrival order
+$(MODEL_BUILD)/pipeline_window.expect := invariant "owner is the only holder" failed
+
+$(MODEL_BUILD)/%.c: model/%.m
+	mkdir -p $(MODEL_BUILD)
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
+	rm -f $@
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || true
+	grep -A3 "State Space Explored" $(MODEL_BUILD)/$*.log
+	grep -q "No error found" $(MODEL_BUILD)/$*.log
+	touch $@
+
+$(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.verifier
+	rm -f $@
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || true
+	grep -F '$($(MODEL_BUILD)/$*.expect)' $(MODEL_BUILD)/$*.log
+	touch $@
+
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier $(MODEL_BUILD)/%.m
