@@ -70,7 +70,15 @@ module sf_discovery_snoop
   logic [CLUSTERS-1:0]     head_targets;
   logic                    head_kind;
 
-  assign head_tracker = queue[read_pointer];
+  // The pointer range is wider than the queue, so the read is a mux over real entries only.
+  always_comb begin
+    head_tracker = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        head_tracker = head_tracker | queue[i];
+      end
+    end
+  end
 
   always_comb begin
     head_line = '0;
