@@ -45,7 +45,7 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize
+synthesize -stages [file dirname $netlist]/stages
 report_cell_usage
 report_wns
 report_tns
