@@ -29,10 +29,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS)
 
 # A stage runs again only when the content of its inputs changes. $(1) is the stage's stamp, which holds
-# the hash of its inputs, $(2) the inputs and $(3) the target that does the work.
+# the hash of its inputs, $(2) the inputs and $(3) the target that does the work. The clock latencies that
+# an SDC states are measured on the routed layout and read by no step, so they are left out of the hash.
 define content_stage
 	@mkdir -p $(BUILD_DIR)
-	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	@hash=$$(for file in $(2); do \
+	    grep -avE '^set (tap|tree|sram)_latency_(ss|ff) ' $$file | sha256sum | sed "s|-\$$|$$file|"; \
+	  done | sha256sum | cut -c1-64); \
 	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
 	  echo "$(LEVEL): $(notdir $(basename $(1))) is up to date"; \
 	else \
@@ -77,3 +80,122 @@ report-place:
 	grep -E "^(worst slack|tns|cells|utilization)" $(BUILD_DIR)/place_report.log
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(BUILD_DIR)/placed.def \
 	  PICTURE=$(BUILD_DIR)/placed.png $(VIEWER) -no_splash -exit flow/common/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+# CLOCK TREE
+# The tree and the repair after it run in the flow's clock stage, with the hooks of PRE_CTS_TCL and POST_CTS_TCL.
+STAGE_HOOKS.cts = flow/common/cts_sram_off.tcl flow/common/post_cts.tcl flow/common/wire_rc.tcl
+
+.PHONY: cts route final run-cts run-route run-final report-stage scan-check picture
+
+cts: place
+	$(call content_stage,$(BUILD_DIR)/cts.stamp,$(BUILD_DIR)/placed.odb $(FLOW_CONFIG) $(FLOW_SDC) \
+	  $(STAGE_HOOKS.cts),run-cts)
+
+run-cts:
+	$(ORFS) do-cts > $(BUILD_DIR)/cts.log 2>&1 || (tail -30 $(BUILD_DIR)/cts.log; false)
+	grep -E "FLW-091|RSZ-00(46|4[01]|3[35])" $(BUILD_DIR)/cts.log || true
+	cp $(FLOW_RESULTS)/4_cts.odb $(BUILD_DIR)/cts.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-stage LEVEL=$(LEVEL) \
+	  BUILD_DIR=$(BUILD_DIR) REPORT_STAGE=cts
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-check LEVEL=$(LEVEL) \
+	  BUILD_DIR=$(BUILD_DIR) REPORT_STAGE=cts
+
+# ROUTING
+# Global routing comes first and is judged on its own: detailed routing starts only without overflow and
+# with setup within ROUTE_SETUP_FLOOR ps.
+ROUTE_SETUP_FLOOR ?= -20
+
+STAGE_HOOKS.route = flow/common/global_route.tcl
+
+route: cts
+	$(call content_stage,$(BUILD_DIR)/route.stamp,$(BUILD_DIR)/cts.odb $(FLOW_CONFIG) $(FLOW_SDC) \
+	  $(STAGE_HOOKS.route),run-route)
+
+run-route:
+	$(ORFS) do-5_1_grt > $(BUILD_DIR)/global_route.log 2>&1 || (tail -30 $(BUILD_DIR)/global_route.log; false)
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(BUILD_DIR)/global_route.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-stage LEVEL=$(LEVEL) \
+	  BUILD_DIR=$(BUILD_DIR) REPORT_STAGE=global_route
+	overflow=$$(grep -E "^Total " $(BUILD_DIR)/global_route.log | tail -1 | awk '{print $$NF}'); \
+	setup=$$(awk '/^worst slack max/ {print $$4}' $(BUILD_DIR)/global_route_slow.rpt); \
+	echo "$(LEVEL): global route overflow $$overflow, setup $$setup ps"; \
+	[ "$$overflow" = "0" ] && awk -v s="$$setup" -v f=$(ROUTE_SETUP_FLOOR) 'BEGIN {exit !(s >= f)}'
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD_DIR)/route.log 2>&1 \
+	  || (tail -30 $(BUILD_DIR)/route.log; false)
+	grep -E "DRT-0199|Number of violations|antenna" $(BUILD_DIR)/route.log | tail -5
+	cp $(FLOW_RESULTS)/5_route.odb $(BUILD_DIR)/route.odb
+
+# FINAL
+# Fill, extraction, the final database and the GDS, then the routed views replace the placed ones.
+final: route
+	$(call content_stage,$(BUILD_DIR)/final.stamp,$(BUILD_DIR)/route.odb $(FLOW_CONFIG) $(FLOW_SDC),run-final)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR)
+
+run-final:
+	$(ORFS) do-finish do-gds > $(BUILD_DIR)/final.log 2>&1 || (tail -30 $(BUILD_DIR)/final.log; false)
+	cp $(FLOW_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb
+	cp $(FLOW_RESULTS)/6_final.def $(BUILD_DIR)/final.def
+	cp $(FLOW_RESULTS)/6_final.v $(BUILD_DIR)/final.v
+	cp $(FLOW_RESULTS)/6_final.spef $(BUILD_DIR)/final.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-stage LEVEL=$(LEVEL) \
+	  BUILD_DIR=$(BUILD_DIR) REPORT_STAGE=final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-check LEVEL=$(LEVEL) \
+	  BUILD_DIR=$(BUILD_DIR) REPORT_STAGE=final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) picture LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR)
+
+# STAGE REPORTS
+# Timing and clock latencies of a saved stage, one corner a session.
+REPORT_SPEF.final = $(abspath $(BUILD_DIR))/final.spef
+REPORT_GUIDES.global_route = $(FLOW_RESULTS)/route.guide
+
+report-stage:
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl) RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_$$corner \
+	    CORNERS=$$corner REPORT_CORNER=$$corner REPORT_DB=$(abspath $(BUILD_DIR))/$(REPORT_STAGE).odb \
+	    REPORT_SPEF=$(REPORT_SPEF.$(REPORT_STAGE)) REPORT_GUIDES=$(REPORT_GUIDES.$(REPORT_STAGE)) \
+	    > $(BUILD_DIR)/$(REPORT_STAGE)_$$corner.rpt 2>&1 || { tail -20 $(BUILD_DIR)/$(REPORT_STAGE)_$$corner.rpt; exit 1; }; \
+	  grep -E "^(worst|tns|latency|skew|cells|hold buffers)" $(BUILD_DIR)/$(REPORT_STAGE)_$$corner.rpt; \
+	done
+
+scan-check:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/scan_trace.tcl) RUN_LOG_NAME_STEM=scan_$(REPORT_STAGE) \
+	  SCAN_DB=$(abspath $(BUILD_DIR))/$(REPORT_STAGE).odb > $(BUILD_DIR)/scan_$(REPORT_STAGE).rpt 2>&1 \
+	  || { grep -E "^(chain|Error|\[ERROR)" $(BUILD_DIR)/scan_$(REPORT_STAGE).rpt; exit 1; }
+	grep -E "^chain" $(BUILD_DIR)/scan_$(REPORT_STAGE).rpt
+
+picture:
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(BUILD_DIR)/final.def \
+	  PICTURE=$(BUILD_DIR)/routed.png $(VIEWER) -no_splash -exit flow/common/picture.tcl > $(BUILD_DIR)/picture_routed.log 2>&1
+
+# VIEWS
+# The abstracts come from the routed database once it stands, and from the placed one before. Each corner's
+# Liberty is written in a session of its own, from constraints without the driving cell.
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_SOURCE = $(if $(wildcard $(BUILD_DIR)/final.odb),final,placed)
+VIEW_SPEF.final = $(abspath $(BUILD_DIR))/final.spef
+VIEW_INPUTS.final = $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+VIEW_INPUTS.placed = $(BUILD_DIR)/placed.odb
+VIEW_STATE.final = routed
+VIEW_STATE.placed = placed
+
+.PHONY: views run-views
+
+views: $(if $(wildcard $(BUILD_DIR)/final.odb),,place)
+	$(call content_stage,$(VIEW_DIR)/views.stamp,$(VIEW_INPUTS.$(VIEW_SOURCE)) flow/common/views.tcl \
+	  $(FLOW_SDC),run-views)
+
+run-views:
+	mkdir -p $(VIEW_DIR)
+	rm -f $(VIEW_DIR)/READY
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEW_DIR)/views.sdc
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	    VIEW_DB=$(abspath $(BUILD_DIR))/$(VIEW_SOURCE).odb VIEW_SDC=$(abspath $(VIEW_DIR))/views.sdc \
+	    VIEW_SPEF=$(VIEW_SPEF.$(VIEW_SOURCE)) \
+	    > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	test -s $(VIEW_DIR)/$(LEVEL).lef && test -s $(VIEW_DIR)/$(LEVEL)_slow.lib && test -s $(VIEW_DIR)/$(LEVEL)_fast.lib
+	printf '%s\n' "$(VIEW_STATE.$(VIEW_SOURCE))" "source $(VIEW_SOURCE).odb" "written $$(date -u +%FT%TZ)" \
+	  "$(LEVEL).lef $(LEVEL)_slow.lib $(LEVEL)_fast.lib" > $(VIEW_DIR)/READY

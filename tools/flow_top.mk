@@ -6,6 +6,7 @@ TOP_RTL ?= $(CURDIR)/rtl/sf_pkg.sv $(wildcard $(CURDIR)/rtl/common/*.sv) $(wildc
 TOP_SDC ?= $(CURDIR)/constraints/sf_slice/func.sdc
 BANK_VIEWS ?= $(CURDIR)/build/sf_bank/views
 DISCOVERY_VIEWS ?= $(CURDIR)/build/sf_discovery/views
+TOP_VIEWS = $(TOP_WORK)/views
 
 ASAP7_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_SLOW_LIBS = $(foreach vt,LVT RVT,$(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -13,12 +14,22 @@ TOP_SLOW_LIBS = $(foreach vt,LVT RVT,$(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm
   $(ASAP7_LIBS)/asap7sc7p5t_$(group).lib.gz))
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
   SYNTH_NETLIST_FILES=$(TOP_WORK)/synth.v SDC_FILE=$(TOP_SDC) \
-  BANK_VIEWS=$(BANK_VIEWS) DISCOVERY_VIEWS=$(DISCOVERY_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+  BANK_VIEWS=$(TOP_VIEWS) DISCOVERY_VIEWS=$(TOP_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-place top-image flat-timing
+# Each stage starts from the database that the stage before it saved, reports, and draws the layout.
+define top_report
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/sf_slice/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_report \
+	  REPORT_STAGE=$(1) > $(TOP_WORK)/$(1)_report.log 2>&1
+	grep -E "^$(1) " $(TOP_WORK)/$(1)_report.log
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/$(1).def TOP_IMAGE=$(TOP_WORK)/$(1).png \
+	  BANK_VIEWS=$(TOP_VIEWS) DISCOVERY_VIEWS=$(TOP_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -exit $(CURDIR)/flow/sf_slice/image.tcl > $(TOP_WORK)/$(1)_image.log 2>&1
+endef
+
+.PHONY: top-abstracts top-synth top-floorplan top-place top-cts top-route top-finish flat-views flat-timing
 
 # The partitions are cells of their slow views here, so synthesis sees their pins and arcs only.
 top-synth:
@@ -26,18 +37,56 @@ top-synth:
 	gatesyn --top sf_slice $(foreach lib,$(TOP_SLOW_LIBS),--lib $(lib)) \
 	  --lib $(BANK_VIEWS)/sf_bank_slow.lib --lib $(DISCOVERY_VIEWS)/sf_discovery_slow.lib \
 	  --threads $(TOP_THREADS) $(foreach cell,$(TOP_DONT_USE),--dont-use '$(cell)') \
-	  --sdc $(TOP_SDC) --sdc-dir /opt/signoff --same-polarity -o $(TOP_WORK)/synth.v $(TOP_RTL) \
+	  --sdc $(TOP_SDC) --sdc-dir /opt/signoff --same-polarity --stages $(TOP_WORK)/stages -o $(TOP_WORK)/synth.v $(TOP_RTL) \
 	  > $(TOP_WORK)/synth.log 2>&1
+	grep -E "FLOW-04[06]" $(TOP_WORK)/synth.log || true
+
+# The layout reads the partitions' abstracts with their pin edges opened, and their Liberty as written.
+top-abstracts:
+	mkdir -p $(TOP_VIEWS)
+	python3 $(CURDIR)/flow/sf_slice/open_pin_edges.py $(BANK_VIEWS)/sf_bank.lef $(TOP_VIEWS)/sf_bank.lef
+	python3 $(CURDIR)/flow/sf_slice/open_pin_edges.py $(DISCOVERY_VIEWS)/sf_discovery.lef $(TOP_VIEWS)/sf_discovery.lef
+	cp $(BANK_VIEWS)/sf_bank_slow.lib $(BANK_VIEWS)/sf_bank_fast.lib $(TOP_VIEWS)/
+	cp $(DISCOVERY_VIEWS)/sf_discovery_slow.lib $(DISCOVERY_VIEWS)/sf_discovery_fast.lib $(TOP_VIEWS)/
+
+top-floorplan: top-abstracts
+	$(TOP_FLOW) do-yosys do-1_synth do-floorplan > $(TOP_WORK)/floorplan.log 2>&1
 
 top-place:
-	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_FLOW) do-place > $(TOP_WORK)/place.log 2>&1
+	$(call top_report,3_place)
 
-top-image:
-	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/3_3_place_gp.def TOP_IMAGE=$(TOP_WORK)/place_gp.png \
-	  BANK_VIEWS=$(BANK_VIEWS) DISCOVERY_VIEWS=$(DISCOVERY_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -no_init -exit $(CURDIR)/flow/sf_slice/image.tcl > $(TOP_WORK)/image.log 2>&1
+top-cts:
+	$(TOP_FLOW) do-cts > $(TOP_WORK)/cts.log 2>&1
+	grep -E "^clock (trunk|balance)" $(TOP_WORK)/cts.log
+	$(call top_report,4_cts)
+
+top-route:
+	$(TOP_FLOW) do-grt > $(TOP_WORK)/grt.log 2>&1
+	$(call top_report,5_1_grt)
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_WORK)/route.log 2>&1
+
+# The final netlist and DEF are kept beside the merged GDS, outside the flow's work tree.
+top-finish:
+	$(TOP_FLOW) do-finish do-gds > $(TOP_WORK)/finish.log 2>&1
+	$(call top_report,6_final)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/
 
 FLAT_VIEWS ?= $(CURDIR)/build/signoff
+LEVEL_RESULTS = $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base
+
+# Routed netlists and parasitics of every level, laid out as the flat run reads them. ASAP7 has one set
+# of extraction rules, so both corners read the same SPEF.
+flat-views:
+	for level in sf_bank sf_discovery; do \
+	  mkdir -p $(FLAT_VIEWS)/$$level; \
+	  ln -sf $(call LEVEL_RESULTS,$$level)/6_final.v $(FLAT_VIEWS)/$$level/final.v; \
+	  for corner in slow fast; do ln -sf $(call LEVEL_RESULTS,$$level)/6_final.spef $(FLAT_VIEWS)/$$level/$$corner.spef; done; \
+	done
+	mkdir -p $(FLAT_VIEWS)/sf_slice
+	ln -sf $(TOP_RESULTS)/6_final.v $(FLAT_VIEWS)/sf_slice/final.v
+	for corner in slow fast; do ln -sf $(TOP_RESULTS)/6_final.spef $(FLAT_VIEWS)/sf_slice/$$corner.spef; done
+
 
 # One session a mode and corner; every run is reported before the target fails.
 flat-timing:
