@@ -45,8 +45,16 @@ link_design sf_slice
 
 set env(SIGNOFF_MODE) $mode
 set env(SIGNOFF_CORNER) [string toupper $corner_tag]
+# The port budgets then count from the registers' mean clock arrival, as after the tree.
+set ::clock_tree_built 1
 read_sdc [need_file $constraints/sf_slice/$mode.sdc]
 set_propagated_clock [all_clocks]
+
+# The top's constraints name no SRAM, since the top holds none. Flat, the banks' SRAMs take the 10%
+# derate of a typical-only view as they do in the banks' own constraints.
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
 
 # PARASITICS
 set partitions {}
@@ -77,7 +85,8 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 
 # CLOCK SINKS
-# Every flop and SRAM clock pin, inside the partitions too, counts for insertion and skew.
+# Every flop and SRAM clock pin, inside the partitions too, counts for insertion and skew. Arrivals are
+# of the rising edge: the plain property takes the later of both edges, half a period late.
 set sinks [all_registers -clock_pins]
 set sram_clocks [lmap sram [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   get_pins [get_full_name $sram]/clk
@@ -86,8 +95,8 @@ lappend sinks {*}$sram_clocks
 set latest 0.0
 set earliest 1e9
 foreach pin $sinks {
-  set late [get_property $pin arrival_max]
-  set early [get_property $pin arrival_min]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
   if { $late > $latest } {
     set latest $late
     set latest_pin [get_full_name $pin]
@@ -133,7 +142,7 @@ proc inside { instance pins } {
 }
 
 proc latency_range { pins } {
-  set values [lmap pin $pins { get_property $pin arrival_max }]
+  set values [lmap pin $pins { get_property $pin arrival_max_rise }]
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 

@@ -3,10 +3,17 @@ create_clock -name core_clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# The slice tree delivers the clock to this partition's clk port 260 ps after the slice's clk pin at SS.
-# The FF figure repeats it until the partition's own tree gives one.
+# CLOCK LATENCY
+# The slice's tree brings the clock to the clk port tap_latency after the slice's clk pin. The FF figure
+# scales the SS one by this partition's own tree, which uses the same buffers. tree_latency is the own
+# tree from the clk port to the flops (their mean), and sram_latency runs from the slice's clk pin to the
+# SRAM clock pins (tap and own tree), both measured on the routed partition.
 set tap_latency_ss 260
-set tap_latency_ff 260
+set tap_latency_ff 153
+set tree_latency_ss 240
+set tree_latency_ff 141
+set sram_latency_ss 497
+set sram_latency_ff 300
 set tap_latency $tap_latency_ss
 if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) in {FF BC}} {
   set tap_latency $tap_latency_ff

@@ -9,10 +9,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so they take 10% either way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-
 # MODE
 # The layout flow leaves scan_en and test_mode free (FLOW_TEST_INPUTS_FREE), so that shift paths get hold
 # repair with the functional ones.
@@ -58,8 +54,20 @@ set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_out*}
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
 # RESET
-# rst_n asserts the reset synchronizer asynchronously and is released on clk by its two stages, so it is
-# no clocked input. Its wire to the synchronizer is bounded to 40% of the period instead, and it has no
-# hold check because assertion may come at any time.
-set_max_delay [expr {0.40 * $period}] -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The timer leaves clear arcs out unless told, and would then not see the assertion path below at all.
+set sta_preset_clear_arcs_enabled 1
+set reset_clears [get_pins {u_reset_sync.stage_q*/RESETN}]
+set reset_stages [get_pins {u_reset_sync.stage_q*/QN}]
+
+# rst_n asserts asynchronously, so it has no input delay. Its wire to the synchronizer's clear pins is
+# bounded to 40% of the period, and it has no hold check because assertion may come at any time.
+set_max_delay [expr {0.40 * $period}] -ignore_clock_latency -from [get_ports rst_n] -to $reset_clears
+# Assertion is asynchronous, so there is no hold relation.
+set_false_path -hold -from [get_ports rst_n] -to $reset_clears
+
+# The clear takes the synchronizer's output low at once, and with it req_ready, reg_ack, rsp_valid,
+# snoop_valid and the reset pipeline. That path is bounded to one period from the pin, so the gates
+# close by the second edge after assertion, and each output's own budget comes off the period.
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -through $reset_stages
+# Same asynchronous assertion, past the clear.
+set_false_path -hold -from [get_ports rst_n] -through $reset_stages

@@ -9,10 +9,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so they take 10% either way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
-
 # MODE
 # Scan shift: every scan flop takes its SI pin.
 set_case_analysis 1 [get_ports scan_en]
@@ -42,8 +38,11 @@ set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_out*}
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
 # RESET
-# rst_n asserts the reset synchronizer asynchronously and is released on clk by its two stages, so it is
-# no clocked input. Its wire to the synchronizer is bounded to 40% of the period instead, and it has no
-# hold check because assertion may come at any time.
-set_max_delay [expr {0.40 * $period}] -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# With test_mode high the synchronizer is bypassed and rst_n comes from the tester on the shift clock,
+# so it is a clocked input like the other test inputs, and its clears are timed by recovery and removal.
+set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# The synchronizer's stages are bypassed in test mode, so a release near the edge only delays an output
+# that nothing reads. Their removal check is dropped, and recovery stays timed.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.stage_q*/RESETN}]

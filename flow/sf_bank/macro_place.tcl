@@ -38,10 +38,12 @@ foreach {inst orient} [list $tag0 MY $tag1 R0 $presence MY $meta R0] {
   if {$inst eq $meta} {
     set x [expr {[$core xMax] - [$master getWidth]}]
   }
-  $inst setOrient $orient
-  $inst setLocation $x $y
+  # place_macro puts the pins on their layer's tracks, where setLocation would leave them between.
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -orientation $orient
   $inst setPlacementStatus LOCKED
-  puts "Macro [$inst getName] ([$master getName]) at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient"
+  lassign [$inst getLocation] placed_x placed_y
+  puts "Macro [$inst getName] ([$master getName]) at [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}] $orient"
   set x [expr {$x + [$master getWidth]}]
   if {$inst eq $tag0 || $inst eq $presence} {
     set x [expr {$x + $channel}]

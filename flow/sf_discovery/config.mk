@@ -41,7 +41,18 @@ export PLACE_DENSITY = 0.66
 
 # CLOCK TREE
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/wire_rc.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_sram_off.tcl
+export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 20 -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# The root pads aim at the plan's 240 ps plus what placement estimates read over the routed tree here
+# (under 2 ps).
+export CLOCK_TREE_AIM = 240
+# Hold is repaired at both corners with 15 ps in hand, which covers the 4 to 6 ps that flat timing adds
+# inside a partition.
+export HOLD_SLACK_MARGIN = 15
+
+# GLOBAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/global_route.tcl

@@ -39,3 +39,29 @@ export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW)/layer_rc.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place_report.tcl
+
+# CLOCK TREE
+# Our own trunk feeds the five partition taps, and the tree builder clocks only the top's flops.
+export LAYER_PARASITICS_FILE = $(SLICE_ROOT)/flow/common/wire_rc.tcl
+export PRE_CTS_TCL = $(SLICE_FLOW)/clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING_UM = 40
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export POST_CTS_TCL = $(SLICE_FLOW)/clock_balance.tcl
+export CONSTRAINTS_DIR = $(SLICE_ROOT)/constraints
+export CLOCK_TOP_PS = 500
+export CLOCK_PAD_TOLERANCE_PS = 4
+export CLOCK_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CLOCK_TRIM_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export FASTROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
+
+# FINAL
+# The partitions' own routed GDS are merged into the top's.
+BANK_GDS ?= $(SLICE_ROOT)/build/sf_bank/orfs/results/asap7/sf_bank/base/6_final.gds
+DISCOVERY_GDS ?= $(SLICE_ROOT)/build/sf_discovery/orfs/results/asap7/sf_discovery/base/6_final.gds
+export ADDITIONAL_GDS = $(BANK_GDS) $(DISCOVERY_GDS)

@@ -16,27 +16,56 @@ proc instances_of { master_name } {
   return [lsort -dictionary $found]
 }
 
+proc gcd { a b } {
+  while { $b != 0 } {
+    lassign [list $b [expr { $a % $b }]] a b
+  }
+  return $a
+}
+
 proc place_partition { name x y orientation } {
   place_macro -macro_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -orientation $orientation -exact
 }
 
+# Bank i is u_bank<i>, or the generate loop's g_bank[i].u_bank (escaped in the database) in an older netlist.
+proc bank_instance { index } {
+  set found {}
+  foreach name [instances_of sf_bank] {
+    if { $name == "u_bank$index" || [regexp "^g_bank\\\\?\\\[$index\\\\?\\\]\\.u_bank\$" $name] } {
+      lappend found $name
+    }
+  }
+  if { [llength $found] != 1 } {
+    error "partitions: bank $index matches [llength $found] sf_bank instances"
+  }
+  return [lindex $found 0]
+}
+
 # BANKS
 # u_bank0 and u_bank1 climb the left arm with their pins facing down. u_bank2 and u_bank3
 # run along the bottom arm, mirrored so that their pins face the notch channel.
-set banks [instances_of sf_bank]
-if { [llength $banks] != 4 } {
-  error "partitions: expected four sf_bank instances, found [llength $banks]"
+if { [llength [instances_of sf_bank]] != 4 } {
+  error "partitions: expected four sf_bank instances, found [llength [instances_of sf_bank]]"
 }
+set banks [lmap index {0 1 2 3} { bank_instance $index }]
 set bank_master [[ord::get_db] findMaster sf_bank]
 set bank_width [$bank_master getWidth]
 set bank_height [$bank_master getHeight]
 set top_row [expr { ([$die yMax] - $bank_height) / $grid * $grid }]
-set right_site [expr { ([$die xMax] - $bank_width) / $grid * $grid }]
+
+# The bank pins are on M5 at the partition's own track offset, so a bank's x must also be a whole number of
+# top M5 pitches. With the 0.054 um site that makes a 0.432 um step along the bottom arm.
+set m5_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+set m5_pitch [expr { [lindex $m5_tracks 1] - [lindex $m5_tracks 0] }]
+set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+set step [expr { $m5_pitch * $site_width / [gcd $m5_pitch $site_width] }]
+set left_site [expr { ($corner_x + $step - 1) / $step * $step }]
+set right_site [expr { ([$die xMax] - $bank_width) / $step * $step }]
 
 place_partition [lindex $banks 0] 0 $corner_y R0
 place_partition [lindex $banks 1] 0 $top_row R0
-place_partition [lindex $banks 2] $corner_x 0 MX
+place_partition [lindex $banks 2] $left_site 0 MX
 place_partition [lindex $banks 3] $right_site 0 MX
 
 # DISCOVERY
@@ -96,19 +125,3 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orientation HORIZONTAL $sites [$site getWidth]
   }
 }
-
-# TOP LOGIC
-# The top's own cells are fenced into the elbow, by the clock pin and the LLC ports. Buffers added
-# later stay free to use the channels. The fence is one box because global placement keeps a group
-# within the bounding box of its region.
-set region [odb::dbRegion_create $block top_logic]
-odb::dbBox_create $region 0 0 $corner_x $corner_y
-set group [odb::dbGroup_create $region top_logic]
-set members 0
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "partitions: $members top cells fenced to the elbow"

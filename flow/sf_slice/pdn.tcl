@@ -6,15 +6,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # M5 and M6 straps feed the top's rows. M7 crosses every partition, and M8 and M9 carry the
-# bump current down to it.
+# bump current down to it. Straps of 1.6 um on M8 and M9 need 1.0 um to their neighbour. The first M5
+# pair stands 2 um in, clear of the snoop pins' line ends on the left edge.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
