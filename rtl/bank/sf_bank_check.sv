@@ -123,7 +123,7 @@ module sf_bank_check
 
     // WAY STATE
     assign way_live[w] = way_presence[w] != '0;
-    assign way_single[w] = $onehot(way_presence[w]);
+    assign way_single[w] = way_presence[w] != '0 && (way_presence[w] & (way_presence[w] - 1'b1)) == '0;
   end
 
   // STASH WORD

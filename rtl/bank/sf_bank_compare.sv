@@ -178,10 +178,10 @@ module sf_bank_compare
     assign memory_hit[w] = chk_way_live[w] && chk_way_code[w][TAG_BITS-1:0] == chk_tag;
     assign one_live[w] = upd_way_presence[w] != '0;
     assign one_hit[w] = one_live[w] && upd_way_code[w][TAG_BITS-1:0] == chk_tag;
-    assign one_single[w] = $onehot(upd_way_presence[w]);
+    assign one_single[w] = upd_way_presence[w] != '0 && (upd_way_presence[w] & (upd_way_presence[w] - 1'b1)) == '0;
     assign two_live[w] = cpy_way_presence[w] != '0;
     assign two_hit[w] = two_live[w] && cpy_way_code[w][TAG_BITS-1:0] == chk_tag;
-    assign two_single[w] = $onehot(cpy_way_presence[w]);
+    assign two_single[w] = cpy_way_presence[w] != '0 && (cpy_way_presence[w] & (cpy_way_presence[w] - 1'b1)) == '0;
   end
 
   always_comb begin
