@@ -9,6 +9,7 @@ include tools/flow.mk
 include tools/flow_top.mk
 include tools/checks.mk
 include tools/equivalence.mk
+include tools/ci.mk
 include mk/model.mk
 
 # LINT
