@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work by working concrete cases through it and recomputing its budgets, and every fault below was shown with its failing case and fixed in the plan. Rows S1 to S5 come from the same review of the architecture after those fixes.
+The plan was reviewed against the requirements before any design work by working concrete cases through it and recomputing its budgets, and every fault below was shown with its failing case and fixed in the plan. Rows S1 to S5 come from the second review of the architecture after those fixes. Rows M1 and M2 come from the protocol models (protocol models document, sections Findings and Decisions taken in the models).
 
 .. list-table::
    :header-rows: 1
@@ -17,27 +17,27 @@ The plan was reviewed against the requirements before any design work by working
      - A read_shared evicts a victim V held by clusters 3 and 4 and sends a back-invalidation while ``snoop_ready`` is low. Four cycles later a read_unique of V finds no tracker, misses with counter 0 and allocates V owned by cluster 2, while 3 and 4 still hold it.
      - high
      - A back-invalidation holds a tracker on its line until every target answers. A later lookup of the line is not held, so it keeps the 9-cycle bound, and counts the unanswered targets as present in its response and in any entry it allocates. A victim still in the forwarding window is handled the same way.
-     - protocol model: messages, and bench run back_invalidate_stall
+     - protocol model: messages, and bench run collisions
    * - R2
      - A reinstall writes at cycle 105 and its tracker closes at 107. A request to the same line steered at 104 matches at 105, is cancelled at 108 and parks at 110 on a closed tracker, so it is never answered. A reinstall could also match its own tracker.
      - high
-     - A tracker's own reinstall and replays never match it. A tracker keeps matching for 6 cycles after its reinstall's update, and a park that reaches a closed tracker replays at once.
-     - protocol model: pipeline, and bench run reinstall_window
+     - A tracker's own reinstall and replays never match it. A tracker matches until it closes, no sooner than 6 cycles after its last reinstall or replay notice, and a park that reaches a closed tracker opens one and replays at once.
+     - protocol model: pipeline, and bench run discovery (requests streaming behind a reinstall)
    * - R3
      - With ``snoop_ready`` low the snoop queue fills and acceptance stops, but a completing discovery's reinstall takes the idle slot, evicts a shared victim and finds no snoop entry, so the back-invalidation is lost. Replays can also take one hold entry twice.
      - high
-     - Reinstalls and replays pass the same tracker, hold and snoop credit check as new requests and count as in flight. The 16-cycle replay rule applies only once their credit exists.
-     - bench runs credits and back_invalidate_stall
+     - Reinstalls and replays pass the same tracker and hold credit check as new requests and count as in flight. Every tracker owns its snoop slot, so no snoop credit is needed. The 16-cycle replay rule counts only cycles with credit.
+     - bench runs credits and back_invalidation
    * - R4
      - A silently dropped line is later evicted by its cluster. The evict misses, the counter stays up, and sets drift to 7 so that every miss discovers.
      - medium
      - None. Counting down on an evict miss is unsafe, because an evict that crosses a back-invalidation of its own line also misses and a dropped line would be left uncovered. The drift costs discoveries, never coherence, and saturations are counted.
-     - protocol model: messages, and bench run back_invalidate_stall
+     - protocol model: messages, and bench run back_invalidation (an evict crossing a back-invalidation of its line)
    * - R5
      - Way 3 holds L for clusters 2 and 9 and takes a double-bit tag error. A read_unique of L from cluster 4 misses with counter 0 and reallocates way 3 to L owned by 4, while 2 and 9 keep L. At counter 7, saturating covers nothing new.
      - high
      - A lookup that meets an uncorrectable error never allocates and becomes a discovery. A sticky lost bit per set makes every later miss in the set discover until reset.
-     - bench run ecc_injection
+     - bench run ecc
    * - R6
      - ``req_ready`` is a scan flop without a clear. ``rst_n`` falls mid-cycle with ``req_valid`` high, the handshake completes at the next edge and the synchronous reset then drops the request. ``reg_ack`` has the same window.
      - high
@@ -47,7 +47,7 @@ The plan was reviewed against the requirements before any design work by working
      - A reset in mid-traffic empties the filter while clusters still hold lines, and a read_unique right after the sweep allocates without snooping. Answers from before the reset count towards a new discovery that reuses the tracker.
      - medium
      - ``rst_n`` resets the whole coherence domain (clusters and mesh stop) with the slice, and the testbench's cluster model resets with it. Answers echo the tracker number and the bank and set bits, and stale ones are dropped.
-     - bench run reset_mid_traffic
+     - bench run reset_traffic
    * - R8
      - The kit's models of fakeram_256x128 and fakeram7_256x32 OR a write into the row and read X when idle, so the reset sweep cannot clear power-up X and a four-state run fails.
      - medium
@@ -76,25 +76,35 @@ The plan was reviewed against the requirements before any design work by working
    * - S1
      - Every tracker holds a discovery and new requests took the last free entries. Each discovery's reinstall needs a tracker for its victim's back-invalidation, so none can proceed and the table never drains.
      - high
-     - New requests leave one tracker, one hold entry and one snoop entry free beyond the lookups in flight, and only one reinstall or replay is in flight at a time.
-     - bench run credits, and protocol model: pipeline
+     - Fixed. New requests leave one tracker and one hold entry free beyond the lookups in flight, only one reinstall or replay is in flight at a time, and every tracker owns its snoop slot.
+     - bench run credits (23 trackers busy, a discovery accepted, every reinstall completes, a hold list filled), and protocol model: messages (liveness)
    * - S2
      - A lookup four cycles after an eviction to the same bank reads the written row, but the back-invalidation notice has not reached the discovery partition, so the match returns no pending targets and the lookup allocates the victim line without them.
      - high
-     - The bank keeps each back-invalidated line with its targets in a notice window for 8 cycles after its update, and compare counts them as pending.
-     - bench run collisions, and protocol model: pipeline
+     - Fixed by the bank notice window. The bank keeps each back-invalidated line with its targets for 8 cycles after its write, and compare counts them as pending.
+     - bench run collisions (a shared victim's line requested 1 to 8 cycles later with ``snoop_ready`` low), and protocol model: pipeline (its variant without the window fails on ownership)
    * - S3
      - A read_shared of X discovers. Within five cycles a reinstall in the same set counts the stash counter down to 0, and then a read_unique of X gets no match, misses with counter 0 and allocates X owned. That entry is dropped silently, so the discovery's reinstall finds X absent and allocates it from answers that predate the read_unique.
      - high
-     - The bank notice window also keeps lines that turned into a discovery, and younger lookups of such a line are parked. The discovery partition matches parks by line.
-     - bench runs discovery and reinstall_window, and protocol model: pipeline
+     - Fixed. The bank notice window also keeps lines that turned into a discovery, and new requests of such a line are parked. The discovery partition matches parks by line.
+     - bench run discovery (the read_unique is parked)
    * - S4
      - A single upset in a set's stash counter turns a nonzero count to zero, and the next miss allocates a line that a cluster still holds after a silent drop.
      - medium
-     - SEC-DED over the stash word {lost, counter}. An uncorrectable stash word reads as lost.
-     - bench run ecc_injection
+     - Fixed by SEC-DED over the stash word {lost, counter}. An uncorrectable stash word reads as lost.
+     - bench run ecc
    * - S5
      - A query that meets an uncorrectable tag error must invalidate the way and set the lost bit, but lookups that write nothing had no write slot, so its write falls on another lookup's read.
      - high
-     - Every lookup reserves its write slot three cycles after its read and writes its rows back, changed or not.
-     - bench run ecc_injection, and protocol model: pipeline
+     - Fixed. Every lookup reserves its write slot three cycles after its read and writes its rows back, changed or not.
+     - bench run ecc (another lookup 3 cycles later, to the same set and to another set)
+   * - M1
+     - A tracker stops matching 6 cycles after its reinstall while a request is still held on it. The line leaves the set, a newer request misses and discovers, and its notice is parked on the same tracker. The held request's replay then meets that notice in the bank window and is parked again behind the newer request, which replays first.
+     - high
+     - Fixed. A tracker matches its line until it closes, and closes no sooner than 6 cycles after its last reinstall or replay notice, so a newer request parks behind the held ones. The bank window never parks a reinstall or replay. Held requests replay in arrival order.
+     - protocol model: messages (replay order), and bench run discovery (held requests replay in arrival order)
+   * - M2
+     - A discovery broadcast overtakes an earlier back-invalidation of the same line on its way to a cluster. The cluster answers held for a copy that is about to go, the reinstall counts the stash counter down, and a line dropped silently elsewhere in the set loses its cover.
+     - high
+     - Requirement on the mesh stop and the clusters. Snoop messages are delivered to each cluster, and answered by it, in the order the slice sent them (interface document, section Snoop messages and answers).
+     - integration requirement (integration notes, section Mesh stop). The message model and the testbench's mesh stop deliver in this order.

@@ -2,7 +2,7 @@
 Kinloss-SF slice interface
 ==========================
 
-The slice has four data ports and a register port, all on the one clock ``clk``. Every transfer happens at a rising edge of ``clk``. The effect of each op on the filter's entries is given in the plan, section Function. This document gives what is seen at the ports and registers, and the outcome wherever two requests meet on one line, set, bank slot or tracker.
+The slice has four data ports and a register port, all on the one clock ``clk``. Every transfer happens at a rising edge of ``clk``. The effect of each op on the filter's entries is given in the plan, section Function. Below are what is seen at the ports and registers, and the outcome wherever two requests meet on one line, set, bank slot or tracker.
 
 
 Ports
@@ -167,13 +167,13 @@ The ops mean the following:
      - An entry for the line was present. After a discovery, a cluster answered that it held the line.
    * - 36
      - owned
-     - The line is owned by one of the holders. After a discovery, a cluster answered owned.
+     - The line is owned by one of the holders, so the owner is never the requester itself. After a discovery, a cluster other than the requester answered owned. It is 0 for evict.
    * - 37
      - discovered
-     - the request met a discovery (its own, or one it was parked behind) and has no latency bound
+     - The response comes from a reinstall or a replay. The request met a discovery (its own, or one it was parked behind) and has no latency bound.
    * - 38
      - error
-     - the lookup that produced this response met an uncorrectable tag error, or the op is reserved
+     - The lookup that produced this response met an uncorrectable tag error, or the op is reserved. A reserved op is otherwise answered as a query.
    * - 47:39
      - reserved
      - zero
@@ -185,13 +185,15 @@ If a request is accepted at edge t and meets no discovery in flight, its respons
 
 For each line, the filter behaves as if the lookups took effect one at a time, in the order in which their responses leave. A request that is parked or discovers takes effect when its replay or reinstall is answered. The testbench can therefore check every response against a model that applies the requests in response order, with the holders that the clusters report in their answers.
 
-``req_ready`` is low during reset and the sweep after it, while any credit is short, and for single cycles in which the steering makes room for a held request, a reinstall or a replay. With requests spread round-robin over the four banks (``req_data`` bits 6:5 counting 0, 1, 2, 3), no discovery in flight and ``snoop_ready`` high, ``req_ready`` stays high and one request is accepted every cycle.
+``req_ready`` is low during reset and the sweep after it, while a credit is short, and for single cycles in which the steering makes room for a request that waits for its bank slot, or for a reinstall or replay that has waited 16 cycles. With requests spread round-robin over the four banks (``req_data`` bits 6:5 counting 0, 1, 2, 3), at most 10 trackers busy and at most 18 requests held, ``req_ready`` stays high and one request is accepted every cycle. The credit rules are given in the plan, section Credits.
 
 
 Snoop messages and answers
 ==========================
 
 A snoop message transfers at an edge where ``snoop_valid`` and ``snoop_ready`` are both high. Once ``snoop_valid`` is high, the slice holds it and ``snoop_data`` steady until the transfer. Messages leave in the order in which their notices reached the discovery partition.
+
+The mesh stop must deliver the messages to each cluster, and each cluster must answer them, in the order in which the slice sent them. The stash counter relies on it. If a discovery of a line were answered "held" ahead of an earlier back-invalidation of the same line, the reinstall would count the counter down for a copy that is about to go, and a line dropped silently elsewhere in the set would lose its cover.
 
 .. list-table:: ``snoop_data``
    :header-rows: 1
@@ -211,7 +213,7 @@ A snoop message transfers at an edge where ``snoop_valid`` and ``snoop_ready`` a
      - 0 discovery broadcast (does the cluster hold the line), 1 back-invalidation (drop it)
    * - 61:57
      - tracker
-     - tracker number, 0 to 23, echoed in the answers
+     - tracker number, 0 to ``TRACKER_ENTRIES`` - 1 (0 to 23), echoed in the answers
    * - 63:62
      - reserved
      - zero
@@ -255,7 +257,7 @@ Register port
 
 The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack``. ``reg_ack`` is high for one cycle, at most 8 cycles after ``reg_req`` rises, and ``reg_rdata`` is valid in that cycle for a read. After ``reg_ack`` the master drops ``reg_req`` for at least one cycle. Every access is acknowledged.
 
-``reg_addr[11:8]`` selects the unit and ``reg_addr[7:0]`` the register in it. Unit 0 is the top, units 1 to 4 are banks 0 to 3, and unit 5 is discovery. Other units, and unused offsets within a unit, read 0 and ignore writes. Writes to read-only registers are ignored. Counters reset to 0 and saturate at 0xFFFF_FFFF, except REQUESTS, which wraps.
+``reg_addr[11:8]`` selects the unit and ``reg_addr[7:0]`` the register in it. Unit 0 is the top, units 1 to 4 are banks 0 to 3, and unit 5 is discovery. Other units, and unused offsets within a unit, read 0 and ignore writes. Writes to read-only registers are ignored. Every counter resets to 0 and saturates at 0xFFFF_FFFF.
 
 .. list-table:: Top (unit 0)
    :header-rows: 1
@@ -276,7 +278,7 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
    * - 0x08
      - STATUS
      - RO
-     - bit 0 init_done (every bank has finished its sweep), bits 15:8 requests accepted and not yet answered
+     - Bit 0 init_done (every bank has finished its sweep). Bits 13:8 are the lookups in flight as counted for the credits (plan, section Credits).
    * - 0x0C
      - REQUESTS
      - RO
@@ -325,7 +327,9 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
    * - 0x1C
      - LOST_SETS
      - RO
-     - lookups that found a set's lost bit clear and set it, and lookups that found its stash word uncorrectable
+     - lookups that read a set's lost bit clear and set it, after an uncorrectable tag or stash-word error
+
+The error counters and LOST_SETS count only rows read from the SRAM. A lookup that takes a forwarded row counts nothing.
 
 .. list-table:: Discovery (unit 5)
    :header-rows: 1
@@ -350,7 +354,7 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
    * - 0x0C
      - BUSY
      - RO
-     - bits 4:0 busy trackers, bits 13:8 held requests
+     - bits 4:0 busy trackers, bits 13:8 held requests (a request leaves the hold list when the top takes its replay)
    * - 0x10
      - CANCELLED_REINSTALLS
      - RO
@@ -369,17 +373,17 @@ Where requests meet
 Two requests to one line in flight
 ----------------------------------
 
-A lookup dispatched one or two cycles behind an older lookup of the same set takes the older lookup's rows by forwarding, and a lookup four or more behind reads them from the SRAM. Either way the younger request sees the older one's effect. For example, with line X absent and its set's counter at 0, a read_unique from cluster 1 and a read_shared from cluster 2, accepted in consecutive cycles, are answered in that order. The first gets hit 0 and holders 0. The second gets hit 1, holders {1} and owned 1, and the entry ends as {1, 2}, not owned.
+A lookup issued one or two cycles behind an older lookup of the same set takes the older lookup's rows by forwarding, and a lookup four or more behind reads them from the SRAM. Either way the younger request sees the older one's effect. For example, with line X absent and its set's counter at 0, a read_unique from cluster 1 and a read_shared from cluster 2, accepted in consecutive cycles, are answered in that order. The first gets hit 0 and holders 0. The second gets hit 1, holders {1} and owned 1, and the entry ends as {1, 2}, not owned.
 
 A request to a line under discovery
 -----------------------------------
 
-A request to a line under discovery is parked on the discovery's tracker and gets no response then. This holds from the moment the discovering lookup is dispatched, including requests dispatched right behind it. After the reinstall's response, the parked requests replay one at a time, in the order in which they were accepted, and each response has ``discovered`` = 1. Each replay sees the entry as the reinstall and the replays before it left it. If a replay misses and needs holders again (for example after an evict in between), it starts a new discovery on the same tracker and the requests behind it stay parked until that discovery's reinstall.
+A request to a line under discovery is parked on the discovery's tracker and gets no response then. This holds from the moment the discovering lookup is issued, including requests issued right behind it. After the reinstall's response, the parked requests replay one at a time, in the order in which they were accepted, and each response has ``discovered`` = 1. Each replay sees the entry as the reinstall and the replays before it left it. If a replay misses and needs holders again (for example after an evict in between), it starts a new discovery on the same tracker and the requests behind it stay parked until that discovery's reinstall.
 
 A request just after a reinstall
 --------------------------------
 
-The tracker keeps matching for 6 cycles after its reinstall's update, which is 4 cycles after the reinstall's response register loads. A request to the line accepted before the reinstall's response leaves is parked. One accepted in the 4 cycles after may be parked or not. If parked, it replays after the reinstall (at once, if its park reaches the tracker after it closed) and is answered with ``discovered`` = 1. If not, it is answered as an ordinary request within the bound. In both cases its response reflects the reinstalled entry. Requests accepted later are ordinary requests and may be answered before older parked requests of the same line.
+The reinstall's tracker matches its line until it closes, at least 6 cycles after the notice of its last reinstall or replay reached the discovery partition (plan, section Discovery). Counted at the pins, every request to the line accepted up to 4 cycles after the response of the tracker's last reinstall or replay is parked, and later ones may be parked too. A parked request replays behind every request held before it and is answered with ``discovered`` = 1. A park that reaches the discovery partition after the tracker has closed opens a tracker of its own and replays at once. A request that is not parked is answered as an ordinary request within the bound, and it can leave before such a late park's replay. Every response reflects the reinstalled entry.
 
 An overtaken reinstall
 ----------------------
@@ -399,12 +403,12 @@ Two lookups of different lines in one set see each other's effect in the order o
 One bank slot
 -------------
 
-Every lookup reads its set and writes it back three cycles later, so no lookup is dispatched to a bank whose read would fall on another lookup's write slot. A request whose slot is taken waits one cycle at the steering, and its response loads at t + 9. No request waits longer, because the steering lowers ``req_ready`` in advance when the next request might. Reinstalls and replays take slots too. New requests come first, but a reinstall or replay that has waited 16 cycles takes the next slot, and ``req_ready`` is lowered for it in advance.
+Every lookup reads its set and writes it back three cycles later, so no lookup is issued to a bank whose read would fall on another lookup's write slot. A request whose slot is taken waits one cycle at the steering, and its response loads at t + 9. No request waits longer, because the steering lowers ``req_ready`` in advance when the next request might. Reinstalls and replays take slots too. New requests come first, but a reinstall or replay that has waited 16 cycles with its credits available takes the next slot, and ``req_ready`` is lowered for it in advance.
 
 Credits
 -------
 
-A new request is accepted only while the trackers (``TRACKER_ENTRIES``, 24 planned), the hold entries (32) and the snoop queue (16) each have at least two free entries beyond the lookups in flight. When any of them runs short, ``req_ready`` stays low until entries free. The last entry of each is kept for reinstalls and replays, so discoveries and back-invalidations always complete once the mesh answers. With ``snoop_ready`` held low the snoop queue fills and acceptance stops. No response with ``discovered`` = 0 is delayed by this, and every accepted request is answered once ``snoop_ready`` returns.
+A new request is accepted only while the trackers (24) and the hold entries (32) each have at least two free entries beyond the lookups in flight, counted as given in the plan, section Credits. When either runs short, ``req_ready`` stays low until entries free. The last entry of each is kept for reinstalls and replays, so discoveries and back-invalidations always complete once the mesh answers. With ``snoop_ready`` held low the trackers stay busy and acceptance stops. No response with ``discovered`` = 0 is delayed by this, and every accepted request is answered once ``snoop_ready`` returns.
 
 Answers that match no tracker
 -----------------------------
@@ -426,13 +430,13 @@ A write to a bank's INJECT register arms one fault. It is applied to the next ro
    * - one tag bit
      - Responses are unchanged. CORRECTED counts it, LAST_ERROR records set and way, and the row is written back corrected.
    * - two tag bits
-     - The way is invalidated and the set's lost bit set. UNCORRECTABLE and LOST_SETS count it, and LAST_ERROR records it with bit 12. The lookup discovers if it is a read_shared or read_unique, and is otherwise answered with hit 0 and error 1.
+     - The way is invalidated and the set's lost bit set. UNCORRECTABLE and LOST_SETS count it, and LAST_ERROR records it with bit 12. A read_shared or read_unique discovers, and another op is answered with hit 0 and error 1. A reinstall completes as usual with error 1.
    * - one presence bit
      - The way's presence reads as all 16 clusters and is written back so. PARITY counts it.
    * - one meta bit (counter bit 0)
      - Corrected, and counted in META_ERRORS.
    * - two meta bits (counter bits 0 and 1)
-     - The set reads as lost with counter 7 and is written back so. META_ERRORS and LOST_SETS count it, and every later miss in the set that needs holders discovers.
+     - The set reads as lost, with the counter bits as read (both flipped), and is written back with the lost bit set and new check bits. META_ERRORS and LOST_SETS count it, and every later miss in the set that needs holders discovers.
 
 The lost bit of a set stays set until reset. An error in a way that is not valid is handled and counted the same way as in a valid one.
 

@@ -6,7 +6,7 @@ Kinloss-SF is one slice of the snoop filter of a 64-core server processor. The c
 
 The hierarchy above the filter is non-inclusive, and clusters drop clean lines without telling anyone (*Why non-inclusive/non-exclusive caches*, section "Silent eviction of clean data"). The filter may therefore drop an entry too, as long as it remembers that it did. A set that has lost track of a line sends a discovery broadcast on its next miss and reinstalls the entry from the answers. An entry that cannot be dropped safely is removed with a back-invalidation.
 
-The slice is built in ASAP7 for a 943 ps clock (1.06 GHz). It consists of four copies of a bank partition, one discovery partition and the top that joins them. Ports, fields, registers and the outcome of colliding requests are specified in the interface document. This document covers the function, the pipeline and the physical plan.
+The slice is built in ASAP7 for a 943 ps clock (1.06 GHz). It consists of four copies of a bank partition, one discovery partition and the top that joins them. Ports, fields, registers and the outcome of colliding requests are specified in the interface document.
 
 
 Levels
@@ -14,28 +14,38 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 36 14 12
+   :widths: 14 14 36 12 12 12
 
    * - Level and module
      - Instances
      - Contents
-     - Estimate
+     - Cells (registers), synthesis
+     - Cells, placed
      - Layers
    * - ``sf_slice``
      - top
      - ingress queue, steering and slot calendar, credits, notice and response merge, register port, reset synchronizer
-     - 13,000 own cells
+     - 2,416 (743) own
+     - 8,513 own
      - M1 to M7
    * - ``sf_bank``
      - ``u_bank0`` to ``u_bank3``
      - 8 ways by 256 sets in four SRAMs, lookup pipeline, same-set forwarding, notice window
-     - 19,000 cells
+     - 10,928 (2,263)
+     - 13,631
      - M1 to M6
    * - ``sf_discovery``
      - ``u_discovery``
      - trackers, hold list, snoop queue, match, replay
-     - 19,000 cells at 24 trackers
+     - 16,584 (4,340)
+     - 20,379
      - M1 to M5
+
+Placed counts are taken after the clock tree and repair. The slice holds 4 x 13,631 + 20,379 + 8,513 = 83,416 placed cells, about 83,000, from about 30,000 unique synthesized cells.
+
+The requirements estimated 19,000 cells for a bank, 19,000 for discovery and 13,000 for the top's own logic, 51,000 unique and 108,000 placed. Those estimates were high. The function is as planned, and the design was neither padded nor cut to meet them.
+
+``TRACKER_ENTRIES`` is 24, the largest value allowed and the one nearest the discovery estimate. Trial runs gave 14,236 cells at 20 trackers and 11,964 at 16.
 
 M8 and M9 carry power only. The slice has one clock (``core_clk`` on port ``clk``) and two modes, ``func`` at 943 ps and ``shift`` at 10 ns.
 
@@ -56,9 +66,9 @@ A bank holds 256 sets of 8 ways. A way is valid when its presence vector is nonz
 Lookups
 -------
 
-Every pass through a bank is a lookup. A lookup comes from a new request, from a reinstall (a discovery's answers are in) or from a replay (a held request is retried). All three take the same pipeline, bank slots and credits. The ops are read_shared, read_unique, evict and query, coded in the request word as given in the interface document.
+Every pass through a bank is a lookup. A lookup comes from a new request, from a reinstall (a discovery's answers are in) or from a replay (a held request is retried). All three take the same pipeline and bank slots. The ops are read_shared, read_unique, evict and query, coded in the request word as given in the interface document.
 
-Before its op is applied, a lookup forms the presence it will act on. This is the entry's presence vector (all 16 clusters if the way has a presence parity error), plus the unanswered targets of any back-invalidation of the line that is still pending. The holders reported in the response are this presence less the requester. The owned bit of the response is set when the entry is owned by a cluster other than the requester.
+Before its op is applied, a lookup forms the presence it will act on. This is the entry's presence vector (all 16 clusters if the way has a presence parity error), plus the unanswered targets of any back-invalidation of the line that is still pending. The holders reported in the response are this presence less the requester. The owned bit of the response says that one of these holders owns the line, so it is never set for the requester's own mark. After a discovery it says that a cluster other than the requester answered owned.
 
 .. list-table:: Effect of each op on the entry
    :header-rows: 1
@@ -69,15 +79,15 @@ Before its op is applied, a lookup forms the presence it will act on. This is th
      - Miss, counter zero and lost bit clear
      - Miss, counter nonzero or lost bit set
    * - read_shared
-     - requester added to presence, owned cleared unless the requester is the owner
+     - requester and pending targets added to presence, owned cleared
      - allocate, presence = requester plus pending targets, not owned
      - no allocation, the lookup becomes a discovery
    * - read_unique
      - presence = requester, owned (the LLC invalidates every holder listed)
-     - allocate, presence = requester, owned
+     - allocate, presence = requester, owned (pending targets are listed as holders only)
      - no allocation, the lookup becomes a discovery
    * - evict
-     - Requester's bit cleared, with the owned bit if it was the owner. The way is invalid once presence is zero. Holders are reported as 0.
+     - Requester's bit cleared. The owned mark stays while other clusters remain, because an evict that crossed a read_unique comes from a cluster that no longer holds the line. The way is invalid once presence is zero. Holders and owned are reported as 0.
      - no change, never discovers
      - no change, never discovers
    * - query
@@ -85,9 +95,11 @@ Before its op is applied, a lookup forms the presence it will act on. This is th
      - no change, never discovers
      - no change, never discovers
 
-A reserved op (codes 4 to 7) is answered as a query with the error bit set, and changes nothing, not even the pseudo-LRU tree.
+Adding the pending targets on a read_shared hit is conservative. The targets may already have dropped their copies, and the entry then names a few clusters too many until they evict or are invalidated.
 
-The pseudo-LRU tree is touched on every hit (query and evict included) and on every allocation. The stash counter never counts down on an evict that misses. Such an evict may be crossing a back-invalidation of its own line, and counting down would then leave a dropped line elsewhere in the set uncovered. Counters can therefore stay high after clusters silently evict lines that we dropped. This costs discoveries but never coherence, and saturations are counted in the register map.
+A reserved op (codes 4 to 7) behaves exactly as a query, including the pseudo-LRU touch on a hit, and sets the error bit of its response.
+
+The pseudo-LRU tree is touched on every hit (query, evict and reserved ops included) and on every allocation. The stash counter never counts down on an evict that misses. Such an evict may be crossing a back-invalidation of its own line, and counting down would then leave a dropped line elsewhere in the set uncovered. Counters can therefore stay high after clusters silently evict lines that we dropped. This costs discoveries but never coherence, and saturations are counted in the register map.
 
 Victims, drops and back-invalidations
 -------------------------------------
@@ -97,7 +109,7 @@ An allocation takes the lowest-numbered invalid way. If every way is valid it ta
 * A victim held by exactly one cluster, in a set whose counter is below 7, is dropped silently and the counter counts up.
 * A victim held by more than one cluster, or any victim while the counter is 7, is removed with a back-invalidation to its holders. A single holder refused at counter 7 is counted as a saturation.
 
-A back-invalidation holds a tracker on the victim's line until every target has answered. A later lookup of that line is not held, because it has met no discovery and keeps the 9-cycle bound. Its match returns the targets that have not answered yet, and the lookup counts them as present as described under Lookups. A read_shared therefore keeps them in the entry it allocates, and a read_unique lists them as holders for the LLC to invalidate.
+A back-invalidation holds a tracker on the victim's line until every target has answered. A later lookup of that line is not held, because it has met no discovery and keeps the 9-cycle bound. Its match returns the targets that have not answered yet, and the lookup counts them as present as described under Lookups.
 
 The pseudo-LRU tree has 7 bits for 8 ways (*CPU-缓存的基础知识与设计策略*, section "LRU/Pseudo-LRU"). Bit 0 is the root and selects ways 0 to 3 when 0 and ways 4 to 7 when 1. Bits 1 and 2 split those halves into pairs, bit 1 for ways 0 to 3 and bit 2 for ways 4 to 7, 0 selecting the lower pair. Bits 3 to 6 pick the lower (0) or upper (1) way of pairs (0,1), (2,3), (4,5) and (6,7). The victim is found by following the bits from the root. Touching way w sets every bit on its path to point away from w. After reset the tree is zero and points at way 0.
 
@@ -110,20 +122,22 @@ The reinstall then passes through the bank as a lookup of its own:
 
 * If the line is already present, a newer request has overtaken the reinstall. The reinstall is cancelled, the discovered holders are discarded and the original request is answered as a hit on the present entry, with its op applied.
 * Otherwise the reinstall allocates (with the victim rules above). Presence is the discovered holders merged with the request's own effect, and the counter counts down by one if any cluster answered that it held the line (never below zero). If no cluster held the line, the new entry holds the requester alone, as after a miss in a set whose counter is zero.
-* Either way the response is the original request's, marked as discovered, and the tracker is told that the reinstall is done.
+* Either way the response is the original request's, with ``discovered`` set, and the tracker is told that the reinstall is done or cancelled.
 
 There is at most one discovery per line. A lookup whose line is under discovery is cancelled at compare and parked on that discovery's tracker. It learns this from the discovery partition's match, from the bank's own notice window, or (for two lookups that both start a discovery of one line) from the discovery partition when the second discover notice arrives. A parked lookup writes nothing but its corrected rows and sends no response. A tracker's own reinstall and its replays never match it, because the steering bus carries the source and tracker number of every lookup.
 
-A tracker matches while its discovery is in flight and for 6 cycles after its reinstall's update, so that every lookup steered before that update has passed compare. Held requests replay one at a time, in the order they arrived, after the reinstall. A park that reaches a tracker which has already closed is replayed at once.
+A tracker matches its line from the time it opens until it closes. It closes once its hold list is empty, no reinstall or replay of it is in flight, and at least 6 cycles have passed since the notice of its last reinstall or replay reached the discovery partition. Held requests replay one at a time, in the order they arrived, after the reinstall's 6 cycles. A newer request to the line that is steered while the tracker is open parks behind them, so no request overtakes an older held one. The protocol models document (section Findings) shows the trace that this rule closes. A tracker that stopped matching 6 cycles after its reinstall let a new request discover the line again and be parked ahead of a request still held.
 
-A replay that misses and needs a discovery reuses the tracker it was parked on while that tracker is still open for its line, which it is while its hold list is not empty. The tracker then discovers again and matches again, and its remaining held requests wait for that second reinstall. A replay whose tracker has closed takes a new tracker like any lookup.
+The match is taken at steering and the park notice reaches the discovery partition 6 cycles later, so a park can arrive after its tracker has closed. A park notice that finds no open tracker for its line opens a tracker with the request held, and the request replays at once. That tracker then matches and closes like any other. A request to the line steered between the close and the opening of the new tracker is not parked, and it is answered before the late park's replay.
+
+A replay that misses and needs a discovery restarts the tracker it was parked on. The tracker is still open, since it cannot close while its replay is in flight. It broadcasts again, and its remaining held requests wait for the second reinstall. Every replay response has ``discovered`` set, because the request met a discovery and has no latency bound.
 
 Errors
 ------
 
-A corrected single-bit tag error is written back corrected by the same lookup and counted. A lookup that meets an uncorrectable tag error in any way of its set invalidates that way (presence cleared, tag word written as zero) and sets the set's lost bit. If its op needs holders it then becomes a discovery. Otherwise it is answered with the error bit set and hit clear.
+A corrected single-bit tag error is written back corrected by the same lookup and counted. A lookup that meets an uncorrectable tag error in any way of its set invalidates that way (presence cleared, tag word written as zero) and sets the set's lost bit. If it is a request or replay whose op needs holders, it then becomes a discovery. A request or replay of another op is answered with the error bit set and hit clear. A reinstall carries fresh answers for its own line, so it completes as usual (hit or allocation) with the error bit set.
 
-A presence parity error makes that way's presence read as all 16 clusters, and the way is written back as 0xFFFF with good parity. An uncorrectable error in the stash word reads as lost bit set and counter 7, and is written back that way. Every lookup writes its rows back, so a corrected error never outlives the lookup that found it.
+A presence parity error makes that way's presence read as all 16 clusters, and the way is written back as 0xFFFF with good parity. An uncorrectable error in the stash word reads as lost bit set, with the counter bits used as read, and the word is written back with the lost bit set and new check bits. Every lookup writes its rows back, so a corrected error never outlives the lookup that found it.
 
 Invariants
 ----------
@@ -133,7 +147,7 @@ Invariants
 * An owned entry has exactly one presence bit, unless a presence parity error has set all 16.
 * A request that meets no discovery in flight is answered at most 9 cycles after acceptance. Requests that are parked or discover have no bound.
 
-These rules are model-checked before the bank and discovery RTL is written, in a model of the messages and a cycle-by-cycle model of the bank pipeline with its forwarding, slot calendar, window and hold. Each counterexample becomes a testbench case.
+These rules were model-checked before the bank and discovery RTL was written, in a model of the messages and a cycle-by-cycle model of the bank pipeline with its forwarding, slot calendar, window and hold (see the protocol models document). Each counterexample became a testbench case.
 
 
 Pipeline
@@ -168,15 +182,15 @@ Edges are counted from acceptance, which is edge 0. Boundary signals between par
    * - 4
      - check
      - bank
-     - Read data, syndromes, parity and the match registered.
+     - Read data, syndromes, parity, the notice window and the match registered.
    * - 5
-     - compare
+     - update register
      - bank
-     - Correction, tag compare, hit way, victim, forwarding, window check, park or discover. Rebuilt rows registered.
+     - Correction, tag compare, hit way, victim, forwarding, window check, park or discover. The rebuilt rows and the result are registered.
    * - 6
-     - update
+     - write and result
      - bank
-     - Rebuilt rows written to all four SRAMs at this edge. Result and notice registered.
+     - Rebuilt rows written to all four SRAMs at this edge. Result and notice registered on ``rs_*``, and the delayed copy for forwarding loaded.
    * - 7
      - merge
      - top
@@ -191,29 +205,30 @@ When the steering holds a lookup for one cycle, every edge from 1 on moves by on
 Slot calendar
 -------------
 
-Every lookup reads its set at its SRAM read edge r and writes all four rebuilt rows at r + 3, whether or not anything changed. A lookup cannot know before compare whether it will write (a query that meets an uncorrectable error must invalidate a way and set the lost bit), so every lookup reserves its write slot. The steering keeps for each bank the dispatch slots of the last three lookups and never dispatches a lookup whose read would fall on a write slot. Two lookups to one bank are therefore never dispatched exactly three cycles apart, and a bank takes at most three lookups in any six cycles. Requests spread round-robin over the four banks visit each bank every fourth cycle and never conflict.
+Every lookup reads its set at its SRAM read edge r and writes all four rebuilt rows at r + 3, whether or not anything changed. A lookup cannot know before compare whether it will write (a query that meets an uncorrectable error must invalidate a way and set the lost bit), so every lookup reserves its write slot. The steering keeps for each bank the issue slots of the last three lookups and never issues a lookup whose read would fall on a write slot. Two lookups to one bank are therefore never issued exactly three cycles apart, and a bank takes at most three lookups in any six cycles. Requests spread round-robin over the four banks visit each bank every fourth cycle and never conflict.
 
-req_ready is registered. The steering lowers it early enough that no accepted request waits more than one cycle for its slot or behind a reinstall or replay. New requests have priority over reinstalls and replays, but a reinstall or replay that has waited 16 cycles with its credits available takes the next slot.
+``req_ready`` is registered. Its flop also reads ``req_valid`` and the bank bits ``req_data[6:5]`` from the pins, so that the steering knows the bank of the request that is being accepted while it decides on the next one. Round-robin traffic is then accepted every cycle, and no accepted request waits more than one cycle for its slot. New requests have priority over reinstalls and replays. A reinstall or replay that has waited 16 cycles with its credits available takes the next free slot, and ``req_ready`` is lowered for it.
 
 Same-set forwarding
 -------------------
 
-A lookup dispatched one or two cycles behind an older lookup to the same bank reads its rows before the older write reaches the SRAM. When both are to the same set, compare uses the older lookup's rebuilt rows instead of the rows read. The rebuilt rows stand in the register that compare loads at edge 5 and that the SRAMs take at edge 6. Compare takes them from that register of the lookup one ahead, or else from a copy of it delayed by one cycle for the lookup two ahead. Forwarded rows are already corrected. A lookup three behind cannot be dispatched, and from four behind the SRAM holds the written row.
+A lookup issued one or two cycles behind an older lookup to the same bank reads its rows before the older write reaches the SRAM. When both are to the same set, compare uses the older lookup's rebuilt rows instead of the rows read. Compare takes them from the update register of the lookup one ahead, or else from the copy loaded one cycle later for the lookup two ahead. Forwarded rows are already corrected. A lookup three behind cannot be issued, and from four behind the SRAM holds the written row.
 
-A lookup one behind compares in the cycle before the older lookup's notice is registered, so the window below does not yet hold it. The lookup takes the older lookup's decision from the forwarded result instead. If its line is the older lookup's victim, it counts the back-invalidation targets as pending, and if the older lookup turned the same line into a discovery, it is parked.
+A lookup one or two behind also compares before the older lookup's notice is in the window below. It takes the older lookup's notice from the same two registers instead. If its line is the older lookup's victim, it counts the back-invalidation targets as pending. If the older lookup turned the same line into a discovery, a new request is parked.
 
 Bank notice window
 ------------------
 
-The discovery partition registers a notice in its tables two edges after the bank's update (merge, then its own register). A lookup steered at edge s has its match computed from those tables as they stand at s + 1. A lookup dispatched up to five cycles behind an older one therefore gets no match for the older lookup's notice. The bank covers that gap itself.
+The discovery partition registers a notice at edge 8 of the lookup that sent it, and its tables change at edge 9. A lookup steered at edge t has its match computed from the tables as they stand after edge t + 1. A lookup steered up to six cycles behind an older one therefore gets no match for the older lookup's notice. Forwarding covers lookups one and two behind, the slot calendar rules out three behind, and the bank covers four to six behind itself.
 
-For 8 cycles after its update edge the bank keeps each line that it sent for back-invalidation (with the targets) or turned into a discovery. Compare checks the window as it checks the match:
+For 8 cycles after its write edge (edge 6) the bank keeps each line that it sent for back-invalidation (with the targets, also from a done notice) or turned into a discovery. Compare checks the window as it checks the match:
 
 * A lookup of a line sent for back-invalidation counts the targets as pending. It is not held.
-* A lookup of a line turned into a discovery is cancelled and parked, unless it is that discovery's own reinstall or replay. Its park notice carries the line, and the discovery partition finds the tracker by line.
+* A new request of a line turned into a discovery is cancelled and parked. Its park notice carries the line, and the discovery partition finds the tracker by line.
 
-The youngest lookup not covered by the match compares four cycles after the older update, so 8 cycles leave four cycles of margin for the notice path. The window has 4 entries, reused in turn. A bank dispatches at most five lookups in any eight consecutive cycles (for example at cycles 0, 1, 2, 6 and 7), and each produces at most one notice, so an entry is overwritten no sooner than 7 cycles after it was written. That is still three cycles past the four that are needed.
+The window parks only new requests. A reinstall or replay is never parked by it, because a line has only one discovery and a discovery's own reinstall would otherwise be parked when its answers return within the window.
 
+A lookup reads the window in its read cycle, between edges 3 and 4, so an entry written at the older lookup's edge 6 is seen by lookups 3 to 10 cycles behind. Those four to six behind need it, which leaves four cycles of margin for the notice path. The window has 5 entries, reused in turn. No two lookups to a bank issue three cycles apart, so a bank takes at most five lookups in any eight consecutive cycles (for example at cycles 0, 1, 2, 6 and 7). Each makes at most one window entry, so a live entry is never overwritten.
 
 Memories and row formats
 ========================
@@ -282,25 +297,73 @@ The presence row holds way w at bits [16*w +: 16].
 Both codes are Hamming codes extended with an overall parity bit. Data bit 0 takes codeword position 3, and each following data bit takes the next position that is not a power of two (5, 6, 7, 9 and so on). Check bit ci is the XOR of the data bits whose position has bit i set. The 26 bits of a tag word fill positions 3 to 31. The stash word fills positions 3, 5, 6 and 7 with counter bits 0 to 2 and then the lost bit. All zeros is a codeword, so the reset sweep leaves every row a valid codeword and every way invalid.
 
 
+
 Discovery partition and credits
 ===============================
 
-The discovery partition has ``TRACKER_ENTRIES`` trackers (24 planned, 16 to 24 accepted). Each holds one discovery or one back-invalidation, with the line, the original request, the targets expected and answered, the accumulated presence and owned bit, and the head of its hold list. A shared hold list of 32 entries keeps parked requests. A snoop queue orders broadcasts and back-invalidations onto ``snoop_*``. Each queue entry needs only a tracker number, because the tracker holds the line, the targets and the kind of message. Answers echo the tracker number and the line's bank and set bits, and an answer that fits no outstanding target is dropped and counted.
+The discovery partition has ``TRACKER_ENTRIES`` trackers (24, with 16 to 24 accepted). Each holds one discovery or one back-invalidation, with the line, the original request, the targets expected and answered, the accumulated presence and owned bit, and the list of its held requests. A shared hold list of 32 entries keeps parked requests. The snoop queue orders broadcasts and back-invalidations onto ``snoop_*``. It holds tracker numbers, one entry per tracker, because a tracker queues at most one message at a time and holds the line, the targets and the kind of message itself. So every tracker owns its snoop slot, and the snoop queue needs no credit. Answers echo the tracker number and the line's bank and set bits, and an answer that fits no outstanding target is dropped and counted.
 
-Every lookup can produce at most one tracker, one held request and one snoop message. The top counts the lookups in flight, from acceptance (or from the reinstall or replay handshake) until the free counts that discovery registers include the lookup's notice. The rules are:
+Bank notices
+------------
 
-* A new request is accepted only while, for trackers, hold entries and snoop entries alike, free minus in flight is at least 2.
-* A reinstall or replay is taken only when no other reinstall or replay is in flight and free minus in flight is at least 1 for each.
+A bank result carries at most one notice, with the lookup's source (``rs_source``). Any notice from a reinstall or replay also tells discovery that this lookup is over, because only one reinstall or replay is in flight at a time.
 
-So one tracker, one hold entry and one snoop entry are always left for the single reinstall or replay in flight. A full tracker table cannot deadlock. Back-invalidation trackers free as the mesh answers, and a discovery's reinstall always finds the tracker, hold entry and snoop entry it may need for a victim.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 40 32
 
-The sizes follow from the full rate. A new request is counted from acceptance at edge 0 until the free counts show its notice, which is registered in discovery at edge 8 and reaches the counts at edge 9. At one acceptance a cycle, ten lookups are in flight. Because req_ready is registered, the request accepted at the next edge must also be allowed for, and the reserve adds one more. Each resource therefore needs at least 12 free entries for one acceptance a cycle:
+   * - Code
+     - Notice
+     - Sent when
+     - ``rs_line``, ``rs_targets`` and ``rs_tracker``
+   * - 0
+     - none
+     - a request answered without a victim to back-invalidate
+     - unused
+   * - 1
+     - discover
+     - a request or replay misses (or meets an uncorrectable tag error) and needs a discovery
+     - the request's line. For a replay, the tracker it was parked on, which restarts.
+   * - 2
+     - back_invalidate
+     - a request allocates over a victim that cannot be dropped
+     - the victim's line and its holders
+   * - 3
+     - park
+     - the lookup's line is under discovery
+     - the request's line and the match's tracker. Discovery joins the open tracker of the line, or opens one if none is open.
+   * - 4
+     - reinstall_done
+     - a reinstall allocated, or had nothing to allocate
+     - With ``rs_targets`` nonzero the reinstall also evicted a shared victim, and discovery back-invalidates ``rs_line`` (the victim's line) to ``rs_targets``.
+   * - 5
+     - replay_done
+     - a replay was answered
+     - as for reinstall_done
+   * - 6
+     - reinstall_cancelled
+     - a reinstall found its line present and was answered as a hit
+     - the tracker, counted in CANCELLED_REINSTALLS
 
-* Trackers: 24 planned. With the minimum of 16, the full rate still holds while 4 trackers are busy.
-* Hold entries: 32.
-* Snoop queue: 16 entries (tracker numbers).
+Credits
+-------
 
-A stalled ``snoop_ready`` fills the snoop queue and stops acceptance. It never delays a response already promised.
+Every lookup can produce at most one tracker and one held request. The top counts the lookups in flight. A new request counts from the edge after its acceptance, and a reinstall or replay from its issue, until 10 edges after its issue (the edge at which the steer register takes it). Discovery registers a lookup's notice 7 edges after the steer register, changes its tables one edge later and registers its free counts (``free_trackers``, ``free_holds``) 9 edges after the steer register. The top's copy of the counts takes the notice at 10 edges, the edge at which the lookup leaves the count. The rules are:
+
+* A new request is admitted by the ``req_ready`` flop only while, for trackers and hold entries alike, free minus in flight minus the requests accepted at this and the previous edge minus a reinstall or replay waiting in the top is at least 2.
+* A reinstall or replay issues only when no other reinstall or replay has issued in the last 10 edges, and free minus in flight minus the requests accepted at this and the previous edge is at least 1 for each.
+
+So one tracker and one hold entry are always left for the single reinstall or replay in flight. A full tracker table cannot deadlock. Back-invalidation trackers free as the mesh answers, and a discovery's reinstall always finds the tracker it may need for a victim. That tracker brings its own snoop slot.
+
+The sizes follow from the full rate. When the ``req_ready`` flop decides, the count holds the 10 requests accepted from 11 to 2 edges earlier. Two more have been accepted and are not yet counted, the request to be admitted needs one entry and one entry is kept back. Each resource therefore needs at least 14 free entries for one acceptance a cycle:
+
+* Trackers: 24. The full rate holds while at most 10 trackers are busy, or 2 with the minimum of 16.
+* Hold entries: 32. The full rate holds while at most 18 requests are held.
+* Snoop queue: 24 entries of tracker numbers, one for each tracker.
+
+A stalled ``snoop_ready`` keeps trackers busy, and acceptance stops once the tracker credit runs short. It never delays a response already promised.
+
+``rsp_valid`` has no backpressure, and the steering issues at most one lookup a cycle, so at most one bank result and one notice arrive in any cycle.
 
 
 Reset
@@ -308,13 +371,13 @@ Reset
 
 ``rst_n`` resets the whole coherence domain. The cluster caches and the mesh stop are reset with the slice, so no cluster holds a line across a reset and an empty filter is coherent afterwards. There is one clock domain, so this reset is the only one.
 
-``rst_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk`` at the top. The partitions take it through one more pipeline flop as a synchronous reset. ``req_ready``, ``reg_ack``, ``rsp_valid`` and ``snoop_valid`` are ANDed with the synchronizer output, so no handshake completes at an edge where reset is asserted. A reset clears the pipeline, every tracker, the hold list, the snoop queue, the counters and the registers. Requests that were accepted before it are never answered. After the release every bank sweeps its 256 rows to zero, all four banks together, and ``req_ready`` stays low until every bank has finished. The register port works from the release on. Answers to snoops sent before the reset find no busy tracker (or a reused tracker with other bank and set bits) and are dropped.
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk`` at the top. The partitions and the top's own logic take it through one more pipeline flop each as a synchronous reset. ``req_ready``, ``reg_ack``, ``rsp_valid`` and ``snoop_valid`` are ANDed with the synchronizer output, and so is the ``snoop_ready`` that discovery sees, so no handshake completes at an edge where reset is asserted. A reset clears the pipeline, every tracker, the hold list, the snoop queue, the counters and the registers. Requests that were accepted before it are never answered. After the release every bank sweeps its 256 rows to zero, all four banks together, and ``req_ready`` stays low until every bank has finished. The register port works from the release on. Answers to snoops sent before the reset find no busy tracker (or a reused tracker with other bank and set bits) and are dropped.
 
 
 Partition ports
 ===============
 
-Every partition has ``clk``, ``rst_n`` (synchronous, active low, from the top's synchronizer through one pipeline flop), ``scan_en``, ``test_mode``, ``scan_in[N-1:0]`` and ``scan_out[N-1:0]``, with N = 4 for a bank and 8 for discovery. Every partition also has the register fabric ``rg_req``, ``rg_write``, ``rg_addr[7:0]`` and ``rg_wdata[31:0]`` in and ``rg_ack`` and ``rg_rdata[31:0]`` out, with the handshake of the top's register port. In the tables below, Edge is the edge after acceptance at which the driving register loads.
+Every partition has ``clk``, ``rst_n`` (synchronous, active low, from the top's synchronizer through one pipeline flop), ``scan_en``, ``test_mode``, ``scan_in[N-1:0]`` and ``scan_out[N-1:0]``, with N = 4 for a bank and 8 for discovery. The RTL ties ``scan_out`` to 0, and the chains are stitched after placement. Every partition also has the register fabric ``rg_req``, ``rg_write``, ``rg_addr[7:0]`` and ``rg_wdata[31:0]`` in and ``rg_ack`` and ``rg_rdata[31:0]`` out. The top holds ``rg_req`` high until ``rg_ack`` and drops it in the cycle after. A partition raises ``rg_ack`` for one cycle, with ``rg_rdata``, at most 4 edges after ``rg_req`` rises at its pins. In the tables below, Edge is the edge after acceptance at which the driving register loads.
 
 .. list-table:: sf_bank
    :header-rows: 1
@@ -340,10 +403,10 @@ Every partition has ``clk``, ``rst_n`` (synchronous, active low, from the top's 
      - out
      - 6
      - Result. ``rs_respond`` is set when a response goes out, and ``rs_rsp`` is the ``rsp_data`` word.
-   * - ``rs_notice[2:0]``, ``rs_line[34:0]``, ``rs_targets[15:0]``, ``rs_tracker[4:0]``, ``rs_op[2:0]``, ``rs_cluster[3:0]``, ``rs_id[11:0]``
+   * - ``rs_notice[2:0]``, ``rs_source[1:0]``, ``rs_line[34:0]``, ``rs_targets[15:0]``, ``rs_tracker[4:0]``, ``rs_op[2:0]``, ``rs_cluster[3:0]``, ``rs_id[11:0]``
      - out
      - 6
-     - Notice codes: 0 none, 1 discover, 2 back_invalidate (victim line and targets), 3 park (line, request, tracker hint), 4 reinstall_done, 5 replay_done
+     - notice (codes under Bank notices) with the lookup's source and request
    * - ``init_done``
      - out
      - 
@@ -365,18 +428,22 @@ Every partition has ``clk``, ``rst_n`` (synchronous, active low, from the top's 
      - out
      - 3
      - match result to all banks
-   * - ``nt_valid``, ``nt_notice[2:0]``, ``nt_line[34:0]``, ``nt_targets[15:0]``, ``nt_tracker[4:0]``, ``nt_op[2:0]``, ``nt_cluster[3:0]``, ``nt_id[11:0]``
+   * - ``nt_valid``, ``nt_notice[2:0]``, ``nt_source[1:0]``, ``nt_line[34:0]``, ``nt_targets[15:0]``, ``nt_tracker[4:0]``, ``nt_op[2:0]``, ``nt_cluster[3:0]``, ``nt_id[11:0]``
      - in
      - 7
      - notice from the top's merge register
-   * - ``dq_valid``, ``dq_source[1:0]``, ``dq_op[2:0]``, ``dq_cluster[3:0]``, ``dq_id[11:0]``, ``dq_line[34:0]``, ``dq_tracker[4:0]``, ``dq_presence[15:0]``, ``dq_owned``, with ``dq_ready`` in
+   * - ``dq_valid``, ``dq_source[1:0]``, ``dq_op[2:0]``, ``dq_cluster[3:0]``, ``dq_id[11:0]``, ``dq_line[34:0]``, ``dq_tracker[4:0]``, ``dq_presence[15:0]``, ``dq_owned``
      - out
      - 
-     - reinstall or replay to the steering, taken when ``dq_ready`` is high
-   * - ``free_trackers[4:0]``, ``free_holds[5:0]``, ``free_snoops[4:0]``
-     - out
+     - Reinstall or replay to the steering. Discovery holds it steady until it transfers.
+   * - ``dq_ready``
+     - in
      - 
-     - registered credit counts
+     - Registered in the top. High means that the top's replay register will be empty after this edge. A transfer happens at an edge where ``dq_valid`` and ``dq_ready`` are both high.
+   * - ``free_trackers[4:0]``, ``free_holds[5:0]``
+     - out
+     - 10
+     - registered credit counts, showing a notice 9 edges after the lookup's steer register
    * - ``snoop_valid``, ``snoop_data[63:0]``, with ``snoop_ready`` in
      - out
      - 
@@ -399,63 +466,54 @@ Floorplan
 Sizes
 -----
 
-Utilization counts cells, taps and macros over the core area, on the routed database without fill. The first cut below is sized from the cell estimates. Its figures are replaced from the first synthesis.
+Utilization counts cells, taps and macros over the core area. Each partition is sized from its synthesized netlist. We take the cell area, add the growth when every flop becomes a scan flop, add 12% for the clock tree and repair and, in a bank, room for five hold buffers on each SRAM input, and divide by the target utilization.
 
-* Bank. The four macros take 3 x 1,404.5 + 351.1 = 4,565 um2. At about 0.14 um2 a cell (the ASAP7 mix of scan flops at 0.36 um2 and small gates), 19,000 cells take 2,660 um2. At 52% this gives (4,565 + 2,660) / 0.52 = 13,890 um2, about 118 x 118 um.
-* Discovery. It has no macros and is mostly flops in its tables, so we take 0.17 um2 a cell. At 58% this gives 19,000 x 0.17 / 0.58 = 5,570 um2, about 75 x 75 um.
+* Bank. (1,557 + 165) x 1.12 + 166 = 2,095 um2 of logic and 3 x 1,404.5 + 351.1 = 4,565 um2 of macros make 6,660 um2, and at 52% a core of 12,807 um2. The width is rounded up to ten sites, 113.40 um. The height is rounded up to a multiple of 2.16 um, the least common multiple of the 0.27 um row and the 0.048 um M4 pitch, so that the SRAMs flush with the top edge keep their M4 pins on tracks. It must also be at least the SRAM height plus a 24 um strip of logic (108 um). This gives 114.48 um.
+* Discovery. (2,499 + 316) x 1.12 = 3,153 um2 of logic at 58% make 5,436 um2. The width is rounded up to ten sites and the height to whole rows, 73.98 x 73.71 um.
 
-.. list-table:: Sizes to be filled from the first synthesis
+The cells average 0.142 um2 in a bank and 0.151 um2 in discovery.
+
+.. list-table:: Partition sizes
    :header-rows: 1
-   :widths: 16 18 16 16 16 18
+   :widths: 18 22 20 20 20
 
    * - Level
-     - Outline (um)
-     - Cells, estimate
-     - Cells, measured
+     - Core (um)
+     - Cells, synthesis
      - Utilization, target
-     - Utilization, measured
+     - Utilization, placed
    * - ``sf_bank``
-     - 118 x 118
-     - 19,000
-     - to be measured
+     - 113.40 x 114.48
+     - 10,928
      - 52%
-     - to be measured
+     - 51.2%
    * - ``sf_discovery``
-     - 75 x 75
-     - 19,000
-     - to be measured
+     - 73.98 x 73.71
+     - 16,584
      - 58%
-     - to be measured
-   * - ``sf_slice``
-     - L in 375 x 375
-     - 13,000 own
-     - to be measured
-     - none set
-     - to be measured
+     - 59.1%
 
 Outline and placement
 ---------------------
 
-The slice is L-shaped in a bounding box of about 375 x 375 um. The LLC data-array partition takes the notch at the top right, x 130 to 375 and y 130 to 375, which is 43% of the box.
+The slice is L-shaped. The notch corner stands at the bank width plus the 10 um notch channel in x, and at the bank height plus 10 um in y, both rounded down to the 0.27 um grid. Each outer side is the corner plus two banks plus the 9 um channel between them, rounded up. With the bank at 113.40 x 114.48 um the corner is at (123.39, 124.47) and the bounding box is 359.37 x 362.61 um. The LLC data-array partition takes the notch at the top right, 235.98 x 238.14 um, which is 43% of the box.
 
-* Left arm: ``u_bank0`` directly above the elbow and ``u_bank1`` above it. Two banks take 236 um of the 245 um arm, so the channel between them is 9 um.
-* Bottom arm: ``u_bank2`` right of the elbow and ``u_bank3`` beyond it, with the same 9 um channel.
-* Elbow (x 0 to 130, y 0 to 130): ``u_discovery`` against the left edge at the bottom, and the top's own logic towards the inner corner.
-* Channels between partitions are at most 10 um wide.
+* Left arm: ``u_bank0`` directly above the elbow and ``u_bank1`` against the top edge, 9.18 um apart.
+* Bottom arm: ``u_bank2`` right of the elbow and ``u_bank3`` against the right edge, 8.86 um apart. Bank x positions are on a 0.432 um step, the common multiple of the site and the M5 pitch, so that the banks' M5 pins land on the top's tracks.
+* The inner bank of each arm is 9.99 um from the notch.
+* Elbow: ``u_discovery`` in the bottom left corner, and the top's own logic towards the inner corner.
 
-Bank pins sit on one horizontal edge, on M5, with ``clk`` at its middle. A bank has 317 signal pins. At one pin every fourth M5 track (0.192 um) they take 61 um of the 118 um edge. ``u_bank0`` and ``u_bank1`` face down (R0), and the top reaches ``u_bank1`` on M7 over ``u_bank0``. ``u_bank2`` and ``u_bank3`` are mirrored (MX) to face the notch edge. Because M7 is the only top signal layer over a bank and it runs vertically, a 10 um top channel along the notch edge carries the buses of ``u_bank3`` past ``u_bank2``.
+Partition pins sit on one horizontal edge, on M5, with ``clk`` at its middle. A bank has 318 signal pins along its bottom edge. ``u_bank0`` and ``u_bank1`` face down (R0), and the top reaches ``u_bank1`` on M7 over ``u_bank0``. ``u_bank2`` and ``u_bank3`` are mirrored (MX) to face the notch edge. Because M7 is the only top signal layer over a bank and it runs vertically, the top's channel along the notch edge carries the buses of ``u_bank3`` past ``u_bank2``. ``u_discovery`` has every pin on its top edge, with the snoop ports in its left third, nearest the slice's ``snoop_*`` pins.
 
-Inside a bank the SRAMs sit against the edge away from the pins. The macros have all their pins on one long side (M4), so they stand in two facing pairs (tag0 with tag1, presence with meta), each pair around a channel of about 20 um. The channels hold the read capture and room for about five hold buffers on each SRAM input. The remaining 34 um band towards the pins holds the rest of the pipeline.
-
-``u_discovery`` puts its snoop pins on its left edge, next to the slice's ``snoop_*`` pins, and its other 340 pins on its top and right edges towards the top's logic.
+Inside a bank the four SRAMs stand upright against the top edge, away from the pins. The macros have all their pins on one long side (M4), so they stand in two facing pairs (tag0 with tag1, presence with meta), each pair around a channel of 27.4 um that opens onto the logic below. A soft blockage keeps global placement out of a 6 um strip beside each SRAM pin edge, so that repair can put hold buffers there. The 30.5 um band below the SRAMs holds the rest of the pipeline.
 
 Slice pins
 ----------
 
-* ``clk`` at the notch's inner corner (130, 130).
-* ``req_*`` and ``rsp_*`` on the notch's two inner edges, within 60 um of the corner.
-* ``snoop_*`` and ``snoop_rsp_*`` on the left edge beside ``u_discovery``.
-* ``reg_*``, ``scan_*``, ``test_mode`` and ``rst_n`` on the bottom edge.
+* ``clk`` at the notch's inner corner.
+* ``req_*`` on the notch's vertical edge (M4) and ``rsp_*`` on its horizontal edge (M5), both within 58 um of the corner.
+* ``snoop_*`` and ``snoop_rsp_*`` on the left edge above ``u_discovery``.
+* ``reg_*``, ``scan_*``, ``test_mode`` and ``rst_n`` on the bottom edge right of ``u_discovery``.
 
 
 Clocking
@@ -463,32 +521,40 @@ Clocking
 
 The only functional clock is ``core_clk`` at 943 ps. Scan shift runs at 10 ns on the same pin. Every flop and SRAM clock pin targets 500 ps from the ``clk`` pin at SS, within 20 ps.
 
-.. list-table:: Latency budget at SS (0.63 V, 100 C)
+.. list-table:: Clock latency at SS (0.63 V, 100 C) and FF
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 16 24 20
 
    * - Segment
-     - Target
-     - FF
+     - Budget, SS
+     - Measured, SS
+     - Measured, FF
    * - ``clk`` pin to each partition's ``clk`` port (tap)
      - 260 +- 8 ps
-     - from each partition's own tree
-   * - partition ``clk`` port to its flops and SRAM clock pins
+     - 258.8 to 263.7 ps
+     - to be measured
+   * - partition ``clk`` port to its flops
      - 240 +- 10 ps
-     - from each partition's own tree
+     - 235.7 to 246.3 ps, mean 240 ps
+     - mean 141 ps
+   * - bank ``clk`` port to its SRAM clock pins
+     - 240 +- 10 ps
+     - 236.8 ps
+     - to be measured
    * - ``clk`` pin to the top's own flops
      - 500 +- 20 ps
-     - measured at the top
+     - to be measured
+     - to be measured
 
-The tap and partition budgets add to 500 +- 18 ps, inside the 20 ps that every instance is allowed around its assumed latency.
+The tap and partition budgets add to 500 +- 18 ps, inside the 20 ps that every instance is allowed around its assumed latency. The measured taps and trees put the partition sinks between 494.5 and 510.0 ps.
 
 With 5% OCV on the branches below the root, the worst pair of sinks differs by 520 x 1.05 - 480 x 0.95 = 546 - 456 = 90 ps, against the 100 ps limit. The latest sink, 546 ps, is 49 ps under the 595 ps insertion limit. A spread of +- 30 ps would give 530 x 1.05 - 470 x 0.95 = 110 ps, which is why the sinks are held to +- 20 ps.
 
-The top tree is our own. It is a buffered trunk from the corner up the left arm and along the bottom arm's channel, with the near taps padded to match the far ones. Each partition's constraints state its tap latency (``set_clock_latency -source``) and its SRAM-pin latency at SS and at FF, taken from its own tree. The flat run must land within 20 ps of them at every instance and both corners. SRAM clock pins are taken off the macro tree and balanced with the flops.
+The top tree is our own. It is a buffered trunk from the corner up the left arm and along the bottom arm's channel, with the near taps padded to match the far ones. Each partition's constraints state its tap latency (``set_clock_latency -source``) and, for a bank, its SRAM-pin latency, taken from its own tree (integration notes, section Clock). The flat run must land within 20 ps of them at every instance and both corners. SRAM clock pins are taken off the macro tree and balanced with the flops.
 
 The LLC and the mesh stop take 380 ps of the cycle on ``req_*`` and ``rsp_*``, 470 ps on the snoop ports and 500 ps on the register port. Clock uncertainty is 28 ps for setup and 8 ps for hold.
 
-Boundary paths are register to register with the top's wire between them. Port budgets count from the mean clock arrival at the registers, not from the ``clk`` pin. An output register launched at the mean arrival has 943 - 380 - 28 = 535 ps to the ``rsp_*`` pins, and after clock-to-output and the port buffer about 400 ps of that remain for wire. Port registers sit beside their pins.
+Boundary paths are register to register with the top's wire between them. Port budgets count from the mean clock arrival at the registers, not from the ``clk`` pin. An output register launched at the mean arrival has 943 - 380 - 28 = 535 ps to the ``rsp_*`` pins, and after clock-to-output and the port buffer about 400 ps of that remain for wire. Port registers sit beside their pins. The one path from the pins into logic is ``req_valid`` and ``req_data[6:5]`` into the ``req_ready`` flop.
 
 Hold is repaired at FF with 5% OCV and the 8 ps hold uncertainty, and hold buffers must stay under 10% of cell area at each level.
 
@@ -507,21 +573,42 @@ The 3% static IR-drop limit is shared between the levels, because their drops ad
 DFT
 ===
 
-Every flop except the reset synchronizer is a scan flop with a synchronous reset, so the design has full scan. Chains hold at most 600 flops and are stitched by location inside each partition after the first global placement. Clock gates are ICGs whose test enable is high during shift (``scan_en``), so every gated register shifts. In ``test_mode`` the reset synchronizer passes ``rst_n`` straight through, so that the tester controls reset.
+Every flop except the two flops of the reset synchronizer is a scan flop, so the design has full scan. Chains hold at most 600 flops and are stitched by location inside each level after global placement. Clock gates are ICGs whose test enable is high during shift (``scan_en``), so every gated register shifts. In the partitions the test enable is also high in ``test_mode``. In ``test_mode`` the reset synchronizer passes ``rst_n`` straight through, so that the tester controls reset.
 
-The chain counts give room for 2,400 flops in a bank (4 chains), 4,800 in discovery (8 chains) and 2,400 in the top's own logic (4 chains). The first synthesis reports the flop counts. A level that exceeds its room gets more chains, and the top's scan ports grow with it.
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 25 25 20 30
+
+   * - Level
+     - Flops
+     - Chains
+     - Flops a chain
+   * - ``sf_bank``
+     - 2,263
+     - 4
+     - 565 to 566
+   * - ``sf_discovery``
+     - 4,340
+     - 8
+     - 539 to 543
+   * - ``sf_slice`` own
+     - 743
+     - 4
+     - being stitched
+
+The chain counts leave room for 2,400 flops in a bank, 4,800 in discovery and 2,400 in the top's own logic, so no level needs more chains and the slice keeps its 28 scan ports.
 
 
 Throughput and latency
 ======================
 
-One request is accepted per cycle when addresses spread across the banks. Each lookup holds its bank for two slots, its read and its write three cycles later. Requests spread round-robin visit a bank every fourth cycle, so a bank's next read comes one cycle after its last write and no lookup waits. The credits allow the full rate as derived above.
+One request is accepted per cycle when addresses spread across the banks. Each lookup holds its bank for two slots, its read and its write three cycles later. Requests spread round-robin visit a bank every fourth cycle, so a bank's next read comes one cycle after its last write and no lookup waits. The credits allow the full rate while at most 10 trackers are busy and at most 18 requests are held, as derived above.
 
 Every response to a request that meets no discovery in flight leaves at most 9 cycles after acceptance, because the LLC pipeline counts on it. The pipeline uses 8 of those cycles and the steering wait the ninth, so no stage is spare:
 
 * Ingress and response registers sit at the pins, because the 380 ps port budgets leave no room for logic between pin and register.
 * The steer register makes the bank decision and the slot calendar check, and the crossing to a bank takes a full cycle because boundaries are registered on both sides.
 * The SRAM read, the syndrome check and the compare each take a cycle at 943 ps. Correction must finish before the tag compare, and the victim choice, forwarding and window check follow the compare.
-* Compare also builds and encodes the new rows, which the SRAMs take at edge 6 while the result and notice are registered. The result then crosses back to the top's merge register in a full cycle.
+* Compare also builds and encodes the new rows into the update register at edge 5. The SRAMs take them at edge 6 while the result and notice are registered, and the result then crosses back to the top's merge register in a full cycle.
 
 Requests that are parked or discover have no bound.
