@@ -348,7 +348,7 @@ package sf_ref_model_pkg;
             e.check_owned = 0;
             presence[b][s][way] = prior & ~me;
             maybe[b][s][way] &= ~me;
-            owned[b][s][way] = 0;
+            owned[b][s][way] = owned[b][s][way] && (prior & ~me) != 0;
           end
           default: ;
         endcase

@@ -926,6 +926,16 @@ module sf_slice_tb;
       wait_quiet();
       if (answered(id) && !response_word(id)[RSP_ERROR])
         fail("reserved op answered without error");
+
+      // an evict that crossed a read_unique must not clear the new owner's mark
+      id = send(OP_READ_UNIQUE, 9, line);
+      wait_quiet();
+      id = send(OP_EVICT, 7, line);
+      wait_quiet();
+      id = send(OP_READ_SHARED, 10, line);
+      wait_quiet();
+      if (answered(id) && !(response_word(id)[RSP_OWNED] && holders_of(id) == 16'h0200))
+        fail($sformatf("late evict cleared the owner on bank %0d: %h", bank, response_word(id)));
     end
 
     // victim order: invalid ways first, then pseudo-LRU after a hit and after a query

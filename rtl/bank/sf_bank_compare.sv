@@ -333,7 +333,8 @@ module sf_bank_compare
       endcase
     end
 
-    assign hit_owned[w] = op_unique || (!op_shared && !op_evict && way_code[w][TAG_BITS]);
+    // A late evict from a cluster that no longer holds the line must leave the owner's mark alone.
+    assign hit_owned[w] = op_unique || (op_evict ? way_code[w][TAG_BITS] && hit_presence[w] != '0 : !op_shared && way_code[w][TAG_BITS]);
 
     // A hit way and a filled way never coincide, so the hit vector alone picks the new contents.
     assign touch[w] = (hit_enable && way_hit[w]) || (do_fill && fill_select[w]);
@@ -360,7 +361,7 @@ module sf_bank_compare
     end else if (reinstall_fill) begin
       holders = (chk_presence | pending) & ~requester;
       rsp_hit = chk_presence != '0;
-      rsp_owned = chk_owned;
+      rsp_owned = chk_owned && (chk_presence & ~requester) != '0;
     end
     if (op_evict) begin
       holders = '0;
