@@ -1,7 +1,7 @@
 LEVELS = sf_bank sf_discovery sf_slice
 PARTITIONS = sf_bank sf_discovery
 
-.PHONY: all lint model ci ci-bench ci-flow ci-early ci-floorplan signoff signoff-levels handoff clean
+.PHONY: all lint model ci ci-bench ci-flow ci-early ci-floorplan signoff handoff clean
 
 all: place
 
@@ -24,11 +24,12 @@ lint:
 # constraint checks at every level and the floorplan check on the placed bank.
 ci: ci-bench ci-flow ci-early ci-floorplan
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_THREADS ?= 8
 
 ci-bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out build/signoff/$$level.ci || exit 1; \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$$level.ci || exit 1; \
 	done
 
 ci-flow:
@@ -39,19 +40,49 @@ ci-early:
 	signoff run signoff/sf_bank.toml --early build/sf_bank/placed.def
 	$(MAKE) synth LEVEL=sf_discovery
 	signoff run signoff/sf_discovery.toml --early build/sf_discovery/synth.v
-	$(MAKE) top-synth
-	signoff run signoff/sf_slice.toml --early build/sf_slice/synth.v
+	$(MAKE) early-top-synth
+	signoff run signoff/sf_slice.toml --early build/early/sf_slice/synth.v
 
 ci-floorplan:
 	LEVEL=sf_bank DEF=build/sf_bank/placed.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the command and the project's own checks.
+# Every level from a clean checkout to GDS, then the command and the project's own checks. Each step
+# runs even when an earlier one failed, so one pass shows every miss; the target fails at the end.
+SIGNOFF_THREADS ?= 8
+
 signoff:
-	for level in $(PARTITIONS); do $(MAKE) final LEVEL=$$level || exit 1; done
-	$(MAKE) top-final
-	for level in $(LEVELS); do signoff run signoff/$$level.toml; done
-	$(MAKE) flat-timing
+	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level || exit 1; done
+	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	$(MAKE) flat-views flat-timing || status=1; \
+	for level in $(PARTITIONS); do \
+	  $(MAKE) scan-shift LEVEL=$$level SCAN_DB=build/$$level/final.odb || status=1; \
+	  $(MAKE) shares LEVEL=$$level SHARES_DEF=build/$$level/final.def || status=1; \
+	done; \
+	$(MAKE) scan-shift LEVEL=sf_slice SCAN_NETLIST=build/sf_slice/6_final.v || status=1; \
+	$(MAKE) shares LEVEL=sf_slice SHARES_DEF=build/sf_slice/6_final.def || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty per corner, netlist, SPEF and constraints of every level, gathered for integration.
+HANDOFF = build/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)
+	for level in $(PARTITIONS); do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef \
+	    build/$$level/views/$$level.lef build/$$level/views/$$level\_*.lib $(HANDOFF)/$$level/ && \
+	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	mkdir -p $(HANDOFF)/sf_slice
+	cp build/sf_slice/6_final.gds build/sf_slice/6_final.v build/sf_slice/6_final.def \
+	  constraints/sf_slice/*.sdc $(HANDOFF)/sf_slice/
 
 clean:
 	rm -rf build/*
