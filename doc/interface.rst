@@ -450,6 +450,6 @@ Asserting ``rst_n`` resets the slice together with the cluster caches and the me
 * Requests accepted before the reset are never answered, and snoop messages not yet taken are never sent. Answers that arrive during reset are ignored.
 * Every register and counter returns to its reset value. The SRAM rows are cleared by the sweep below.
 
-After ``rst_n`` rises, the release passes a two-flop synchronizer. The register port then works, and an access presented in the first cycle after ``rst_n`` rises is acknowledged within 10 cycles. Each bank then writes zeros to all 256 rows of its four SRAMs, the four banks together. ``req_ready`` rises only when every bank has finished, and never later than 270 cycles after ``rst_n`` rises. STATUS.init_done is 1 from then on. A request offered in the first cycle after ``rst_n`` rises is accepted when ``req_ready`` rises and answered as a miss in an empty filter.
+After ``rst_n`` rises, the release passes a two-flop synchronizer and the top's reset pipeline flop, so ``reg_ack``, ``req_ready``, ``rsp_valid`` and ``snoop_valid`` stay low for at least the first four cycles. The register port then works, and an access presented in the first cycle after ``rst_n`` rises is acknowledged within 10 cycles. Each bank then writes zeros to all 256 rows of its four SRAMs, the four banks together. ``req_ready`` rises only when every bank has finished, and never later than 270 cycles after ``rst_n`` rises. STATUS.init_done is 1 from then on. A request offered in the first cycle after ``rst_n`` rises is accepted when ``req_ready`` rises and answered as a miss in an empty filter.
 
 An answer to a snoop sent before the reset finds no busy tracker, or one reused with other bank and set bits, and is dropped and counted.

@@ -244,6 +244,13 @@ module sf_slice_tb;
   endfunction
 
   // TRAFFIC GENERATOR
+  // An odd multiplier maps the small tag pool one to one onto full-width tags.
+  function automatic int pool_tag(int index);
+    logic [24:0] tag;
+    tag = 25'(index) * 25'h1C3_A5B7;
+    return int'(tag);
+  endfunction
+
   function automatic bit generate_request(output logic [63:0] word);
     int bank;
     int set;
@@ -257,11 +264,11 @@ module sf_slice_tb;
       if (generate_mode == 2) begin
         bank = workload_index % 4;
         set = (workload_index / 4) % 256;
-        tag = 16 + pick(pool_tags);
+        tag = pool_tag(16 + pick(pool_tags));
       end else begin
         bank = pick(4);
         set = pick(pool_sets);
-        tag = 16 + pick(pool_tags);
+        tag = pool_tag(16 + pick(pool_tags));
       end
       line = make_line(bank, set, tag);
       key = key_of(line);
@@ -684,6 +691,22 @@ module sf_slice_tb;
     endcase
   end
 
+  // RESET RELEASE
+  // The synchronizer's two flops, the top's reset pipeline flop and the output register take an edge each,
+  // so no handshake output can be high before the fifth edge after rst_n rises.
+  int release_edges;
+  always @(posedge clk) begin
+    if (!rst_n)
+      release_edges <= 0;
+    else begin
+      if (release_edges < 4 && (reg_ack || req_ready || rsp_valid || snoop_valid))
+        fail($sformatf("reg_ack %0d req_ready %0d rsp_valid %0d snoop_valid %0d at edge %0d after rst_n rose", reg_ack,
+                       req_ready, rsp_valid, snoop_valid, release_edges + 1));
+      if (release_edges < 1000)
+        release_edges <= release_edges + 1;
+    end
+  end
+
   // RESET OF THE COHERENCE DOMAIN
   bit keep_late_answers;
   always @(negedge rst_n) begin
@@ -936,6 +959,20 @@ module sf_slice_tb;
       wait_quiet();
       if (answered(id) && !(response_word(id)[RSP_OWNED] && holders_of(id) == 16'h0200))
         fail($sformatf("late evict cleared the owner on bank %0d: %h", bank, response_word(id)));
+    end
+
+    // tags one bit apart are different lines
+    for (int bank = 0; bank < 4; bank++) begin
+      int tag;
+      tag = 25'h0B5_9A6C ^ (bank << 23);
+      id = send(OP_READ_SHARED, 1, make_line(bank, 8, tag));
+      wait_quiet();
+      for (int k = 0; k < 25; k++)
+        id = send(OP_QUERY, 2, make_line(bank, 8, tag ^ (1 << k)));
+      id = send(OP_QUERY, 2, make_line(bank, 8, tag));
+      wait_quiet();
+      if (answered(id) && !(response_word(id)[RSP_HIT] && holders_of(id) == 16'h0002))
+        fail($sformatf("query of the full-width tag on bank %0d: %h", bank, response_word(id)));
     end
 
     // victim order: invalid ways first, then pseudo-LRU after a hit and after a query
@@ -1532,6 +1569,9 @@ module sf_slice_tb;
         expect_reg(12'h100 * (bank + 1) + 12'h10, model.saturations[bank], $sformatf("bank %0d SATURATIONS", bank));
       expect_reg(12'h100 * (bank + 1) + 12'h00, model.corrected[bank], $sformatf("bank %0d CORRECTED", bank));
       expect_reg(12'h100 * (bank + 1) + 12'h04, model.uncorrectable[bank], $sformatf("bank %0d UNCORRECTABLE", bank));
+      expect_reg(12'h100 * (bank + 1) + 12'h08, model.parity[bank], $sformatf("bank %0d PARITY", bank));
+      expect_reg(12'h100 * (bank + 1) + 12'h0C, model.meta_errors[bank], $sformatf("bank %0d META_ERRORS", bank));
+      expect_reg(12'h100 * (bank + 1) + 12'h1C, model.lost_sets[bank], $sformatf("bank %0d LOST_SETS", bank));
     end
     foreach (back_invalidations[i])
       if ((!back_invalidations[i].seen && back_invalidations[i].certain) ||
