@@ -86,3 +86,9 @@ handoff:
 
 clean:
 	rm -rf build/*
+
+# LAYOUT PICTURE
+# The README's picture of the assembled slice, drawn from the merged GDS.
+doc/images/kinloss_sf_slice.png: build/sf_slice/6_final.gds scripts/layout_picture.py
+	mkdir -p doc/images
+	PICTURE_GDS=$< PICTURE=$@ PICTURE_SIZE=640 klayout -zz -r scripts/layout_picture.py
