@@ -29,7 +29,7 @@ define top_report
 	  openroad -no_init -exit $(CURDIR)/flow/sf_slice/image.tcl > $(TOP_WORK)/$(1)_image.log 2>&1
 endef
 
-.PHONY: top-abstracts top-synth top-floorplan top-place top-cts top-route top-finish flat-views flat-timing
+.PHONY: top-abstracts top-typical-views top-synth top-floorplan top-place top-cts top-route top-finish flat-views flat-timing
 
 # The partitions are cells of their slow views here, so synthesis sees their pins and arcs only.
 top-synth:
@@ -41,13 +41,23 @@ top-synth:
 	  > $(TOP_WORK)/synth.log 2>&1
 	grep -E "FLOW-04[06]" $(TOP_WORK)/synth.log || true
 
-# The layout reads the partitions' abstracts with their pin edges opened, and their Liberty as written.
+# The layout reads the partitions' abstracts and Liberty views as they were written.
 top-abstracts:
 	mkdir -p $(TOP_VIEWS)
-	python3 $(CURDIR)/flow/sf_slice/open_pin_edges.py $(BANK_VIEWS)/sf_bank.lef $(TOP_VIEWS)/sf_bank.lef
-	python3 $(CURDIR)/flow/sf_slice/open_pin_edges.py $(DISCOVERY_VIEWS)/sf_discovery.lef $(TOP_VIEWS)/sf_discovery.lef
-	cp $(BANK_VIEWS)/sf_bank_slow.lib $(BANK_VIEWS)/sf_bank_fast.lib $(TOP_VIEWS)/
-	cp $(DISCOVERY_VIEWS)/sf_discovery_slow.lib $(DISCOVERY_VIEWS)/sf_discovery_fast.lib $(TOP_VIEWS)/
+	cp $(BANK_VIEWS)/sf_bank.lef $(BANK_VIEWS)/sf_bank_slow.lib $(BANK_VIEWS)/sf_bank_fast.lib $(TOP_VIEWS)/
+	cp $(DISCOVERY_VIEWS)/sf_discovery.lef $(DISCOVERY_VIEWS)/sf_discovery_slow.lib \
+	  $(DISCOVERY_VIEWS)/sf_discovery_fast.lib $(TOP_VIEWS)/
+
+# Typical views of the partitions, for sign-off's TT corner. The layout does not read them.
+top-typical-views:
+	mkdir -p $(TOP_VIEWS)
+	for level in sf_bank sf_discovery; do \
+	  VIEW_LEVEL=$$level VIEW_DB=$(CURDIR)/build/$$level/final.odb VIEW_SPEF=$(CURDIR)/build/$$level/final.spef \
+	  VIEW_SDC=$(CURDIR)/build/$$level/views/views.sdc VIEW_LIB=$(TOP_VIEWS)/$${level}_typical.lib \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  laypnr -threads $(TOP_THREADS) -exit $(CURDIR)/flow/sf_slice/typical_view.tcl \
+	    > $(TOP_VIEWS)/$${level}_typical.log 2>&1 || { tail -20 $(TOP_VIEWS)/$${level}_typical.log; exit 1; }; \
+	done
 
 top-floorplan: top-abstracts
 	$(TOP_FLOW) do-yosys do-1_synth do-floorplan > $(TOP_WORK)/floorplan.log 2>&1
@@ -70,23 +80,18 @@ top-route:
 top-finish:
 	$(TOP_FLOW) do-finish do-gds > $(TOP_WORK)/finish.log 2>&1
 	$(call top_report,6_final)
-	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/
+	for view in v def gds sdc spef; do cp $(TOP_RESULTS)/6_final.$$view $(TOP_WORK)/final.$$view; done
 
-FLAT_VIEWS ?= $(CURDIR)/build/signoff
-LEVEL_RESULTS = $(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base
+FLAT_VIEWS ?= $(TOP_WORK)/flat
 
 # Routed netlists and parasitics of every level, laid out as the flat run reads them. ASAP7 has one set
 # of extraction rules, so both corners read the same SPEF.
 flat-views:
-	for level in sf_bank sf_discovery; do \
+	for level in sf_bank sf_discovery sf_slice; do \
 	  mkdir -p $(FLAT_VIEWS)/$$level; \
-	  ln -sf $(call LEVEL_RESULTS,$$level)/6_final.v $(FLAT_VIEWS)/$$level/final.v; \
-	  for corner in slow fast; do ln -sf $(call LEVEL_RESULTS,$$level)/6_final.spef $(FLAT_VIEWS)/$$level/$$corner.spef; done; \
+	  ln -sf $(CURDIR)/build/$$level/final.v $(FLAT_VIEWS)/$$level/final.v; \
+	  for corner in slow fast; do ln -sf $(CURDIR)/build/$$level/final.spef $(FLAT_VIEWS)/$$level/$$corner.spef; done; \
 	done
-	mkdir -p $(FLAT_VIEWS)/sf_slice
-	ln -sf $(TOP_RESULTS)/6_final.v $(FLAT_VIEWS)/sf_slice/final.v
-	for corner in slow fast; do ln -sf $(TOP_RESULTS)/6_final.spef $(FLAT_VIEWS)/sf_slice/$$corner.spef; done
-
 
 # One session a mode and corner; every run is reported before the target fails.
 flat-timing:
