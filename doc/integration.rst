@@ -51,45 +51,51 @@ Clock
 
 The ``clk`` pin is at the notch's inner corner, (130, 130). Each bank has its ``clk`` pin at the middle of its pin edge, so the taps of ``u_bank0`` and ``u_bank2`` are 69 um from the pin and those of ``u_bank1`` and ``u_bank3`` are 196 um away. The top's trunk runs from the corner up the left arm and along the bottom arm's strip, and the near taps are padded to match the far ones.
 
-Each partition assumes the latencies below. At SS these are the plan's budgets. The FF figures come from each partition's own tree and are entered here when it is built. The flat run must land within 20 ps of the assumption at every instance and both corners.
+Each partition's constraints assume the latencies below at SS, taken from its own tree. The tap is 260 ps from the slice's ``clk`` pin. A bank's SRAM clock pins are at 497 ps from that pin, which is the tap plus 236.8 ps of the bank's own tree. The FF figures are still being measured. The flat run must land within 20 ps of the assumption at every instance and both corners.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 18 16 18 18
+   :widths: 16 14 18 18 12 11 11
 
    * - Instance
      - Tap, SS
-     - Flops and SRAM pins from the tap, SS
-     - Tap and inside, FF
+     - Flops from the tap, SS
+     - SRAM pins from the ``clk`` pin, SS
+     - FF
      - Flat, SS
      - Flat, FF
    * - ``u_bank0``
-     - 260 +- 8 ps
+     - 260 ps
      - 240 +- 10 ps
+     - 497 ps
      - to be measured
      - from the flat run
      - from the flat run
    * - ``u_bank1``
-     - 260 +- 8 ps
+     - 260 ps
      - 240 +- 10 ps
+     - 497 ps
      - to be measured
      - from the flat run
      - from the flat run
    * - ``u_bank2``
-     - 260 +- 8 ps
+     - 260 ps
      - 240 +- 10 ps
+     - 497 ps
      - to be measured
      - from the flat run
      - from the flat run
    * - ``u_bank3``
-     - 260 +- 8 ps
+     - 260 ps
      - 240 +- 10 ps
+     - 497 ps
      - to be measured
      - from the flat run
      - from the flat run
    * - ``u_discovery``
-     - 260 +- 8 ps
-     - 240 +- 10 ps (no SRAMs)
+     - 260 ps
+     - 240 +- 10 ps
+     - no SRAMs
      - to be measured
      - from the flat run
      - from the flat run
@@ -171,17 +177,25 @@ Every boundary signal is registered on both sides, so each crossing is one regis
 The ``mt_*`` bus is the longest crossing. It runs from ``u_discovery`` in the elbow to the far banks, up to about 320 um of top wire in one cycle.
 
 
+Mesh stop
+=========
+
+The mesh stop must deliver snoop messages to each cluster, and each cluster must answer them, in the order in which the slice issued them. The stash counter relies on this order, as explained in the interface document, section Snoop messages and answers. The slice does not check it.
+
+
 Power bumps
 ===========
 
-M8 and M9 carry power in the top, and the package feeds them through bumps on M9. M9 runs vertically, so we give each rail whole columns. The sites follow one rule:
+M8 and M9 carry power in the top, and the package feeds them through bumps on M9. M9 runs vertically in pairs of straps, VSS and VDD 2.6 um apart, every 25 um. The bump sites follow one rule:
 
-* Columns stand at x = 15 + 25k um (k = 0 to 14). Even k are VDD and odd k are VSS, and each column has an M9 strap of its net along its length.
-* Sites stand on every column at y = 15 + 50m um (m = 0 to 7).
-* A site is used only where its 16 x 16 um pad lies inside the L, that is x + 8 <= 130 or y + 8 <= 130.
+* Every strap pair is a bump column, at x = 8.6 + 25k um for VDD and 6.0 + 25k um for VSS (k = 0 to 14), and each site sits on the strap of its own net.
+* VDD sites stand at y = 15 + 50m um and VSS sites at y = 40 + 50m um, so the two rails alternate 25 um apart along each column.
+* A site is used only where its 16 x 16 um pad lies inside the L (x + 8 <= 123.39 or y + 8 <= 123.39 on the 359.37 um outline), and where its strap runs under the whole pad. The bottom arm's straps stop 1 um below the notch.
 * Each used site feeds its strap at three source points, (x, y - 6), (x, y) and (x, y + 6), all under the pad.
 
-This gives 39 VDD sites and 31 VSS sites. Each rail has a bump every 50 um along its columns, and its columns are 50 um apart. The left arm holds three VDD columns and two VSS columns, and the bottom arm five of each. The source points are passed to sign-off as the top's power sources, and the top's drop from them is held to its share of the limit given in the plan, section Power.
+This gives 62 VDD sites and 53 VSS sites. Each rail then has a bump every 50 um along every column, and its columns are 25 um apart. The script ``flow/sf_slice/bump_sites.py`` prints the source points, which sign-off takes as the top's power sources. The top's drop from them is held to its 2% share of the limit.
+
+A first rule with each rail on every other column (33 VDD and 29 VSS sites) left a 4.3% drop on VSS over ``u_bank1``, where the left arm had only two VSS columns.
 
 
 Hand-off views

@@ -9,11 +9,11 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # tree from the clk port to the flops (their mean), and sram_latency runs from the slice's clk pin to the
 # SRAM clock pins (tap and own tree), both measured on the routed partition.
 set tap_latency_ss 260
-set tap_latency_ff 153
-set tree_latency_ss 240
-set tree_latency_ff 141
-set sram_latency_ss 497
-set sram_latency_ff 300
+set tap_latency_ff 148
+set tree_latency_ss 246
+set tree_latency_ff 144
+set sram_latency_ss 501
+set sram_latency_ff 298
 set tap_latency $tap_latency_ss
 if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) in {FF BC}} {
   set tap_latency $tap_latency_ff

@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # scales the SS one by this partition's own tree, which uses the same buffers. tree_latency is the own
 # tree from the clk port to the flops (their mean), measured on the routed partition.
 set tap_latency_ss 260
-set tap_latency_ff 154
+set tap_latency_ff 147
 set tree_latency_ss 239
 set tree_latency_ff 141
 set tap_latency $tap_latency_ss

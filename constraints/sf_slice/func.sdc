@@ -52,6 +52,11 @@ set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_en tes
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+# scan_in reaches only scan inputs, which scan_en low deselects, and scan_out is read by the tester in
+# shift alone. The partitions' timing views keep their shift arcs without that condition, so the long
+# feedthroughs to the far banks would otherwise be held to the functional cycle. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # RESET
 # The timer leaves clear arcs out unless told, and would then not see the assertion path below at all.

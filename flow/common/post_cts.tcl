@@ -88,12 +88,14 @@ if {[info exists ::sram_clock_pins]} {
     } else {
       set x [expr {[$box xMin] - $gap - [$tree_master getWidth]}]
     }
-    set driver [new_buffer $block $tree_master $name $x $pin_y]
+    # Buffers and nets get names of their own. A cell and a net of one name can't stand in a Verilog
+    # netlist, and extraction then leaves the net without parasitics.
+    set driver [new_buffer $block $tree_master ${name}_driver $x $pin_y]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [buffer_pin $driver output] connect $net
     $pin connect $net
-    set long_net [odb::dbNet_create $block ${name}_tap]
+    set long_net [odb::dbNet_create $block ${name}_branch]
     $long_net setSigType CLOCK
     [buffer_pin $driver input] connect $long_net
     lassign [[lindex $candidates 0] getLocation] x y

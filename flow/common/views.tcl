@@ -43,6 +43,70 @@ report_worst_slack -min -digits 1
 # VIEWS
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level \
   $::env(VIEW_DIR)/${level}_$corner.lib
+# Shapes within 1 um of the edge are written as drawn, and the rest closed. Merged or whole-layer
+# obstructions cover the densely packed edge pins, and the slice's router then finds no access to them.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$level.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $::env(VIEW_DIR)/$level.lef
+}
+
+# PIN SHAPES OUT OF THE OBSTRUCTIONS
+# The writer repeats each pin and the metal that touches it as an obstruction, which has no net. A
+# wire of the slice that ends on the pin then breaks the end-of-line keep-out against that copy, so
+# obstructions that overlap or abut a signal pin on its layer are dropped.
+proc touches { a b } {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr { $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1 }
+}
+
+if {$corner eq "slow"} {
+  set path $::env(VIEW_DIR)/$level.lef
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+
+  set pins {}
+  set section ""
+  foreach line $lines {
+    if { [regexp {^  PIN (\S+)} $line - pin] } {
+      set section pin
+      set power 0
+    } elseif { [regexp {^  OBS} $line] } {
+      set section obs
+    } elseif { $section eq "pin" && [regexp {USE (POWER|GROUND)} $line] } {
+      set power 1
+    } elseif { [regexp {^\s+LAYER (\S+)} $line - layer] } {
+    } elseif { $section eq "pin" && !$power && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+)} $line - x0 y0 x1 y1] } {
+      dict lappend pins $layer [list $x0 $y0 $x1 $y1]
+    }
+  }
+
+  set kept {}
+  set section ""
+  set dropped 0
+  foreach line $lines {
+    if { [regexp {^  OBS} $line] } {
+      set section obs
+    } elseif { [regexp {^\s+LAYER (\S+)} $line - layer] } {
+    } elseif { $section eq "obs" && [dict exists $pins $layer]
+               && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+)} $line - x0 y0 x1 y1] } {
+      set shape [list $x0 $y0 $x1 $y1]
+      set hit 0
+      foreach pin [dict get $pins $layer] {
+        if { [touches $shape $pin] } {
+          set hit 1
+          break
+        }
+      }
+      if { $hit } {
+        incr dropped
+        continue
+      }
+    }
+    lappend kept $line
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  puts "abstract: $dropped obstruction shapes on signal pins dropped"
 }

@@ -52,7 +52,7 @@ proc pad_branch { first input_pin measure target tolerance masters } {
   set count 0
   while { [set error [expr { $target - [eval $measure] }]] > $tolerance } {
     set input [[$first findITerm $input_pin] getNet]
-    set net [odb::dbNet_create $block [$first getName]_pad$count]
+    set net [odb::dbNet_create $block [$first getName]_pad${count}_net]
     $net setSigType CLOCK
     set pad [odb::dbInst_create $block [lindex $masters 0] [$first getName]_pad$count]
     $pad setLocation {*}[$first getLocation]
@@ -105,6 +105,8 @@ proc trim_branch { last measure target masters } {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set aims $::env(CLOCK_TAP_AIMS)
+set offsets $::env(CLOCK_ROUTE_OFFSETS)
 
 # PARTITION TAPS
 foreach inst [$block getInsts] {
@@ -113,7 +115,11 @@ foreach inst [$block getInsts] {
   }
   set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
   set pin [$inst getName]/clk
-  set target [assumed_tap [[$inst getMaster] getName]]
+  set aim [dict get $aims $name]
+  if { abs($aim - [assumed_tap [[$inst getMaster] getName]]) > 8 } {
+    error "clock balance: $name aimed at $aim ps, more than 8 ps off its partition's assumption"
+  }
+  set target [expr { $aim - [dict get $offsets $name] }]
   set before [arrival $pin]
   set pads [pad_branch [$block findInst clock_${name}_buffer0] A [list arrival $pin] $target $tolerance $pad_masters]
   set last [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
@@ -125,7 +131,7 @@ foreach inst [$block getInsts] {
 # TOP FLOPS
 # The free-running flops are padded at their tap. The gates' tap is padded until the latest gated group
 # lands on the target, and every earlier gate then gets pads of its own in front of its clock pin.
-set top_target $::env(CLOCK_TOP_PS)
+set top_target [expr { $::env(CLOCK_TOP_PS) - [dict get $offsets top] }]
 set free_pins [clock_sinks [$block findNet clock_top]]
 set before [mean_arrival $free_pins]
 set pads [pad_branch [$block findInst clock_top_buffer] A [list mean_arrival $free_pins] $top_target $tolerance $pad_masters]
@@ -156,5 +162,10 @@ detailed_placement
 # mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_FILE)
+
+# OUTPUT HOLD
+set outside [at_mean_arrival core_clk]
+set_output_delay {*}$outside -min [expr { -$::env(OUTPUT_HOLD_MARGIN_PS) }] [all_outputs]
+
 repair_timing_helper
 detailed_placement

@@ -28,6 +28,7 @@ export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/partitions.tcl
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
+export POST_FLOORPLAN_TCL = $(SLICE_ROOT)/flow/common/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -38,7 +39,16 @@ export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW)/layer_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+# Extracted slews come out up to 13% over the placement estimates on the long scan_en and port nets.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place_report.tcl
+
+# SCAN
+# The top's chains follow the partitions' 24 on the slice's scan ports.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_chains.tcl
+export SCAN_FIRST_CHAIN = 24
+export SCAN_CHAINS = 4
+export SCAN_CHAIN_LENGTH = 600
 
 # CLOCK TREE
 # Our own trunk feeds the five partition taps, and the tree builder clocks only the top's flops.
@@ -49,13 +59,25 @@ export CLOCK_TRUNK_SPACING_UM = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export POST_CTS_TCL = $(SLICE_FLOW)/clock_balance.tcl
 export CONSTRAINTS_DIR = $(SLICE_ROOT)/constraints
-export CLOCK_TOP_PS = 500
+# Routed targets at SS. The taps stand under the partitions' assumed 260 ps so that their latest flops,
+# up to 266 ps (banks) and 265 ps (discovery) behind the tap flat, stay within 520 ps of the clk pin.
+export CLOCK_TOP_PS = 505
+export CLOCK_TAP_AIMS = g_bank_0__u_bank 254 g_bank_1__u_bank 254 g_bank_2__u_bank 254 \
+  g_bank_3__u_bank 256 u_discovery 253
+# The routed trunk differs from its placement estimate by branch, since the left arm's branch rides M7
+# and the bottom arm's M6. Each aim is moved by what the last routed runs measured flat at SS (routed
+# minus balanced, ps, their mean).
+export CLOCK_ROUTE_OFFSETS = g_bank_0__u_bank -7 g_bank_1__u_bank -11 g_bank_2__u_bank -3 \
+  g_bank_3__u_bank 3 u_discovery -4 top -6
 export CLOCK_PAD_TOLERANCE_PS = 4
 export CLOCK_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export CLOCK_TRIM_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Flat timing counts the output budgets from the mean arrival over the partitions' flops as well, which
+# the top does not see. Outputs are repaired with this much more hold.
+export OUTPUT_HOLD_MARGIN_PS = 20
 
 # ROUTING
 export FASTROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
