@@ -21,29 +21,30 @@ lint:
 
 # CONTINUOUS INTEGRATION
 # Sign-off's source checks at every level, the bank placed and proved equal to its RTL, the early
-# constraint checks at every level and the floorplan check on the placed bank.
-ci: ci-bench ci-flow ci-early ci-floorplan
+# constraint checks at every level and the floorplan check on the placed bank. The levels' source checks
+# and the bank's flow run side by side (make -j 4 ci), four threads each.
+ci: ci-bench ci-early ci-floorplan
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_THREADS ?= 8
+CI_THREADS ?= 4
 
 ci-bench:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$$level.ci || exit 1; \
-	done
+
+ci-bench-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$*.ci
 
 ci-flow:
 	$(MAKE) place LEVEL=sf_bank
 	$(MAKE) equivalence LEVEL=sf_bank
 
-ci-early:
+ci-early: ci-flow
 	signoff run signoff/sf_bank.toml --early build/sf_bank/placed.def
 	$(MAKE) synth LEVEL=sf_discovery
 	signoff run signoff/sf_discovery.toml --early build/sf_discovery/synth.v
 	$(MAKE) early-top-synth
 	signoff run signoff/sf_slice.toml --early build/early/sf_slice/synth.v
 
-ci-floorplan:
+ci-floorplan: ci-flow
 	LEVEL=sf_bank DEF=build/sf_bank/placed.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
