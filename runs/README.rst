@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Slack is the sign-off figure at the worst
+corner (setup at SS, hold at FF), overflow is the global router's, the DRC count is the judged markers of
+the KLayout deck plus the router's own, and area is the standard-cell area without fill, taps or SRAMs.
+
+===  ============  =============  ========  =====  ========  ========  =====  ==========  ===========
+run  level         stage reached  WNS       TNS    hold      overflow  DRC    area        verdict
+===  ============  =============  ========  =====  ========  ========  =====  ==========  ===========
+00a  sf_bank       placement      +62.5 ps  0      -         -         -      -           met 5% bar
+00b  sf_discovery  placement      +26.2 ps  0      -         -         -      -           met 5% bar
+00c  sf_slice      placement      +42.7 ps  0      -         -         -      -           met 5% bar
+01   sf_bank       GDS            +22.0 ps  0      +13.5 ps  0         0      1979.6 um2  FAIL
+02   sf_discovery  GDS            +29.6 ps  0      +13.3 ps  0         0      3201.2 um2  FAIL
+03   sf_bank       GDS            +25.1 ps  0      +14.3 ps  0         0      1983.7 um2  FAIL
+04   sf_discovery  GDS            +29.6 ps  0      +13.3 ps  0         0      3201.2 um2  FAIL
+05   sf_slice      GDS            +47.6 ps  0      +15.5 ps  0         0      936.7 um2   FAIL (timing and layout groups; ir VSS 2.70%)
+06   sf_slice      GDS            +47.6 ps  0      +15.5 ps  0         0      936.7 um2   PASS (ir only: VDD 1.45%, VSS 1.37%)
+07   sf_bank       GDS            +25.1 ps  0      +14.3 ps  0         0      1983.7 um2  OPEN (mutants)
+===  ============  =============  ========  =====  ========  ========  =====  ==========  ===========

@@ -1,0 +1,27 @@
+name,figure,value
+sf_bank,bench_requests_per_1000_cycles,1000
+sf_bank,cell_area_um2,1983.65
+sf_bank,core_area_um2,12982
+sf_bank,die_area_um2,12982
+sf_bank,excepted_endpoints,0
+sf_bank,exceptions,4
+sf_bank,hold_slack_ns,0.014326
+sf_bank,period_ns,0.943
+sf_bank,power_mw,34.4215
+sf_bank,setup_slack_ns,0.025091
+sf_bank,synth_cells,10953
+sf_bank,timed_endpoints,10284
+sf_bank,wire_length_um,103980
+sf_discovery,bench_requests_per_1000_cycles,1000
+sf_discovery,cell_area_um2,3201.18
+sf_discovery,core_area_um2,5453.07
+sf_discovery,die_area_um2,5453.07
+sf_discovery,excepted_endpoints,0
+sf_discovery,exceptions,4
+sf_discovery,hold_slack_ns,0.013308
+sf_discovery,period_ns,0.943
+sf_discovery,power_mw,3.02917
+sf_discovery,setup_slack_ns,0.029604
+sf_discovery,synth_cells,16423
+sf_discovery,timed_endpoints,17956
+sf_discovery,wire_length_um,118911
