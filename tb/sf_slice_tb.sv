@@ -61,6 +61,7 @@ module sf_slice_tb;
   real period_ns;
   localparam int LATENCY_BOUND = 9;
   localparam int REG_LATENCY_BOUND = 8;
+  localparam int PARK_SLACK = 64;
   localparam longint WATCHDOG_CYCLES = 400000;
 
   // MODELS
@@ -121,6 +122,7 @@ module sf_slice_tb;
   int idle_left;
   bit pair_busy [logic [38:0]];
   discovery_t discoveries [logic [34:0]];
+  longint discovery_activity [logic [34:0]];   // last discovery snoop or discovered response of the line
   back_invalidation_t back_invalidations[$];
   longint target_answered [int];   // serial * 16 + cluster
   int serial_count;
@@ -131,6 +133,8 @@ module sf_slice_tb;
   int unsigned response_count;
   int unsigned discovery_count;
   int unsigned back_invalidation_count;
+  int unsigned dropped_count;
+  int unsigned discovered_count;
   int unsigned stale_delivered;
   int unsigned total_discoveries;
   int unsigned total_responses;
@@ -450,6 +454,8 @@ module sf_slice_tb;
                      word[RSP_CLUSTER_LSB +: 4], word[RSP_OP_LSB +: 3], request.cluster, request.op));
     if (word[47:39] != 0)
       fail($sformatf("response id %0d reserved bits %h", id, word[47:39]));
+    if (word[RSP_OWNED] && holders == 0)
+      fail($sformatf("response id %0d owned with no holder named", id));
 
     // latency bound, counted from the edge that drove the response
     latency = cycle - 1 - request.accepted;
@@ -459,6 +465,16 @@ module sf_slice_tb;
 
     if (!discovered && discovery_started_before(request.line, request.accepted))
       fail($sformatf("id %0d line %h was accepted under a discovery and answered without one", id, request.line));
+
+    // A tracker closes soon after its last reinstall or replay, so a park needs recent discovery of its line.
+    if (discovered && (!discovery_activity.exists(request.line) ||
+                       discovery_activity[request.line] + PARK_SLACK < request.accepted))
+      fail($sformatf("id %0d line %h answered as discovered with no discovery of its line near its acceptance", id,
+                     request.line));
+    if (discovered) begin
+      discovered_count++;
+      discovery_activity[request.line] = cycle;
+    end
 
     // REFERENCE MODEL
     reinstall = 0;
@@ -557,6 +573,7 @@ module sf_slice_tb;
       if (!model.discovery_expected(line, cycle))
         fail($sformatf("discovery of line %h in a set with stash counter 0 and no lost bit", line));
       model.discovery_seen(line, cycle);
+      discovery_activity[line] = cycle;
       discoveries[line] = '{tracker: word[SNP_TRACKER_LSB +: 5], answered: 0, found: 0, found_owned: 0,
                             started: cycle, completed: 0, complete: 0};
     end else begin
@@ -586,6 +603,7 @@ module sf_slice_tb;
     logic [15:0] bit_mask;
     if (answer.stale) begin
       stale_delivered++;
+      dropped_count++;
       return;
     end
     bit_mask = 16'h1 << answer.cluster;
@@ -713,6 +731,7 @@ module sf_slice_tb;
     outstanding.delete();
     pair_busy.delete();
     discoveries.delete();
+    discovery_activity.delete();
     back_invalidations.delete();
     target_answered.delete();
     clusters.reset();
@@ -722,6 +741,8 @@ module sf_slice_tb;
     response_count = 0;
     discovery_count = 0;
     back_invalidation_count = 0;
+    dropped_count = 0;
+    discovered_count = 0;
     slice_id = 0;
   end
 
@@ -1115,16 +1136,23 @@ module sf_slice_tb;
     end
 
     // requests streaming behind a reinstall
+    // The hold list fills faster than replays drain it, so the tracker stays open and every query parks.
     for (int spacing = 0; spacing < 3; spacing++) begin
-      prime_set(2, 32 + spacing, 100, 1, 1);
-      dropped = make_line(2, 32 + spacing, 100);
+      int bank;
+      bank = spacing == 1 ? 2 : 0;
+      prime_set(bank, 32 + spacing, 100, 1, 1);
+      dropped = make_line(bank, 32 + spacing, 100);
       id = send(OP_READ_SHARED, 10, dropped);
+      ids.delete();
       for (int i = 0; i < 40; i++) begin
-        id = send(OP_QUERY, i % 16, dropped);
+        ids.push_back(send(OP_QUERY, i % 16, dropped));
         if (spacing > 0)
           gap(spacing);
       end
       wait_quiet();
+      expect_response(id, 1, "read that discovers");
+      foreach (ids[i])
+        expect_response(ids[i], 1, $sformatf("query %0d behind a discovering read, spacing %0d", i + 1, spacing));
     end
 
     // a reinstall takes the counter to 0 between a discovery and a read_unique of its line
@@ -1456,6 +1484,9 @@ module sf_slice_tb;
   task automatic run_credits();
     int id;
     int first_id;
+    int ids[$];
+    logic [39:0] line_first;
+    logic [39:0] line_second;
     logic [31:0] value;
     int busy_peak;
 
@@ -1491,6 +1522,37 @@ module sf_slice_tb;
     if (value[12:8] == 0)
       fail("no requests held behind the discovery");
     mesh.release_line(key_of(make_line(0, 150, 100)), cycle);
+    wait_quiet();
+
+    // a second list starts in the last entries and reinstalls while the first still holds the rest
+    prime_set(1, 151, 100, 1, 1);
+    prime_set(2, 152, 100, 1, 1);
+    line_first = make_line(1, 151, 100);
+    line_second = make_line(2, 152, 100);
+    mesh.hold_line(key_of(line_first));
+    mesh.hold_line(key_of(line_second));
+    id = send(OP_READ_SHARED, 9, line_first);
+    wait_discovery_of(key_of(line_first), 0);
+    for (int i = 0; i < 27; i++)
+      id = send(i % 2 == 0 ? OP_QUERY : OP_READ_SHARED, i % 16, line_first);
+    wait_cycles(80);
+    id = send(OP_READ_SHARED, 9, line_second);
+    wait_discovery_of(key_of(line_second), 0);
+    ids.delete();
+    ids.push_back(send(OP_QUERY, 3, line_second));
+    ids.push_back(send(OP_READ_SHARED, 4, line_second));
+    wait_cycles(40);
+    reg_read(12'h50C, value);
+    if (value[13:8] != 29)
+      fail($sformatf("BUSY %h with 29 requests held", value));
+    mesh.release_line(key_of(line_second), cycle);
+    wait_discovery_of(key_of(line_second), 1);
+    for (int i = 0; i < 3; i++)
+      id = send(OP_QUERY, 12 + i, line_first);
+    wait_cycles(120);
+    foreach (ids[i])
+      expect_response(ids[i], 1, "request held behind the second list's reinstall");
+    mesh.release_line(key_of(line_first), cycle);
     wait_quiet();
 
     // the slice keeps moving
@@ -1556,11 +1618,26 @@ module sf_slice_tb;
     wait_quiet();
     expect_reg(12'h00C, accepted_count, "REQUESTS");
     expect_reg(12'h010, response_count, "RESPONSES");
-    expect_reg(12'h500, discovery_count, "DISCOVERIES");
-    expect_reg(12'h504, back_invalidation_count, "BACK_INVALIDATIONS");
-    reg_read(12'h50C, value);
-    if (value[12:0] != 0)
-      fail($sformatf("BUSY %h with nothing in flight", value));
+
+    // discovery counters, read twice an odd number of cycles apart
+    for (int pass = 0; pass < 2; pass++) begin
+      expect_reg(12'h500, discovery_count, "DISCOVERIES");
+      expect_reg(12'h504, back_invalidation_count, "BACK_INVALIDATIONS");
+      expect_reg(12'h508, dropped_count, "DROPPED_ANSWERS");
+      reg_read(12'h50C, value);
+      if (value[13:8] != 0 || value[4:0] != 0)
+        fail($sformatf("BUSY %h with nothing in flight", value));
+      reg_read(12'h510, value);
+      if (value > discovery_count)
+        fail($sformatf("CANCELLED_REINSTALLS %0d with %0d discoveries", value, discovery_count));
+
+      // Every discovered response is a reinstall or a replay, and each discovery has one reinstall.
+      reg_read(12'h514, value);
+      if (value > discovered_count || value + discovery_count < discovered_count)
+        fail($sformatf("REPLAYS %0d with %0d discovered responses and %0d discoveries", value, discovered_count,
+                       discovery_count));
+      wait_cycles(2);
+    end
     reg_read(12'h008, value);
     if (value[15:8] != 0 || !value[0])
       fail($sformatf("STATUS %h with nothing in flight", value));
@@ -1625,6 +1702,8 @@ module sf_slice_tb;
     window_accepted = 0;
     last_response = 0;
     stale_delivered = 0;
+    dropped_count = 0;
+    discovered_count = 0;
     total_responses = 0;
     serial_count = 0;
     valid_waiting = 0;
@@ -1665,7 +1744,7 @@ module sf_slice_tb;
       "workload": run_workload();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    wait_quiet();
+    check_counts();
     if (outstanding.size() != 0)
       fail($sformatf("%0d requests never answered", outstanding.size()));
     finish_run();
