@@ -64,8 +64,8 @@ signoff:
 	  $(MAKE) scan-shift LEVEL=$$level SCAN_DB=build/$$level/final.odb || status=1; \
 	  $(MAKE) shares LEVEL=$$level SHARES_DEF=build/$$level/final.def || status=1; \
 	done; \
-	$(MAKE) scan-shift LEVEL=sf_slice SCAN_NETLIST=build/sf_slice/6_final.v || status=1; \
-	$(MAKE) shares LEVEL=sf_slice SHARES_DEF=build/sf_slice/6_final.def || status=1; \
+	$(MAKE) scan-shift LEVEL=sf_slice SCAN_NETLIST=build/sf_slice/final.v SCAN_BLOCK_STAGE=final || status=1; \
+	$(MAKE) shares LEVEL=sf_slice SHARES_DEF=build/sf_slice/final.def || status=1; \
 	$(MAKE) four-state || status=1; \
 	exit $$status
 
@@ -82,7 +82,7 @@ handoff:
 	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 	mkdir -p $(HANDOFF)/sf_slice
-	cp build/sf_slice/6_final.gds build/sf_slice/6_final.v build/sf_slice/6_final.def \
+	cp build/sf_slice/final.gds build/sf_slice/final.v build/sf_slice/final.def build/sf_slice/final.spef \
 	  constraints/sf_slice/*.sdc $(HANDOFF)/sf_slice/
 
 clean:
@@ -90,6 +90,6 @@ clean:
 
 # LAYOUT PICTURE
 # The README's picture of the assembled slice, drawn from the merged GDS.
-doc/images/kinloss_sf_slice.png: build/sf_slice/6_final.gds scripts/layout_picture.py
+doc/images/kinloss_sf_slice.png: build/sf_slice/final.gds scripts/layout_picture.py
 	mkdir -p doc/images
 	PICTURE_GDS=$< PICTURE=$@ PICTURE_SIZE=640 klayout -zz -r scripts/layout_picture.py

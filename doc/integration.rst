@@ -186,16 +186,39 @@ The mesh stop must deliver snoop messages to each cluster, and each cluster must
 Power bumps
 ===========
 
-M8 and M9 carry power in the top, and the package feeds them through bumps on M9. M9 runs vertically in pairs of straps, VSS and VDD 2.6 um apart, every 25 um. The bump sites follow one rule:
+M8 and M9 carry power in the top, and the package feeds them through bumps on M9. Both layers run in pairs of straps every 25 um, VSS at 6.0 + 25k um and VDD 2.6 um beyond it at 8.6 + 25k um (M9 vertical, M8 horizontal), with a via array at every crossing of two straps of one net. The bumps form one regular array:
 
-* Every strap pair is a bump column, at x = 8.6 + 25k um for VDD and 6.0 + 25k um for VSS (k = 0 to 14), and each site sits on the strap of its own net.
-* VDD sites stand at y = 15 + 50m um and VSS sites at y = 40 + 50m um, so the two rails alternate 25 um apart along each column.
-* A site is used only where its 16 x 16 um pad lies inside the L (x + 8 <= 123.39 or y + 8 <= 123.39 on the 359.37 um outline), and where its strap runs under the whole pad. The bottom arm's straps stop 1 um below the notch.
-* Each used site feeds its strap at three source points, (x, y - 6), (x, y) and (x, y + 6), all under the pad.
+* The 16 x 16 um pads stand on a 25 um pitch in both directions, centred at (8 + 25i, 8 + 25j) um, under the strap pairs.
+* The rails alternate as a checkerboard: VDD where i + j is even, VSS where it is odd.
+* A site is used only where its pad lies inside the L (359.37 x 362.61 um outline, notch from (123.39, 124.47) um) and its strap runs under the whole pad. The bottom arm's M9 straps stop 1 um below the notch.
+* Each bump feeds its own rail at three points on its M9 strap: the M8 and M9 crossing under the pad, and 6 um either side of it along the strap.
 
-This gives 62 VDD sites and 53 VSS sites. Each rail then has a bump every 50 um along every column, and its columns are 25 um apart. The script ``flow/sf_slice/bump_sites.py`` prints the source points, which sign-off takes as the top's power sources. The top's drop from them is held to its 2% share of the limit.
+This gives 57 VDD and 58 VSS bumps. Every bump lands on a crossing of its own rail, so its current goes straight down the via array into M8. M9 is thin in this kit (1.6 um straps at 0.4 ohm a square, 0.25 ohm per um), and a bump that lands between crossings drives its whole current along the strap first. The script ``flow/sf_slice/bump_sites.py`` prints the source points, which sign-off takes as the top's power sources. The top's drop from them is held to its 2% share of the limit.
 
-A first rule with each rail on every other column (33 VDD and 29 VSS sites) left a 4.3% drop on VSS over ``u_bank1``, where the left arm had only two VSS columns.
+We reached this array after two patterns that failed the share:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Pattern
+     - VDD drop
+     - VSS drop
+     - Cause
+   * - Each rail on every other column (33 VDD, 29 VSS)
+     - 1.6%
+     - 4.3%
+     - two VSS columns under ``u_bank0`` and ``u_bank1``
+   * - Every column, VDD at y = 15 + 50m and VSS at y = 40 + 50m (62 VDD, 53 VSS)
+     - 1.07%
+     - 2.70%
+     - VSS pads 3 to 10 um from the nearest VSS crossing
+   * - Checkerboard on the crossings (57 VDD, 58 VSS)
+     - 1.10%
+     - 1.04%
+     -
+
+All three were judged with the first estimates, 26 mW for each bank and 8 mW for ``sf_discovery``. With the power that the partitions' own sign-off runs measured on the workload (34.4 mW for each bank, 32.0 mW of it the SRAMs at the specification's estimates, and 3.0 mW for ``sf_discovery``), the slice draws 143 mW and the checkerboard drops 1.45% on VDD and 1.37% on VSS, both worst at ``u_bank2``. The banks' own drop of 0.47% comes on top, for 1.92% against the 3% limit.
 
 
 Hand-off views

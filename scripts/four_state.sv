@@ -120,8 +120,8 @@ module four_state_tb;
   // STIMULUS
   // Lines step through the banks and reuse a few sets, so hits, misses and victims all occur.
   initial begin
-    if (!$isunknown(dut.g_bank[0].u_bank.u_tag_low_ram.u_macro.memory[0]) ||
-        !$isunknown(dut.g_bank[3].u_bank.u_meta_ram.u_macro.memory[255])) begin
+    if (!$isunknown(dut.u_bank0.u_tag_low_ram.u_macro.memory[0]) ||
+        !$isunknown(dut.u_bank3.u_meta_ram.u_macro.memory[255])) begin
       $error("the RAM models do not start unknown");
     end
     repeat (SETTLE_CYCLES) @(posedge clk);

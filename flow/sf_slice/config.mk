@@ -62,13 +62,13 @@ export CONSTRAINTS_DIR = $(SLICE_ROOT)/constraints
 # Routed targets at SS. The taps stand under the partitions' assumed 260 ps so that their latest flops,
 # up to 266 ps (banks) and 265 ps (discovery) behind the tap flat, stay within 520 ps of the clk pin.
 export CLOCK_TOP_PS = 505
-export CLOCK_TAP_AIMS = g_bank_0__u_bank 254 g_bank_1__u_bank 254 g_bank_2__u_bank 254 \
-  g_bank_3__u_bank 256 u_discovery 253
+export CLOCK_TAP_AIMS = u_bank0 254 u_bank1 254 u_bank2 254 \
+  u_bank3 256 u_discovery 253
 # The routed trunk differs from its placement estimate by branch, since the left arm's branch rides M7
 # and the bottom arm's M6. Each aim is moved by what the last routed runs measured flat at SS (routed
 # minus balanced, ps, their mean).
-export CLOCK_ROUTE_OFFSETS = g_bank_0__u_bank -7 g_bank_1__u_bank -11 g_bank_2__u_bank -3 \
-  g_bank_3__u_bank 3 u_discovery -4 top -6
+export CLOCK_ROUTE_OFFSETS = u_bank0 -7 u_bank1 -11 u_bank2 -3 \
+  u_bank3 3 u_discovery -4 top -6
 export CLOCK_PAD_TOLERANCE_PS = 4
 export CLOCK_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export CLOCK_TRIM_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L

@@ -28,11 +28,10 @@ proc place_partition { name x y orientation } {
     -orientation $orientation -exact
 }
 
-# Bank i is u_bank<i>, or the generate loop's g_bank[i].u_bank (escaped in the database) in an older netlist.
 proc bank_instance { index } {
   set found {}
   foreach name [instances_of sf_bank] {
-    if { $name == "u_bank$index" || [regexp "^g_bank\\\\?\\\[$index\\\\?\\\]\\.u_bank\$" $name] } {
+    if { $name == "u_bank$index" } {
       lappend found $name
     }
   }
