@@ -1,7 +1,7 @@
 LEVELS = sf_bank sf_discovery sf_slice
 PARTITIONS = sf_bank sf_discovery
 
-.PHONY: all lint model ci ci-bench ci-flow ci-early ci-floorplan signoff handoff clean
+.PHONY: all lint model ci ci-bench ci-flow ci-early ci-floorplan signoff handoff pictures clean
 
 all: place
 
@@ -88,8 +88,14 @@ handoff:
 clean:
 	rm -rf build/*
 
-# LAYOUT PICTURE
-# The README's picture of the assembled slice, drawn from the merged GDS.
+# LAYOUT PICTURES
+# The pictures in doc/images, drawn from each level's GDS (the slice's is the merged one).
+pictures: doc/images/kinloss_sf_slice.png doc/images/sf_bank.png doc/images/sf_discovery.png
+
 doc/images/kinloss_sf_slice.png: build/sf_slice/final.gds scripts/layout_picture.py
 	mkdir -p doc/images
 	PICTURE_GDS=$< PICTURE=$@ PICTURE_SIZE=640 klayout -zz -r scripts/layout_picture.py
+
+doc/images/%.png: build/%/final.gds scripts/layout_picture.py
+	mkdir -p doc/images
+	PICTURE_GDS=$< PICTURE=$@ PICTURE_SIZE=480 klayout -zz -r scripts/layout_picture.py
