@@ -2,179 +2,278 @@
 Integration notes
 =================
 
-The slice is delivered as three hardened levels. ``sf_bank`` is placed four times and ``sf_discovery`` once inside ``sf_slice``, which is L-shaped and leaves the notch at the top right to the LLC data-array partition. Coordinates below are in um from the lower-left corner of the slice's bounding box (375 x 375 um), and are the first cut from the plan's floorplan.
+The slice is delivered as three hardened levels. ``sf_bank`` is placed four times and ``sf_discovery`` once inside ``sf_slice``. The slice is L-shaped, with a bounding box of 359.37 x 362.61 um and the notch corner at (123.39, 124.47) um. The notch at the top right, 235.98 x 238.14 um or 43% of the box, is left to the LLC data-array partition, and the L itself covers 74,115 um2. Coordinates below are in um from the lower-left corner of the bounding box and are taken from the final DEFs.
 
 
 Levels and instances
 ====================
 
+A bank is 113.40 x 114.48 um (12,982 um2) and discovery is 73.98 x 73.71 um (5,453 um2). Each instance is placed with its lower-left corner as given below. ``u_bank2`` and ``u_bank3`` are mirrored about the x axis (MX, written FS in DEF), so that their pins face the notch edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 18 14 32
+   :widths: 16 16 18 12 38
 
    * - Instance
      - Module
      - Lower-left corner
      - Orientation
      - Pin edge
+   * - ``u_discovery``
+     - ``sf_discovery``
+     - (0, 0)
+     - R0
+     - top, with the snoop ports in its left third
    * - ``u_bank0``
      - ``sf_bank``
-     - (2, 130)
+     - (0, 124.47)
      - R0
      - bottom, facing the elbow
    * - ``u_bank1``
      - ``sf_bank``
-     - (2, 257)
+     - (0, 248.13)
      - R0
-     - bottom, facing ``u_bank0`` across a 9 um channel
+     - bottom, facing ``u_bank0``
    * - ``u_bank2``
      - ``sf_bank``
-     - (130, 2)
+     - (123.552, 0)
      - MX
      - top, facing the notch edge
    * - ``u_bank3``
      - ``sf_bank``
-     - (257, 2)
+     - (245.808, 0)
      - MX
      - top, facing the notch edge
-   * - ``u_discovery``
-     - ``sf_discovery``
-     - (2, 2)
-     - R0
-     - left for the snoop ports, top and right for the rest
 
-Banks are 118 x 118 um and discovery is 75 x 75 um until the first synthesis sets their sizes. A 10 um strip of the top runs along each inner edge of the notch, beside the banks. It holds the request and response pins with their registers, the clock trunk and, in the bottom arm, the buses of ``u_bank3``.
+The banks of the left arm are 9.18 um apart and those of the bottom arm 8.86 um apart. ``u_bank0`` and ``u_bank2`` stand 9.99 um from the notch, and that strip of the top runs along both inner edges of the notch. It holds the request and response pins with their registers, the clock trunk and, in the bottom arm, the buses of ``u_bank3``. The rest of the top's logic sits in the elbow beside ``u_discovery``.
 
 
 Clock
 =====
 
-The ``clk`` pin is at the notch's inner corner, (130, 130). Each bank has its ``clk`` pin at the middle of its pin edge, so the taps of ``u_bank0`` and ``u_bank2`` are 69 um from the pin and those of ``u_bank1`` and ``u_bank3`` are 196 um away. The top's trunk runs from the corner up the left arm and along the bottom arm's strip, and the near taps are padded to match the far ones.
+The slice's ``clk`` pin is at the notch's inner corner. Each partition has its ``clk`` pin at the middle of its pin edge, so the taps of ``u_bank0`` and ``u_bank2`` are about 67 um from the pin, that of ``u_discovery`` about 138 um and those of ``u_bank1`` and ``u_bank3`` about 190 um. The top's trunk runs from the corner up the left arm and along the bottom arm's strip, and the near taps are padded to match the far ones.
 
-Each partition's constraints assume the latencies below at SS, taken from its own tree. The tap is 260 ps from the slice's ``clk`` pin. A bank's SRAM clock pins are at 497 ps from that pin, which is the tap plus 236.8 ps of the bank's own tree. The FF figures are still being measured. The flat run must land within 20 ps of the assumption at every instance and both corners.
+Each partition's constraints assume that the clock reaches its ``clk`` port (the tap) 260 ps after the slice's ``clk`` pin at SS, and 148 ps (bank) or 147 ps (discovery) at FF. A bank also assumes its SRAM clock pins at 501 ps at SS and 298 ps at FF from the slice's pin, which is the tap plus its own tree to the SRAMs. The flat run on the routed views of every level must land within 20 ps of each assumption, at every instance and both corners. The table gives the assumption and the flat figure, in ps.
 
-.. list-table::
+.. list-table:: Assumed and flat clock arrival
    :header-rows: 1
-   :widths: 16 14 18 18 12 11 11
+   :widths: 16 18 24 18 24
 
    * - Instance
      - Tap, SS
-     - Flops from the tap, SS
-     - SRAM pins from the ``clk`` pin, SS
-     - FF
-     - Flat, SS
-     - Flat, FF
+     - SRAM pins, SS
+     - Tap, FF
+     - SRAM pins, FF
    * - ``u_bank0``
-     - 260 ps
-     - 240 +- 10 ps
-     - 497 ps
-     - to be measured
-     - from the flat run
-     - from the flat run
+     - 260 / 252.4
+     - 501 / 497.9 to 510.8
+     - 148 / 146.2
+     - 298 / 296.2 to 306.5
    * - ``u_bank1``
-     - 260 ps
-     - 240 +- 10 ps
-     - 497 ps
-     - to be measured
-     - from the flat run
-     - from the flat run
+     - 260 / 259.4
+     - 501 / 505.0 to 517.8
+     - 148 / 153.2
+     - 298 / 303.2 to 313.5
    * - ``u_bank2``
-     - 260 ps
-     - 240 +- 10 ps
-     - 497 ps
-     - to be measured
-     - from the flat run
-     - from the flat run
+     - 260 / 250.8
+     - 501 / 496.1 to 509.0
+     - 148 / 144.6
+     - 298 / 294.5 to 304.8
    * - ``u_bank3``
-     - 260 ps
-     - 240 +- 10 ps
-     - 497 ps
-     - to be measured
-     - from the flat run
-     - from the flat run
+     - 260 / 250.2
+     - 501 / 495.8 to 508.7
+     - 148 / 148.0
+     - 298 / 298.0 to 308.3
    * - ``u_discovery``
-     - 260 ps
-     - 240 +- 10 ps
+     - 260 / 250.7
      - no SRAMs
-     - to be measured
-     - from the flat run
-     - from the flat run
+     - 147 / 147.0
+     - no SRAMs
 
-The top's own flops are held to 500 +- 20 ps from the ``clk`` pin.
+Every figure lies within 20 ps of its assumption. The taps are aimed at 253 to 256 ps at SS, a few ps under the assumption, because flat a bank's latest flops arrive up to 266 ps after its tap and are meant to stay within 520 ps of the pin. The route moves a tap by a few ps from its aim. ``u_bank1``'s tap landed at 259.4 ps, and its latest flop sets the slice's insertion delay.
+
+.. list-table:: Flat run, routed views of every level
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Insertion delay, latest flop or SRAM pin
+     - 523.1 ps
+     - 313.5 ps
+     - 595 ps
+   * - Skew, SRAM pins included
+     - 92.5 ps
+     - 70.6 ps
+     - 100 ps
+   * - Setup slack, ``func``
+     - +23.5 ps
+     - +214.7 ps
+     - 0
+   * - Hold slack, ``func``
+     - +8.5 ps
+     - +4.2 ps
+     - 0
+   * - Setup slack, ``shift``
+     - +1,553.6 ps
+     - +1,759.0 ps
+     - 0
+   * - Hold slack, ``shift``
+     - +8.5 ps
+     - +4.2 ps
+     - 0
+
+The SRAMs have typical timing views only, which the flat run derates by 10% either way at both corners, as the banks' own constraints do. The slack of paths through an SRAM is therefore an estimate. The worst setup path at SS runs inside a bank's event counter and does not pass an SRAM.
 
 
 Port budgets
 ============
 
-Every boundary signal is registered on both sides, so each crossing is one register-to-register cycle with the top's wire in the middle. A partition's budget is the part of the 943 ps cycle that it keeps for itself, counted from the mean clock arrival at its registers. The figures are set in each partition's constraints.
+Every boundary signal is registered on both sides, so each crossing is one register-to-register cycle with the top's wire in the middle. Budgets count from the mean clock arrival at the registers, not from the ``clk`` pin, and are the same at both corners. The minimum delay outside every pin is 0 ps, so each side meets hold without help from the other.
+
+A partition gives 60% of the period to the outside of each pin, 566 ps of the 943 ps cycle, and keeps 377 ps for itself, for inputs and outputs alike. From the top's steer or merge register that leaves about 510 ps of wire after clock to output. Between two partitions (``mt_*`` from ``u_discovery`` to the banks) the top's wire gets 943 - 2 x 377 = 189 ps. The ``mt_*`` bus is also the longest crossing, with up to about 320 um of top wire to the far banks. In ``shift`` the same split applies to the 10 ns period.
 
 .. list-table:: ``sf_bank``
    :header-rows: 1
-   :widths: 40 10 25 25
+   :widths: 40 8 17 17 18
 
    * - Signals
      - Dir
-     - Budget inside, SS
-     - Budget inside, FF (hold)
+     - Outside, ``func``
+     - Inside, ``func``
+     - Outside, ``shift``
    * - ``lk_*``
      - in
-     - from constraints
-     - from constraints
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
    * - ``mt_*``
      - in
-     - from constraints
-     - from constraints
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
    * - ``rs_*``, ``init_done``
      - out
-     - from constraints
-     - from constraints
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
    * - ``rg_req``, ``rg_write``, ``rg_addr``, ``rg_wdata``
      - in
-     - from constraints
-     - from constraints
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
    * - ``rg_ack``, ``rg_rdata``
      - out
-     - from constraints
-     - from constraints
-   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - both
-     - from constraints
-     - from constraints
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
+   * - ``rst_n``, ``bank_id``, ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
+   * - ``scan_out``
+     - out
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
 
 .. list-table:: ``sf_discovery``
    :header-rows: 1
-   :widths: 40 10 25 25
+   :widths: 40 8 17 17 18
 
    * - Signals
      - Dir
-     - Budget inside, SS
-     - Budget inside, FF (hold)
+     - Outside, ``func``
+     - Inside, ``func``
+     - Outside, ``shift``
    * - ``sm_*``, ``nt_*``, ``dq_ready``
      - in
-     - from constraints
-     - from constraints
-   * - ``mt_*``, ``dq_*``, ``free_*``
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
+   * - ``mt_*``, ``dq_*`` except ``dq_ready``, ``free_*``
      - out
-     - from constraints
-     - from constraints
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
    * - ``snoop_valid``, ``snoop_data``
      - out
-     - from constraints
-     - from constraints
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
    * - ``snoop_ready``, ``snoop_rsp_valid``, ``snoop_rsp_data``, ``slice_id``
      - in
-     - from constraints
-     - from constraints
-   * - ``rg_*``
-     - both
-     - from constraints
-     - from constraints
-   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - both
-     - from constraints
-     - from constraints
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
+   * - ``rg_req``, ``rg_write``, ``rg_addr``, ``rg_wdata``
+     - in
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
+   * - ``rg_ack``, ``rg_rdata``
+     - out
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
+   * - ``scan_out``
+     - out
+     - 566 ps
+     - 377 ps
+     - 6,000 ps
 
-The ``mt_*`` bus is the longest crossing. It runs from ``u_discovery`` in the elbow to the far banks, up to about 320 um of top wire in one cycle.
+The slice's own ports face the LLC pipeline, the mesh stop, the register fabric and the tester. Their budgets below are the time taken outside the slice's pin. Every other port has 40% of the period outside, and in ``shift`` every port has 40% of the 10 ns period (4,000 ps).
+
+.. list-table:: ``sf_slice``
+   :header-rows: 1
+   :widths: 44 8 24 24
+
+   * - Signals
+     - Dir
+     - Other side
+     - Outside, ``func``
+   * - ``req_valid``, ``req_data``
+     - in
+     - LLC pipeline
+     - 380 ps
+   * - ``req_ready``, ``rsp_valid``, ``rsp_data``
+     - out
+     - LLC pipeline
+     - 380 ps
+   * - ``snoop_ready``, ``snoop_rsp_valid``, ``snoop_rsp_data``
+     - in
+     - mesh stop
+     - 470 ps
+   * - ``snoop_valid``, ``snoop_data``
+     - out
+     - mesh stop
+     - 470 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - register fabric
+     - 500 ps
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - register fabric
+     - 500 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - tester
+     - 377 ps
+   * - ``scan_out``
+     - out
+     - tester
+     - 377 ps
+
+In ``func``, ``scan_in`` and ``scan_out`` have no setup check, because ``scan_in`` reaches only scan inputs, which ``scan_en`` low deselects, and the tester reads ``scan_out`` in shift alone. Their hold stays checked. ``rst_n`` asserts asynchronously and has no input delay in ``func``. Its wire to the synchronizer's clear pins is held to 40% of the period (377 ps), and its path through the cleared synchronizer to the gated outputs to one period from the pin. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF, except ``snoop_valid`` and ``snoop_data`` with 8 fF.
 
 
 Mesh stop
@@ -224,13 +323,41 @@ All three were judged with the first estimates, 26 mW for each bank and 8 mW for
 Hand-off views
 ==============
 
-Each level is delivered with these views:
+The hand-off target of the Makefile gathers the views below for each level.
 
-* GDS of the routed level. The top's GDS contains the partitions merged in.
-* LEF abstract of each partition: outline, pins on their layers (bank M5, discovery M4 and M5), and obstructions up to the partition's top layer (bank M6, discovery M5).
-* Liberty timing views of each partition, one for SS and one for FF. Each view is written in a session with only its own corner loaded, from constraints without a driving cell on the clock port, so that the clock-to-output arcs are those of its corner.
-* Gate-level netlist of each level.
-* SPEF of each level at each corner.
-* Constraints for each level in the ``func`` and ``shift`` modes, in ps and fF.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-The Liberty views model a level as a block for the level above it, and leave out the paths inside it. The reference for the slice is the flat run. It reads the top's netlist and each partition's netlist, links the top, reads the top's SPEF and each partition's SPEF once for each of its instances (with the instance path), and then the top's constraints, at each corner. The clock latencies and port budgets above are checked in that run.
+   * - View
+     - ``sf_bank``, ``sf_discovery``
+     - ``sf_slice``
+   * - GDS of the routed level
+     - yes
+     - yes, with the partitions merged in
+   * - Gate-level netlist
+     - yes
+     - yes
+   * - SPEF
+     - yes
+     - yes
+   * - DEF
+     - no
+     - yes
+   * - LEF abstract
+     - yes
+     - no
+   * - Liberty timing views, slow (SS) and fast (FF)
+     - yes
+     - no
+   * - Constraints, ``func`` and ``shift``
+     - yes
+     - yes
+
+* Each level has one SPEF, which serves both corners because ASAP7 has one set of extraction rules.
+* A partition's abstract holds its outline, its signal pins on M5 and obstructions up to its top layer (bank M6, discovery M5). Shapes within 1 um of the edge are written exactly, and the interior of each layer is closed. Obstruction shapes that touch a signal pin on its layer are left out, so that a wire ending on the pin does not read as a line end against foreign metal.
+* Each Liberty view is written from the routed database and its SPEF, in a session with only its own corner loaded, from the constraints without their driving cells, so that the clock-to-output arcs are those of its corner.
+* A typical (TT) view of each partition is also written from the routed database, for the slice's sign-off at the typical corner. It is not part of the hand-off set.
+* Constraints are in ps and fF. They take the mean clock arrival from the sign-off installation's SDC procedures, which must be present where they are read.
+
+The Liberty views model a level as a block for the level above it, and leave out the paths inside it. The reference for the slice is the flat run. It reads the top's netlist and each partition's netlist, links the top, reads the top's SPEF and each partition's SPEF once for each of its instances (with the instance path), and then the top's constraints, in each mode at each corner. The clock assumptions and port budgets above are checked in that run.

@@ -19,20 +19,20 @@ Levels
    * - Level and module
      - Instances
      - Contents
-     - Cells (registers), synthesis
-     - Cells, placed
+     - Cells (registers), first synthesis
+     - Cells, routed
      - Layers
    * - ``sf_slice``
      - top
      - ingress queue, steering and slot calendar, credits, notice and response merge, register port, reset synchronizer
      - 2,416 (743) own
-     - 8,513 own
+     - 7,782 own
      - M1 to M7
    * - ``sf_bank``
      - ``u_bank0`` to ``u_bank3``
      - 8 ways by 256 sets in four SRAMs, lookup pipeline, same-set forwarding, notice window
      - 10,928 (2,263)
-     - 13,631
+     - 13,747
      - M1 to M6
    * - ``sf_discovery``
      - ``u_discovery``
@@ -41,11 +41,13 @@ Levels
      - 20,379
      - M1 to M5
 
-Placed counts are taken after the clock tree and repair. The slice holds 4 x 13,631 + 20,379 + 8,513 = 83,416 placed cells, about 83,000, from about 30,000 unique synthesized cells.
+Routed counts leave out taps and fill. The slice holds 4 x 13,747 + 20,379 + 7,782 = 83,149 routed cells, about 83,000, from about 30,000 unique synthesized cells.
 
 The requirements estimated 19,000 cells for a bank, 19,000 for discovery and 13,000 for the top's own logic, 51,000 unique and 108,000 placed. Those estimates were high. The function is as planned, and the design was neither padded nor cut to meet them.
 
 ``TRACKER_ENTRIES`` is 24, the largest value allowed and the one nearest the discovery estimate. Trial runs gave 14,236 cells at 20 trackers and 11,964 at 16.
+
+Cells are LVT, RVT and SLVT, and SLVT is held to at most 28% of the cells at each level. Routed, SLVT makes up 2.1% of the cells in a bank, 4.6% in discovery and none in the top.
 
 M8 and M9 carry power only. The slice has one clock (``core_clk`` on port ``clk``) and two modes, ``func`` at 943 ps and ``shift`` at 10 ns.
 
@@ -481,12 +483,12 @@ The cells average 0.142 um2 in a bank and 0.151 um2 in discovery.
      - Core (um)
      - Cells, synthesis
      - Utilization, target
-     - Utilization, placed
+     - Utilization, routed
    * - ``sf_bank``
      - 113.40 x 114.48
      - 10,928
      - 52%
-     - 51.2%
+     - 50.8%
    * - ``sf_discovery``
      - 73.98 x 73.71
      - 16,584
@@ -523,51 +525,84 @@ The only functional clock is ``core_clk`` at 943 ps. Scan shift runs at 10 ns on
 
 .. list-table:: Clock latency at SS (0.63 V, 100 C) and FF
    :header-rows: 1
-   :widths: 40 16 24 20
+   :widths: 40 18 24 18
 
    * - Segment
      - Budget, SS
      - Measured, SS
      - Measured, FF
-   * - ``clk`` pin to each partition's ``clk`` port (tap)
-     - 260 +- 8 ps
-     - 258.8 to 263.7 ps
-     - to be measured
-   * - partition ``clk`` port to its flops
+   * - ``clk`` pin to each partition's ``clk`` port (tap), flat
+     - 260 ps assumed, 253 to 256 ps aimed
+     - 250.2 to 259.4 ps
+     - 144.6 to 153.2 ps
+   * - bank ``clk`` port to its flops, bank alone
      - 240 +- 10 ps
-     - 235.7 to 246.3 ps, mean 240 ps
-     - mean 141 ps
-   * - bank ``clk`` port to its SRAM clock pins
+     - 237.1 to 248.6 ps, mean 243.2 ps
+     - mean 142.5 ps
+   * - discovery ``clk`` port to its flops, discovery alone
      - 240 +- 10 ps
-     - 236.8 ps
-     - to be measured
-   * - ``clk`` pin to the top's own flops
-     - 500 +- 20 ps
-     - to be measured
-     - to be measured
+     - 234.8 to 247.0 ps, mean 239.2 ps
+     - mean 141.4 ps
+   * - bank ``clk`` port to its SRAM clock pins, bank alone
+     - 240 +- 10 ps
+     - 233.2 to 244.4 ps, mean 238.2 ps
+     - mean 147.8 ps
+   * - ``clk`` pin to the SRAM clock pins, flat
+     - 501 ps assumed
+     - 495.8 to 517.8 ps
+     - 294.5 to 313.5 ps
 
-The tap and partition budgets add to 500 +- 18 ps, inside the 20 ps that every instance is allowed around its assumed latency. The measured taps and trees put the partition sinks between 494.5 and 510.0 ps.
+Figures for a partition alone are taken on its routed database from its own ``clk`` port. The flat figures come from the flat run on the routed views of every level, which also gives each instance's figures, the insertion delay, the skew and the slack (integration notes, section Clock).
+
+Flat, a bank's flops arrive up to 266 ps after its tap, later than the bank alone shows, because the tap's slew is the trunk's and not that of a port driver. The taps are therefore aimed a few ps under the 260 ps that the partitions assume, so that the banks' latest flops stay near 520 ps. The route moves a tap by a few ps from its aim. Every tap and SRAM pin still lies within the 20 ps allowed around its assumption, but ``u_bank1``'s tap landed at 259.4 ps, and its latest flop lies 3.1 ps outside the 500 +- 20 ps window. That flop sets the slice's insertion delay, which stays 72 ps under the limit.
 
 With 5% OCV on the branches below the root, the worst pair of sinks differs by 520 x 1.05 - 480 x 0.95 = 546 - 456 = 90 ps, against the 100 ps limit. The latest sink, 546 ps, is 49 ps under the 595 ps insertion limit. A spread of +- 30 ps would give 530 x 1.05 - 470 x 0.95 = 110 ps, which is why the sinks are held to +- 20 ps.
 
-The top tree is our own. It is a buffered trunk from the corner up the left arm and along the bottom arm's channel, with the near taps padded to match the far ones. Each partition's constraints state its tap latency (``set_clock_latency -source``) and, for a bank, its SRAM-pin latency, taken from its own tree (integration notes, section Clock). The flat run must land within 20 ps of them at every instance and both corners. SRAM clock pins are taken off the macro tree and balanced with the flops.
+The top tree is our own. It is a buffered trunk from the corner up the left arm and along the bottom arm's channel, with the near taps padded to match the far ones. The top's own flops are aimed at 505 ps, and the earliest sink of the flat skew is one of them. Each partition's constraints state its tap latency (``set_clock_latency -source``) and, for a bank, its SRAM-pin latency, taken from its own tree. The flat run must land within 20 ps of them at every instance and both corners. SRAM clock pins are taken off the macro tree and balanced with the flops.
 
 The LLC and the mesh stop take 380 ps of the cycle on ``req_*`` and ``rsp_*``, 470 ps on the snoop ports and 500 ps on the register port. Clock uncertainty is 28 ps for setup and 8 ps for hold.
 
-Boundary paths are register to register with the top's wire between them. Port budgets count from the mean clock arrival at the registers, not from the ``clk`` pin. An output register launched at the mean arrival has 943 - 380 - 28 = 535 ps to the ``rsp_*`` pins, and after clock-to-output and the port buffer about 400 ps of that remain for wire. Port registers sit beside their pins. The one path from the pins into logic is ``req_valid`` and ``req_data[6:5]`` into the ``req_ready`` flop.
+Boundary paths are register to register with the top's wire between them. Port budgets count from the mean clock arrival at the registers, not from the ``clk`` pin. An output register launched at the mean arrival has 943 - 380 - 28 = 535 ps to the ``rsp_*`` pins, and after clock-to-output and the port buffer about 400 ps of that remain for wire. Port registers sit beside their pins. The one path from the pins into logic is ``req_valid`` and ``req_data[6:5]`` into the ``req_ready`` flop. The budgets of every partition and slice port are listed in the integration notes, section Port budgets.
 
-Hold is repaired at FF with 5% OCV and the 8 ps hold uncertainty, and hold buffers must stay under 10% of cell area at each level.
+Hold is repaired at FF with 5% OCV and the 8 ps hold uncertainty, and hold buffers must stay under 10% of cell area at each level. Routed, they take 6.3% of the cell area in a bank, 4.4% in discovery and about 9.7% in the top.
+
+The SRAMs have typical timing views only, which every timing run derates by 10% either way at both corners. The timing of paths through an SRAM is therefore an estimate.
 
 
 Power
 =====
 
-The 3% static IR-drop limit is shared between the levels, because their drops add. The top grid gets 2% and each partition 1% (14 mV and 7 mV at the nominal 0.7 V). The drop is computed with 6 mW for each 256x128 macro and 2 mW for each 256x32, which gives 20 mW of macro power a bank and 80 mW for the slice.
+The 3% static IR-drop limit is shared between the levels, because their drops add. The top grid gets 2% and each partition 1% (14 mV and 7 mV at the nominal 0.7 V).
 
 * Partitions have M1 and M2 rails and straps on their top layers (bank M5 and M6, discovery up to M5), with supply pins on that top layer.
 * SRAM supply pins (M4) are crossed by M5 straps.
 * The top adds M7 straps that land on the banks' M6 pins. Over ``u_discovery``, whose M5 pins run vertically like the M7 straps, the top adds horizontal M6 straps to join them.
-* M8 and M9 meshes are fed at the package bump sites given in the integration notes.
+* M8 and M9 meshes are fed at the package bumps (integration notes, section Power bumps).
+
+Power is taken from each partition's own sign-off run on the workload, and the top's drop is computed with those figures for its partitions. The SRAMs are counted at the specification's estimates of their power, so the bank's power and every drop that includes it are estimates.
+
+.. list-table:: Power and static IR drop, routed
+   :header-rows: 1
+   :widths: 22 38 22 18
+
+   * - Level
+     - Power
+     - IR drop
+     - Share
+   * - ``sf_bank``
+     - 34.4 mW, 32.0 mW of it the SRAMs (estimate)
+     - 0.47% (estimate)
+     - 1%
+   * - ``sf_discovery``
+     - 3.0 mW
+     - 0.13%
+     - 1%
+   * - ``sf_slice`` grid
+     - 143 mW for the whole slice (estimate)
+     - 1.45% VDD, 1.37% VSS (estimate)
+     - 2%
+
+The drops of a bank and the top add to 0.47 + 1.45 = 1.92%, against the 3% limit.
 
 
 DFT
@@ -592,9 +627,9 @@ Every flop except the two flops of the reset synchronizer is a scan flop, so the
      - 8
      - 539 to 543
    * - ``sf_slice`` own
-     - 743
+     - 729
      - 4
-     - being stitched
+     - 180 to 183
 
 The chain counts leave room for 2,400 flops in a bank, 4,800 in discovery and 2,400 in the top's own logic, so no level needs more chains and the slice keeps its 28 scan ports.
 
@@ -612,3 +647,36 @@ Every response to a request that meets no discovery in flight leaves at most 9 c
 * Compare also builds and encodes the new rows into the update register at edge 5. The SRAMs take them at edge 6 while the result and notice are registered, and the result then crosses back to the top's merge register in a full cycle.
 
 Requests that are parked or discover have no bound.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 87e368e, and the routed levels described here are built from it. Each level's core is the area of its cells, taps and macros over its routed utilization. A tap cell takes 0.029 um2 (1,778 taps in a bank, 821 in discovery and 4,298 in the top). The top counts its partitions as macros, 4 x 12,982 + 5,453 = 57,381 um2. Core and die are the same at every level.
+
+.. list-table:: Final outlines
+   :header-rows: 1
+   :widths: 16 26 26 12 20
+
+   * - Level
+     - Die (um)
+     - Cells + taps + macros (um2)
+     - Utilization
+     - Core (um2)
+   * - ``sf_bank``
+     - 113.40 x 114.48
+     - 1,983.7 + 51.8 + 4,564.6 = 6,600.1
+     - 50.8%
+     - 6,600.1 / 0.50840 = 12,982
+   * - ``sf_discovery``
+     - 73.98 x 73.71
+     - 3,201.2 + 23.9 = 3,225.1
+     - 59.1%
+     - 3,225.1 / 0.59142 = 5,453
+   * - ``sf_slice``
+     - 359.37 x 362.61 less the 235.98 x 238.14 notch
+     - 935.2 + 125.3 + 57,381.2 = 58,441.7
+     - 78.9%
+     - 58,441.7 / 0.78853 = 74,115
+
+After the freeze, an RTL change needs a reason from a report, a review or a failing test, and the reason is given with the change.
