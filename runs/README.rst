@@ -17,5 +17,6 @@ run  level         stage reached  WNS       TNS    hold      overflow  DRC    ar
 04   sf_discovery  GDS            +29.6 ps  0      +13.3 ps  0         0      3201.2 um2  FAIL
 05   sf_slice      GDS            +47.6 ps  0      +15.5 ps  0         0      936.7 um2   FAIL (timing and layout groups; ir VSS 2.70%)
 06   sf_slice      GDS            +47.6 ps  0      +15.5 ps  0         0      936.7 um2   PASS (ir only: VDD 1.45%, VSS 1.37%)
+07   sf_slice      GDS            +47.6 ps  0      +15.5 ps  0         0      936.7 um2   FAIL (stopped; structure, crossings, lvs 18 shorts)
 07   sf_bank       GDS            +25.1 ps  0      +14.3 ps  0         0      1983.7 um2  OPEN (mutants)
 ===  ============  =============  ========  =====  ========  ========  =====  ==========  ===========

@@ -34,11 +34,51 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# UNREAD INPUTS
+# Line bits 4:0 select the slice upstream, bits 63:59 of a request are reserved, and the register port is
+# word aligned.
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_addr[0]", "reg_addr[1]", "req_data[0]", "req_data[1]", "req_data[2]", "req_data[3]", "req_data[4]",
+  "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]"
+]
+reason = "ignored by the request and register formats"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# CROSSINGS
+# The synchronizer's clear takes its output low at once, so assertion reaches the registers, clock gate
+# enables and partition inputs that the synchronized reset feeds. It is held there for as long as rst_n
+# is low, and the release reaches them only from the second stage. func.sdc bounds that path to one period.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = [
+  "u_register_port.responses", "u_inflight.in_flight", "u_inflight.replays_q", "u_inflight.issued_q",
+  "u_steer.lk_valid", "u_steer.replay_valid", "u_steer.ready", "u_steer.dq_ready", "u_steer.u_steer_gate.u_icg",
+  "u_ingress.new_valid", "u_ingress.u_new_gate.u_icg", "u_discovery.snoop_ready", "bank_rst_n"
+]
+modes = ["func"]
+reason = "asynchronous assertion through the reset synchronizer's clear; the release is synchronized"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.rs_rsp"]
+to = ["u_response_merge.merge_rsp"]
+reason = "bits 47:39 of a bank response are reserved and tied low inside the bank, so its timing view has no arc to them"
+
+# The partitions' timing views hide the scan mux behind their scan inputs, which scan_en low deselects.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in", "u_discovery.scan_in"]
+modes = ["func"]
+reason = "scan data into the partitions' first scan flops, unused while scan_en is low"
 
 [[crossing]]
 scheme = "reset"
