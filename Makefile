@@ -28,7 +28,7 @@ ci: ci-bench ci-early ci-floorplan
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_THREADS ?= 4
 
-ci-bench:
+ci-bench: $(addprefix ci-bench-,$(LEVELS))
 
 ci-bench-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$*.ci
