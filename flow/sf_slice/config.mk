@@ -78,6 +78,7 @@ export HOLD_SLACK_MARGIN = 10
 # Flat timing counts the output budgets from the mean arrival over the partitions' flops as well, which
 # the top does not see. Outputs are repaired with this much more hold.
 export OUTPUT_HOLD_MARGIN_PS = 20
+export INPUT_HOLD_MARGIN_PS = 10
 
 # ROUTING
 export FASTROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
