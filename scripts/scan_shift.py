@@ -217,7 +217,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--block", nargs="*", default=[], metavar="NAME=NETLIST")
+    parser.add_argument("--block", action="extend", nargs="*", default=[], metavar="NAME=NETLIST")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=int, required=True)
     parser.add_argument("--out", required=True)
