@@ -45,14 +45,16 @@ write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $lev
   $::env(VIEW_DIR)/${level}_$corner.lib
 # Shapes within 1 um of the edge are written as drawn, and the rest closed. Merged or whole-layer
 # obstructions cover the densely packed edge pins, and the slice's router then finds no access to them.
+set edge_detail 1.0
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $::env(VIEW_DIR)/$level.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail $edge_detail $::env(VIEW_DIR)/$level.lef
 }
 
-# PIN SHAPES OUT OF THE OBSTRUCTIONS
-# The writer repeats each pin and the metal that touches it as an obstruction, which has no net. A
-# wire of the slice that ends on the pin then breaks the end-of-line keep-out against that copy, so
-# obstructions that overlap or abut a signal pin on its layer are dropped.
+# PIN METAL INTO THE PORTS
+# The writer repeats each pin and the wire that leaves it as obstructions, which have no net, and a wire
+# of the slice that ends on the pin then breaks the end-of-line rule against them. Those shapes, and the
+# shapes of the edge band that touch them on the same layer, are the pin's own net, so they move from
+# the obstructions into the pin's port. Dropping them would let the slice route across that metal.
 proc touches { a b } {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -65,48 +67,87 @@ if {$corner eq "slow"} {
   set lines [split [read $file] \n]
   close $file
 
-  set pins {}
+  # pins and band obstructions
+  set pin_shapes {}
+  set port_end {}
+  set band {}
   set section ""
+  set index -1
   foreach line $lines {
-    if { [regexp {^  PIN (\S+)} $line - pin] } {
+    incr index
+    if { [regexp {^  SIZE (\S+) BY (\S+)} $line - width height] } {
+      set inner [list $edge_detail $edge_detail [expr {$width - $edge_detail}] [expr {$height - $edge_detail}]]
+    } elseif { [regexp {^  PIN (\S+)} $line - pin] } {
       set section pin
       set power 0
     } elseif { [regexp {^  OBS} $line] } {
       set section obs
     } elseif { $section eq "pin" && [regexp {USE (POWER|GROUND)} $line] } {
       set power 1
+    } elseif { $section eq "pin" && !$power && [regexp {^    END} $line] } {
+      dict set port_end $pin $index
     } elseif { [regexp {^\s+LAYER (\S+)} $line - layer] } {
-    } elseif { $section eq "pin" && !$power && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+)} $line - x0 y0 x1 y1] } {
-      dict lappend pins $layer [list $x0 $y0 $x1 $y1]
+    } elseif { [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+)} $line - x0 y0 x1 y1] } {
+      set shape [list $x0 $y0 $x1 $y1]
+      if { $section eq "pin" && !$power } {
+        dict lappend pin_shapes $layer [list $pin $shape]
+      } elseif { $section eq "obs" } {
+        lassign $inner ix0 iy0 ix1 iy1
+        if { $x1 <= $ix0 || $y1 <= $iy0 || $x0 >= $ix1 || $y0 >= $iy1 } {
+          lappend band [list $index $layer $shape]
+        }
+      }
+    }
+  }
+
+  # grow each pin through the band shapes it touches
+  set owner {}
+  set front $pin_shapes
+  while { [dict size $front] > 0 } {
+    set next {}
+    foreach item $band {
+      lassign $item index layer shape
+      if { [dict exists $owner $index] || ![dict exists $front $layer] } {
+        continue
+      }
+      foreach reached [dict get $front $layer] {
+        lassign $reached pin pin_shape
+        if { [touches $shape $pin_shape] } {
+          dict set owner $index [list $pin $layer $shape]
+          dict lappend next $layer [list $pin $shape]
+          break
+        }
+      }
+    }
+    set front $next
+  }
+
+  set added {}
+  dict for {index found} $owner {
+    lassign $found pin layer shape
+    dict lappend added $pin "      LAYER $layer ;" "        RECT  $shape ;"
+  }
+  set port_line {}
+  dict for {pin index} $port_end {
+    if { [dict exists $added $pin] } {
+      dict set port_line $index [dict get $added $pin]
     }
   }
 
   set kept {}
-  set section ""
-  set dropped 0
+  set index -1
   foreach line $lines {
-    if { [regexp {^  OBS} $line] } {
-      set section obs
-    } elseif { [regexp {^\s+LAYER (\S+)} $line - layer] } {
-    } elseif { $section eq "obs" && [dict exists $pins $layer]
-               && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+)} $line - x0 y0 x1 y1] } {
-      set shape [list $x0 $y0 $x1 $y1]
-      set hit 0
-      foreach pin [dict get $pins $layer] {
-        if { [touches $shape $pin] } {
-          set hit 1
-          break
-        }
-      }
-      if { $hit } {
-        incr dropped
-        continue
-      }
+    incr index
+    if { [dict exists $owner $index] } {
+      continue
+    }
+    if { [dict exists $port_line $index] } {
+      lappend kept {*}[dict get $port_line $index]
     }
     lappend kept $line
   }
   set file [open $path w]
   puts -nonewline $file [join $kept \n]
   close $file
-  puts "abstract: $dropped obstruction shapes on signal pins dropped"
+  puts "abstract: [dict size $owner] obstruction shapes moved into [dict size $added] signal pins"
 }
