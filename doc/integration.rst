@@ -65,32 +65,32 @@ Each partition's constraints assume that the clock reaches its ``clk`` port (the
      - Tap, FF
      - SRAM pins, FF
    * - ``u_bank0``
-     - 260 / 252.4
-     - 501 / 497.9 to 510.8
-     - 148 / 146.2
-     - 298 / 296.2 to 306.5
+     - 260 / 252.7
+     - 501 / 498.2 to 511.0
+     - 148 / 146.7
+     - 298 / 296.7 to 307.0
    * - ``u_bank1``
-     - 260 / 259.4
-     - 501 / 505.0 to 517.8
-     - 148 / 153.2
-     - 298 / 303.2 to 313.5
+     - 260 / 257.3
+     - 501 / 502.8 to 515.7
+     - 148 / 151.9
+     - 298 / 301.8 to 312.1
    * - ``u_bank2``
-     - 260 / 250.8
-     - 501 / 496.1 to 509.0
-     - 148 / 144.6
-     - 298 / 294.5 to 304.8
+     - 260 / 248.5
+     - 501 / 493.8 to 506.7
+     - 148 / 143.2
+     - 298 / 293.1 to 303.4
    * - ``u_bank3``
-     - 260 / 250.2
-     - 501 / 495.8 to 508.7
-     - 148 / 148.0
-     - 298 / 298.0 to 308.3
+     - 260 / 247.6
+     - 501 / 493.2 to 506.1
+     - 148 / 146.2
+     - 298 / 296.2 to 306.4
    * - ``u_discovery``
-     - 260 / 250.7
+     - 260 / 248.1
      - no SRAMs
-     - 147 / 147.0
+     - 147 / 145.5
      - no SRAMs
 
-Every figure lies within 20 ps of its assumption. The taps are aimed at 253 to 256 ps at SS, a few ps under the assumption, because flat a bank's latest flops arrive up to 266 ps after its tap and are meant to stay within 520 ps of the pin. The route moves a tap by a few ps from its aim. ``u_bank1``'s tap landed at 259.4 ps, and its latest flop sets the slice's insertion delay.
+Every figure lies within 20 ps of its assumption. The taps are aimed at 253 to 256 ps at SS, a few ps under the assumption, because flat a bank's latest flops arrive up to 266 ps after its tap and are meant to stay within 520 ps of the pin. The route moves a tap by a few ps from its aim. ``u_bank1``'s tap landed at 257.3 ps, and its latest flop sets the slice's insertion delay.
 
 .. list-table:: Flat run, routed views of every level
    :header-rows: 1
@@ -101,31 +101,31 @@ Every figure lies within 20 ps of its assumption. The taps are aimed at 253 to 2
      - FF
      - Limit
    * - Insertion delay, latest flop or SRAM pin
-     - 523.1 ps
-     - 313.5 ps
+     - 520.9 ps
+     - 312.1 ps
      - 595 ps
    * - Skew, SRAM pins included
      - 92.5 ps
-     - 70.6 ps
+     - 67.7 ps
      - 100 ps
    * - Setup slack, ``func``
-     - +23.5 ps
-     - +214.7 ps
+     - +11.1 ps
+     - +210.8 ps
      - 0
    * - Hold slack, ``func``
-     - +8.5 ps
-     - +4.2 ps
+     - +30.3 ps
+     - +4.1 ps
      - 0
    * - Setup slack, ``shift``
-     - +1,553.6 ps
-     - +1,759.0 ps
+     - +1,574.2 ps
+     - +1,755.3 ps
      - 0
    * - Hold slack, ``shift``
-     - +8.5 ps
-     - +4.2 ps
+     - +30.3 ps
+     - +4.1 ps
      - 0
 
-The SRAMs have typical timing views only, which the flat run derates by 10% either way at both corners, as the banks' own constraints do. The slack of paths through an SRAM is therefore an estimate. The worst setup path at SS runs inside a bank's event counter and does not pass an SRAM.
+The SRAMs have typical timing views only, which the flat run derates by 10% either way at both corners, as the banks' own constraints do. The slack of paths through an SRAM is therefore an estimate.
 
 
 Port budgets

@@ -533,8 +533,8 @@ The only functional clock is ``core_clk`` at 943 ps. Scan shift runs at 10 ns on
      - Measured, FF
    * - ``clk`` pin to each partition's ``clk`` port (tap), flat
      - 260 ps assumed, 253 to 256 ps aimed
-     - 250.2 to 259.4 ps
-     - 144.6 to 153.2 ps
+     - 247.6 to 257.3 ps
+     - 143.2 to 151.9 ps
    * - bank ``clk`` port to its flops, bank alone
      - 240 +- 10 ps
      - 237.1 to 248.6 ps, mean 243.2 ps
@@ -549,12 +549,12 @@ The only functional clock is ``core_clk`` at 943 ps. Scan shift runs at 10 ns on
      - mean 147.8 ps
    * - ``clk`` pin to the SRAM clock pins, flat
      - 501 ps assumed
-     - 495.8 to 517.8 ps
-     - 294.5 to 313.5 ps
+     - 493.2 to 515.7 ps
+     - 293.1 to 312.1 ps
 
 Figures for a partition alone are taken on its routed database from its own ``clk`` port. The flat figures come from the flat run on the routed views of every level, which also gives each instance's figures, the insertion delay, the skew and the slack (integration notes, section Clock).
 
-Flat, a bank's flops arrive up to 266 ps after its tap, later than the bank alone shows, because the tap's slew is the trunk's and not that of a port driver. The taps are therefore aimed a few ps under the 260 ps that the partitions assume, so that the banks' latest flops stay near 520 ps. The route moves a tap by a few ps from its aim. Every tap and SRAM pin still lies within the 20 ps allowed around its assumption, but ``u_bank1``'s tap landed at 259.4 ps, and its latest flop lies 3.1 ps outside the 500 +- 20 ps window. That flop sets the slice's insertion delay, which stays 72 ps under the limit.
+Flat, a bank's flops arrive up to 266 ps after its tap, later than the bank alone shows, because the tap's slew is the trunk's and not that of a port driver. The taps are therefore aimed a few ps under the 260 ps that the partitions assume, so that the banks' latest flops stay near 520 ps. The route moves a tap by a few ps from its aim. Every tap and SRAM pin still lies within the 20 ps allowed around its assumption, but ``u_bank1``'s tap landed at 257.3 ps, and its latest flop lies 0.9 ps outside the 500 +- 20 ps window. That flop sets the slice's insertion delay, which stays 74 ps under the limit.
 
 With 5% OCV on the branches below the root, the worst pair of sinks differs by 520 x 1.05 - 480 x 0.95 = 546 - 456 = 90 ps, against the 100 ps limit. The latest sink, 546 ps, is 49 ps under the 595 ps insertion limit. A spread of +- 30 ps would give 530 x 1.05 - 470 x 0.95 = 110 ps, which is why the sinks are held to +- 20 ps.
 
