@@ -19,4 +19,5 @@ run  level         stage reached  WNS       TNS    hold      overflow  DRC    ar
 06   sf_slice      GDS            +47.6 ps  0      +15.5 ps  0         0      936.7 um2   PASS (ir only: VDD 1.45%, VSS 1.37%)
 07   sf_slice      GDS            +47.6 ps  0      +15.5 ps  0         0      936.7 um2   FAIL (stopped; structure, crossings, lvs 18 shorts)
 07   sf_bank       GDS            +25.1 ps  0      +14.3 ps  0         0      1983.7 um2  OPEN (mutants)
+08   sf_slice      GDS            +49.6 ps  0      -2.7 ps   0         53     935.2 um2   FAIL (lvs 13 shorts, drc 53, hold)
 ===  ============  =============  ========  =====  ========  ========  =====  ==========  ===========
