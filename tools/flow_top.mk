@@ -29,7 +29,8 @@ define top_report
 	  openroad -no_init -exit $(CURDIR)/flow/sf_slice/image.tcl > $(TOP_WORK)/$(1)_image.log 2>&1
 endef
 
-.PHONY: top-abstracts top-typical-views top-synth top-floorplan top-place top-cts top-route top-finish flat-views flat-timing
+.PHONY: top-abstracts top-typical-views top-synth top-floorplan top-place top-cts top-route top-finish top-eco flat-views \
+  flat-timing
 
 # The partitions are cells of their slow views here, so synthesis sees their pins and arcs only.
 top-synth:
@@ -81,6 +82,29 @@ top-finish:
 	$(TOP_FLOW) do-finish do-gds > $(TOP_WORK)/finish.log 2>&1
 	$(call top_report,6_final)
 	for view in v def gds sdc spef; do cp $(TOP_RESULTS)/6_final.$$view $(TOP_WORK)/final.$$view; done
+
+ECO_WORK ?= $(CURDIR)/build/sf_slice_eco
+ECO_SOURCE ?= $(TOP_RESULTS)/6_final
+ECO_RESULTS = $(ECO_WORK)/results/asap7/sf_slice/base
+ECO_FLOW = $(TOP_FLOW) WORK_HOME=$(ECO_WORK)
+# scan_en is held by case analysis in the flow, so repair leaves its tree to the slew margin. Every tree net
+# with a load over this slew at SS gets buffers, 60 ps under the Liberty limit because the new wires are
+# only extracted at the end.
+ECO_SLEW_TARGET_PS ?= 260
+
+# The ECO edits a copy of the routed top, which then takes the flow's final report and GDS merge as its
+# fill stage's output.
+top-eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_SOURCE).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SOURCE).sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco_scan_enable.tcl RUN_LOG_NAME_STEM=eco_scan_enable \
+	  ECO_DB=$(ECO_SOURCE).odb ECO_SDC=$(ECO_SOURCE).sdc ECO_SPEF=$(ECO_SOURCE).spef \
+	  ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SLEW_TARGET_PS=$(ECO_SLEW_TARGET_PS) ECO_GROUP_SIZE=12 \
+	  ECO_BUFFER_CELL=BUFx4_ASAP7_75t_R > $(ECO_WORK)/eco.log 2>&1 || { tail -20 $(ECO_WORK)/eco.log; exit 1; }
+	grep -E "^eco " $(ECO_WORK)/eco.log
+	$(ECO_FLOW) do-6_report do-gds > $(ECO_WORK)/finish.log 2>&1
+	for view in odb v def gds sdc spef; do cp $(ECO_RESULTS)/6_final.$$view $(ECO_WORK)/final.$$view; done
 
 FLAT_VIEWS ?= $(TOP_WORK)/flat
 
