@@ -108,13 +108,15 @@ top-eco:
 
 FLAT_VIEWS ?= $(TOP_WORK)/flat
 
-# Routed netlists and parasitics of every level, laid out as the flat run reads them. ASAP7 has one set
-# of extraction rules, so both corners read the same SPEF.
+# Routed netlists and parasitics of every level, laid out as the flat run reads them; the top's come from
+# its ECO. ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 flat-views:
 	for level in sf_bank sf_discovery sf_slice; do \
+	  source=$(CURDIR)/build/$$level; \
+	  if [ $$level = sf_slice ]; then source=$(ECO_WORK); fi; \
 	  mkdir -p $(FLAT_VIEWS)/$$level; \
-	  ln -sf $(CURDIR)/build/$$level/final.v $(FLAT_VIEWS)/$$level/final.v; \
-	  for corner in slow fast; do ln -sf $(CURDIR)/build/$$level/final.spef $(FLAT_VIEWS)/$$level/$$corner.spef; done; \
+	  ln -sf $$source/final.v $(FLAT_VIEWS)/$$level/final.v; \
+	  for corner in slow fast; do ln -sf $$source/final.spef $(FLAT_VIEWS)/$$level/$$corner.spef; done; \
 	done
 
 # One session a mode and corner; every run is reported before the target fails.
