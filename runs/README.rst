@@ -20,5 +20,6 @@ run  level         stage reached  WNS       TNS    hold      overflow  DRC    ar
 07   sf_slice      GDS            +47.6 ps  0      +15.5 ps  0         0      936.7 um2   FAIL (stopped; structure, crossings, lvs 18 shorts)
 07   sf_bank       GDS            +25.1 ps  0      +14.3 ps  0         0      1983.7 um2  OPEN (mutants)
 08   sf_slice      GDS            +49.6 ps  0      -2.7 ps   0         53     935.2 um2   FAIL (lvs 13 shorts, drc 53, hold)
+09   sf_slice      GDS            +17.6 ps  0      +13.3 ps  0         58     948.4 um2   FAIL (drc V4 at u_bank0, electrical)
 10   sf_slice      ECO            +17.6 ps  0      +13.3 ps  0         -      -           PASS (frozen, electrical)
 ===  ============  =============  ========  =====  ========  ========  =====  ==========  ===========

@@ -26,16 +26,16 @@ sf_discovery,synth_cells,16423
 sf_discovery,timed_endpoints,17956
 sf_discovery,wire_length_um,118911
 sf_slice,bench_requests_per_1000_cycles,1000
-sf_slice,cell_area_um2,935.234
+sf_slice,cell_area_um2,948.4
 sf_slice,core_area_um2,130311
 sf_slice,die_area_um2,130311
-sf_slice,excepted_endpoints,178
+sf_slice,excepted_endpoints,176
 sf_slice,exceptions,11
-sf_slice,hold_slack_ns,-0.002708
+sf_slice,hold_slack_ns,0.013325
 sf_slice,max_delays_ns,1.3202
 sf_slice,period_ns,0.943
-sf_slice,power_mw,142.864
-sf_slice,setup_slack_ns,0.049625
+sf_slice,power_mw,142.935
+sf_slice,setup_slack_ns,0.017626
 sf_slice,synth_cells,2352
-sf_slice,timed_endpoints,4537
-sf_slice,wire_length_um,215702
+sf_slice,timed_endpoints,4536
+sf_slice,wire_length_um,219085
