@@ -14,8 +14,12 @@ TOP_SLOW_LIBS = $(foreach vt,LVT RVT,$(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm
   $(ASAP7_LIBS)/asap7sc7p5t_$(group).lib.gz))
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# laypnr's hold repair also pads ends that already meet HOLD_SLACK_MARGIN. At the top that padding took
+# 584 of 1,181 hold buffers at global route (run 09), so repair stops at the margin.
+TOP_REPAIR_ARGS = -hold_missed_only
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-  OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) \
+  OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) REPAIR_TIMING_ARGS="$(TOP_REPAIR_ARGS)" \
   SYNTH_NETLIST_FILES=$(TOP_WORK)/synth.v SDC_FILE=$(TOP_SDC) \
   BANK_VIEWS=$(TOP_VIEWS) DISCOVERY_VIEWS=$(TOP_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
@@ -29,7 +33,7 @@ define top_report
 	  openroad -no_init -exit $(CURDIR)/flow/sf_slice/image.tcl > $(TOP_WORK)/$(1)_image.log 2>&1
 endef
 
-.PHONY: top-abstracts top-typical-views top-synth top-floorplan top-place top-cts top-route top-finish top-eco flat-views \
+.PHONY: top-abstracts top-typical-views top-synth top-floorplan top-place top-cts top-route top-finish flat-views \
   flat-timing
 
 # The partitions are cells of their slow views here, so synthesis sees their pins and arcs only.
@@ -81,39 +85,15 @@ top-route:
 top-finish:
 	$(TOP_FLOW) do-finish do-gds > $(TOP_WORK)/finish.log 2>&1
 	$(call top_report,6_final)
-	for view in v def gds sdc spef; do cp $(TOP_RESULTS)/6_final.$$view $(TOP_WORK)/final.$$view; done
-
-ECO_WORK ?= $(CURDIR)/build/sf_slice_eco
-ECO_SOURCE ?= $(TOP_RESULTS)/6_final
-ECO_RESULTS = $(ECO_WORK)/results/asap7/sf_slice/base
-ECO_FLOW = $(TOP_FLOW) WORK_HOME=$(ECO_WORK)
-# scan_en is held by case analysis in the flow, so repair leaves its tree to the slew margin. Every tree net
-# with a load over this slew at SS gets buffers, 60 ps under the Liberty limit because the new wires are
-# only extracted at the end.
-ECO_SLEW_TARGET_PS ?= 260
-
-# The ECO edits a copy of the routed top, which then takes the flow's final report and GDS merge as its
-# fill stage's output.
-top-eco:
-	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_SOURCE).sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ECO_SOURCE).sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/sf_slice/eco_scan_enable.tcl RUN_LOG_NAME_STEM=eco_scan_enable \
-	  ECO_DB=$(ECO_SOURCE).odb ECO_SDC=$(ECO_SOURCE).sdc ECO_SPEF=$(ECO_SOURCE).spef \
-	  ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_SLEW_TARGET_PS=$(ECO_SLEW_TARGET_PS) ECO_GROUP_SIZE=12 \
-	  ECO_BUFFER_CELL=BUFx4_ASAP7_75t_R > $(ECO_WORK)/eco.log 2>&1 || { tail -20 $(ECO_WORK)/eco.log; exit 1; }
-	grep -E "^eco " $(ECO_WORK)/eco.log
-	$(ECO_FLOW) do-6_report do-gds > $(ECO_WORK)/finish.log 2>&1
-	for view in odb v def gds sdc spef; do cp $(ECO_RESULTS)/6_final.$$view $(ECO_WORK)/final.$$view; done
+	for view in odb v def gds sdc spef; do cp $(TOP_RESULTS)/6_final.$$view $(TOP_WORK)/final.$$view; done
 
 FLAT_VIEWS ?= $(TOP_WORK)/flat
 
-# Routed netlists and parasitics of every level, laid out as the flat run reads them; the top's come from
-# its ECO. ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+# Routed netlists and parasitics of every level, laid out as the flat run reads them. ASAP7 has one set of
+# extraction rules, so both corners read the same SPEF.
 flat-views:
 	for level in sf_bank sf_discovery sf_slice; do \
 	  source=$(CURDIR)/build/$$level; \
-	  if [ $$level = sf_slice ]; then source=$(ECO_WORK); fi; \
 	  mkdir -p $(FLAT_VIEWS)/$$level; \
 	  ln -sf $$source/final.v $(FLAT_VIEWS)/$$level/final.v; \
 	  for corner in slow fast; do ln -sf $$source/final.spef $(FLAT_VIEWS)/$$level/$$corner.spef; done; \
