@@ -54,7 +54,7 @@ SIGNOFF_THREADS ?= 8
 
 signoff:
 	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level || exit 1; done
-	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-eco top-typical-views
+	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
@@ -64,8 +64,8 @@ signoff:
 	  $(MAKE) scan-shift LEVEL=$$level SCAN_DB=build/$$level/final.odb || status=1; \
 	  $(MAKE) shares LEVEL=$$level SHARES_DEF=build/$$level/final.def || status=1; \
 	done; \
-	$(MAKE) scan-shift LEVEL=sf_slice SCAN_NETLIST=build/sf_slice_eco/final.v SCAN_BLOCK_STAGE=final || status=1; \
-	$(MAKE) shares LEVEL=sf_slice SHARES_DEF=build/sf_slice_eco/final.def || status=1; \
+	$(MAKE) scan-shift LEVEL=sf_slice SCAN_NETLIST=build/sf_slice/final.v SCAN_BLOCK_STAGE=final || status=1; \
+	$(MAKE) shares LEVEL=sf_slice SHARES_DEF=build/sf_slice/final.def || status=1; \
 	$(MAKE) four-state || status=1; \
 	exit $$status
 
@@ -82,7 +82,7 @@ handoff:
 	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 	mkdir -p $(HANDOFF)/sf_slice
-	cp build/sf_slice_eco/final.gds build/sf_slice_eco/final.v build/sf_slice_eco/final.def build/sf_slice_eco/final.spef \
+	cp build/sf_slice/final.gds build/sf_slice/final.v build/sf_slice/final.def build/sf_slice/final.spef \
 	  constraints/sf_slice/*.sdc $(HANDOFF)/sf_slice/
 
 clean:
@@ -92,7 +92,7 @@ clean:
 # The pictures in doc/images, drawn from each level's GDS (the slice's is the merged one).
 pictures: doc/images/kinloss_sf_slice.png doc/images/sf_bank.png doc/images/sf_discovery.png
 
-doc/images/kinloss_sf_slice.png: build/sf_slice_eco/final.gds scripts/layout_picture.py
+doc/images/kinloss_sf_slice.png: build/sf_slice/final.gds scripts/layout_picture.py
 	mkdir -p doc/images
 	PICTURE_GDS=$< PICTURE=$@ PICTURE_SIZE=640 klayout -zz -r scripts/layout_picture.py
 

@@ -23,3 +23,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 6,600 um2 of cells, taps and macros at 52% to 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 12220
+max = 12700

@@ -20,3 +20,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 3,225 um2 of cells and taps at 58% to 60% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 5375
+max = 5565

@@ -64,3 +64,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_requests_per_1000_cycles"
 min = 1000
+
+# Outline at RTL freeze: the L's bounding rectangle, set by the partitions and channels of at most 10 um.
+[[goal]]
+figure = "die_area_um2"
+max = 130400

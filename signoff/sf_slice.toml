@@ -3,13 +3,8 @@ design = "designs/sf_slice.json"
 
 [files]
 synth = "build/sf_slice/synth.v"
-def = "build/sf_slice_eco/final.def"
-gds = "build/sf_slice_eco/final.gds"
-
-# The scan_en ECO adds buffers on the routed top and may move nothing else.
-[frozen]
-start = "build/sf_slice/final.def"
-keep = ["logic", "placement", "clock_tree", "ports", "pins", "outline"]
+def = "build/sf_slice/final.def"
+gds = "build/sf_slice/final.gds"
 
 [[mode]]
 name = "func"

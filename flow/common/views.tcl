@@ -134,6 +134,28 @@ if {$corner eq "slow"} {
     }
   }
 
+  # CUTS UNDER AND OVER THE PINS
+  # The abstract carries no cut layers, and the slice's router would land its own vias on the pin metal
+  # beside the partition's vias under it (V4 spacing at the bank's M5 pins). The cut layers below and
+  # above each pin's metal are closed over that metal, so the slice reaches every pin on its own layer.
+  set cut_lines {}
+  dict for {layer items} $pin_shapes {
+    if { ![regexp {^M([0-9]+)$} $layer - level] } { continue }
+    foreach {cut} [list V[expr {$level - 1}] V$level] {
+      lappend cut_lines "    LAYER $cut ;"
+      foreach item $items {
+        lappend cut_lines "     RECT  [lindex $item 1] ;"
+      }
+    }
+  }
+  dict for {index found} $owner {
+    lassign $found pin layer shape
+    if { ![regexp {^M([0-9]+)$} $layer - level] } { continue }
+    foreach {cut} [list V[expr {$level - 1}] V$level] {
+      lappend cut_lines "    LAYER $cut ;" "     RECT  $shape ;"
+    }
+  }
+
   set kept {}
   set index -1
   foreach line $lines {
@@ -145,9 +167,13 @@ if {$corner eq "slow"} {
       lappend kept {*}[dict get $port_line $index]
     }
     lappend kept $line
+    if { [regexp {^  OBS} $line] } {
+      lappend kept {*}$cut_lines
+    }
   }
   set file [open $path w]
   puts -nonewline $file [join $kept \n]
   close $file
-  puts "abstract: [dict size $owner] obstruction shapes moved into [dict size $added] signal pins"
+  puts "abstract: [dict size $owner] obstruction shapes moved into [dict size $added] signal pins,\
+    [llength [lsearch -all $cut_lines *RECT*]] cut obstructions over pin metal"
 }

@@ -23,7 +23,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sf_bank/floorplan.tcl
-export CORE_UTILIZATION_TARGET = 0.52
+# The middle of the specification's 52% to 54% for the bank.
+export CORE_UTILIZATION_TARGET = 0.53
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sf_bank/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1.5

@@ -46,12 +46,13 @@ set site_width 0.054
 set row_height 0.270
 set side [expr {sqrt($core_area)}]
 set height [expr {max($side, $sram_height + 24.0)}]
-set width [expr {$core_area / $height}]
-set width [expr {ceil($width / ($site_width * 10)) * $site_width * 10}]
 # The height is a whole number of 2.16 um, the least common multiple of the row height and the M4 pitch
-# (0.048 um), so that the SRAMs flush with the top edge also have their M4 pins on tracks.
+# (0.048 um), so that the SRAMs flush with the top edge also have their M4 pins on tracks. It is rounded
+# to the nearest step, and the width, a whole number of ten sites, then takes up the difference, so that
+# the core stays within one ten-site column of the planned area.
 set height_step 2.16
-set height [expr {ceil($height / $height_step - 1e-9) * $height_step}]
+set height [expr {max(round($height / $height_step), ceil(($sram_height + 24.0) / $height_step - 1e-9)) * $height_step}]
+set width [expr {ceil($core_area / $height / ($site_width * 10)) * $site_width * 10}]
 
 puts [format "Floorplan: cells %.1f um2, scan growth %.1f, SRAM hold room %.1f, macros %.1f" \
   $cell_area $scan_growth $sram_hold_area $macro_area]

@@ -168,10 +168,10 @@ set outside [at_mean_arrival core_clk]
 set_output_delay {*}$outside -min [expr { -$::env(OUTPUT_HOLD_MARGIN_PS) }] [all_outputs]
 
 # The scan inputs reach the top's own chains through a single buffer, and sign-off's extraction read one
-# of them 2.7 ps short of hold at FF after a repair that met it, so inputs get the same extra margin.
-set timed_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
-set timed_inputs [lsearch -all -inline -not -exact $timed_inputs [get_ports rst_n]]
-set_input_delay {*}$outside -min [expr { -$::env(INPUT_HOLD_MARGIN_PS) }] $timed_inputs
+# of them 2.7 ps short of hold at FF after a repair that met it, so they get extra margin. Other inputs
+# keep the flow's own, since each extra ps there costs a hold buffer on every bit.
+set_input_delay {*}$outside -min [expr { -$::env(SCAN_INPUT_HOLD_MARGIN_PS) }] [get_ports scan_in*]
 
+source [file join [file dirname [info script]] .. common repair_args.tcl]
 repair_timing_helper
 detailed_placement

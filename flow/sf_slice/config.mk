@@ -9,6 +9,9 @@ export VERILOG_FILES = $(SLICE_ROOT)/rtl/sf_pkg.sv \
   $(wildcard $(SLICE_ROOT)/rtl/common/*.sv) $(wildcard $(SLICE_ROOT)/rtl/top/*.sv)
 export SDC_FILE ?= $(SLICE_ROOT)/constraints/sf_slice/func.sdc
 export ASAP7_USE_VT = LVT RVT
+# scan_en and test_mode stay free in the flow, as in the partitions, so that placement buffers the scan_en
+# tree and shift paths get hold repair with the functional ones.
+export FLOW_TEST_INPUTS_FREE = 1
 
 # PARTITION VIEWS
 # Abstracts of the placed or routed partitions, one Liberty view a corner.
@@ -76,12 +79,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 # Flat timing counts the output budgets from the mean arrival over the partitions' flops as well, which
-# the top does not see. Outputs are repaired with this much more hold.
+# the top does not see. Outputs are repaired with this much more hold, and the scan inputs with the
+# input margin (run 08 found one 2.7 ps short at FF).
 export OUTPUT_HOLD_MARGIN_PS = 20
-export INPUT_HOLD_MARGIN_PS = 10
+export SCAN_INPUT_HOLD_MARGIN_PS = 10
 
 # ROUTING
 export FASTROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_ROOT)/flow/common/repair_args.tcl
 
 # FINAL
 # The partitions' own routed GDS are merged into the top's.
