@@ -70,20 +70,9 @@ signoff:
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty per corner, netlist, SPEF and constraints of every level, gathered for integration.
-HANDOFF = build/handoff
-
-handoff:
-	mkdir -p $(HANDOFF)
-	for level in $(PARTITIONS); do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef \
-	    build/$$level/views/$$level.lef build/$$level/views/$$level\_*.lib $(HANDOFF)/$$level/ && \
-	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	mkdir -p $(HANDOFF)/sf_slice
-	cp build/sf_slice/final.gds build/sf_slice/final.v build/sf_slice/final.def build/sf_slice/final.spef \
-	  constraints/sf_slice/*.sdc $(HANDOFF)/sf_slice/
+# Routed databases, GDS, abstracts, Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints
+# of every level, with the flat reports, under build/handoff.
+include tools/handoff.mk
 
 clean:
 	rm -rf build/*
