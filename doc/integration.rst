@@ -323,41 +323,61 @@ All three were judged with the first estimates, 26 mW for each bank and 8 mW for
 Hand-off views
 ==============
 
-The hand-off target of the Makefile gathers the views below for each level.
+``make handoff`` builds every level from the checkout and gathers the set below under ``build/handoff/LEVEL/``, with the flat reports under ``build/handoff/reports/``. It runs ``make final views`` for each partition, the top from ``top-synth`` to ``top-finish`` and ``top-typical-views``, then ``flat-views flat-timing`` and ``shares`` at every level. Three steps of its own follow: ``handoff-slice-views`` writes the slice's timing models, ``handoff-sdc`` writes the stand-alone constraints and ``handoff-gather`` copies the files and checks them. Flat timing and the shares are reported and do not stop the hand-off, so a set can go out from the best routed database while sign-off items are open. A report that is missing, or holds no verdict, fails the gather.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 28 26 24
 
-   * - View
-     - ``sf_bank``, ``sf_discovery``
-     - ``sf_slice``
-   * - GDS of the routed level
-     - yes
-     - yes, with the partitions merged in
-   * - Gate-level netlist
-     - yes
-     - yes
-   * - SPEF
-     - yes
-     - yes
-   * - DEF
-     - no
-     - yes
-   * - LEF abstract
-     - yes
-     - no
-   * - Liberty timing views, slow (SS) and fast (FF)
-     - yes
-     - no
-   * - Constraints, ``func`` and ``shift``
-     - yes
-     - yes
+   * - File
+     - Made by
+     - Checked by the hand-off
+     - Not checked by the hand-off
+   * - ``LEVEL.odb``
+     - ``make final`` (``build/LEVEL/final.odb``), for the slice ``make top-finish``
+     - present
+     - content, which sign-off checks on the DEF and GDS of the same run
+   * - ``LEVEL.gds``
+     - ``make final``, for the slice ``make top-finish``, which merges both partitions' GDS
+     - the slice's GDS holds ``sf_bank`` and ``sf_discovery``
+     - DRC and LVS, which sign-off runs
+   * - ``LEVEL.lef`` (partitions)
+     - ``make views``, ``flow/common/views.tcl`` on the routed database
+     - holds cut obstructions over the pin metal
+     - against the GDS. The top's routing on it and the merged GDS's DRC are the test
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - partitions ``make views``, the slice ``make handoff-slice-views`` (``flow/sf_slice/slice_view.tcl``), one corner a session
+     - cell name is the level, ``nom_voltage`` is the corner's (0.63 V, 0.77 V)
+     - arcs against the flat netlist
+   * - ``LEVEL_typical.lib``
+     - partitions ``make top-typical-views``, the slice ``make handoff-slice-views``
+     - as above, 0.70 V
+     - as above
+   * - ``LEVEL.v``
+     - ``make final``, for the slice ``make top-finish``
+     - holds scan flops
+     - the scan shift and equivalence, which ``make scan-shift`` and ``make equivalence`` run
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - ``make final``, for the slice ``make top-finish``. One extraction under both names, linked
+     - ``*DESIGN`` is the level
+     - corner by corner, since ASAP7 has one set of extraction rules
+   * - ``LEVEL_MODE_CORNER.sdc``, ``MODE`` ``func`` or ``shift``, ``CORNER`` ``slow`` or ``fast``
+     - ``make handoff-sdc``, ``flow/common/handoff_sdc.tcl`` on the routed database and its SPEF
+     - read back in a new session, alike in worst setup and hold slack and in the slack sum over every endpoint. No ``source`` command and no ``/opt/signoff``
+     - at the typical corner, for which none is written
+   * - ``reports/flat_MODE_CORNER.log``
+     - ``make flat-timing``, ``scripts/flat_timing.tcl``
+     - holds a ``FLAT PASS`` or ``FLAT FAIL`` verdict
+     -
+   * - ``reports/shares_LEVEL.log``
+     - ``make shares``, ``scripts/level_shares.tcl`` on the final DEF
+     - holds the hold-buffer share
+     -
 
-* Each level has one SPEF, which serves both corners because ASAP7 has one set of extraction rules.
-* A partition's abstract holds its outline, its signal pins on M5 and obstructions up to its top layer (bank M6, discovery M5). Shapes within 1 um of the edge are written exactly, and the interior of each layer is closed. Obstruction shapes that touch a signal pin on its layer are left out, so that a wire ending on the pin does not read as a line end against foreign metal.
-* Each Liberty view is written from the routed database and its SPEF, in a session with only its own corner loaded, from the constraints without their driving cells, so that the clock-to-output arcs are those of its corner.
-* A typical (TT) view of each partition is also written from the routed database, for the slice's sign-off at the typical corner. It is not part of the hand-off set.
-* Constraints are in ps and fF. They take the mean clock arrival from the sign-off installation's SDC procedures, which must be present where they are read.
+The flat logs give the worst setup and hold slack with the three worst paths of each, the insertion delay and skew over every flop and SRAM clock pin, and each instance's tap and SRAM-pin latency against its partition's assumption. The shares logs give the hold buffers' share of cell area and the SLVT share at each level.
 
-The Liberty views model a level as a block for the level above it, and leave out the paths inside it. The reference for the slice is the flat run. It reads the top's netlist and each partition's netlist, links the top, reads the top's SPEF and each partition's SPEF once for each of its instances (with the instance path), and then the top's constraints, in each mode at each corner. The clock assumptions and port budgets above are checked in that run.
+Each Liberty view is written in a session that holds its own corner alone, from the routed database and its SPEF, with the functional constraints less their driving cells and with the test inputs free, so that the models keep the shift arcs. The slice's models see the partitions as cells of their views at the same corner. They leave out the ``rst_n`` bounds of ``func.sdc``, which have ``-through`` or ``-to``, so the model is tighter than the layout on ``rst_n``. The SRAMs have typical views only, so every figure through an SRAM is an estimate.
+
+The project's constraints count the port budgets from the register nearest the mean clock arrival, which the sign-off installation's procedures find. ``handoff-sdc`` reads them on the routed database with the clock propagated and writes what they set, so the budgets stand as delays with a ``-reference_pin``. Every level has one SDC for each mode and sign-off corner, because a partition's tap latency differs between SS and FF and the reference register is the one nearest that corner's mean. The partitions' assumed latencies (``tap_latency_ss`` and the rest) and the timer setting ``sta_preset_clear_arcs_enabled`` are Tcl variables that the writer drops, and they are carried over from the source file as written. Values are in ps and fF. A grep for the plain word "source" cannot be the check, because ``set_clock_latency -source`` and the ``dq_source`` and ``sm_source`` ports contain it. The check looks for ``source`` as a command and for ``/opt/signoff``. ``make handoff-sdc-broken`` shows it flagging ``constraints/sf_bank/func.sdc``, and the read-back rejecting an SDC without its late derate.
+
+We ran the three steps of the hand-off on the routed databases that preceded the current top run, and flat timing and the shares on the same files. Those runs wrote every file above, every read-back matched, and the gather failed once on a bank abstract written before the cut obstructions, as it should. ``make handoff`` as a whole, from a clean checkout, has not been run yet.
