@@ -1,6 +1,8 @@
 # SETTINGS
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
+# The steps after the build read the levels' routed files here. A copy elsewhere lets them be tried
+# while a level is being rebuilt.
 HANDOFF_SOURCE ?= build
 HANDOFF_THREADS ?= 4
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
