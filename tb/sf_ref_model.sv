@@ -23,8 +23,8 @@ package sf_ref_model_pkg;
   } victim_t;
 
   typedef struct {
-    bit tag_single;
-    bit tag_double;
+    int tag_singles;       // ways with one tag bit flipped
+    logic [7:0] tag_doubles;  // ways with two tag bits flipped
     bit presence_flip;
     bit meta_single;
     bit meta_double;
@@ -147,8 +147,9 @@ package sf_ref_model_pkg;
 
     // FAULT INJECTION
     function void arm(int b, logic [31:0] inject);
-      armed[b] = '{tag_single: inject[0], tag_double: inject[1], presence_flip: inject[2],
-                   meta_single: inject[3], meta_double: inject[4], way: int'(inject[10:8])};
+      armed[b] = '{tag_singles: int'(inject[0]), tag_doubles: inject[1] ? 8'h1 << inject[10:8] : 8'h0,
+                   presence_flip: inject[2], meta_single: inject[3], meta_double: inject[4],
+                   way: int'(inject[10:8])};
       armed_valid[b] = inject[4:0] != 0;
     endfunction
 
@@ -160,6 +161,12 @@ package sf_ref_model_pkg;
       end
     endfunction
 
+    // A fault planted straight into the SRAM models, seen at the next read of its row
+    function void planted(int b, int s, fault_t fault);
+      faults[b][s] = fault;
+      faults_valid[b][s] = 1;
+    endfunction
+
     // A fault shows at the first read of its row; returns 1 for an uncorrectable tag
     function bit read_faults(int b, int s, longint now);
       fault_t fault;
@@ -169,8 +176,7 @@ package sf_ref_model_pkg;
         return 0;
       fault = faults[b][s];
       faults_valid[b][s] = 0;
-      if (fault.tag_single)
-        corrected[b]++;
+      corrected[b] += fault.tag_singles;
       if (fault.presence_flip) begin
         parity[b]++;
         presence[b][s][fault.way] = 16'hFFFF;
@@ -185,13 +191,15 @@ package sf_ref_model_pkg;
         set_lost(b, s, now);
         counter_known[b][s] = 0;
       end
-      if (fault.tag_double) begin
-        uncorrectable[b]++;
-        presence[b][s][fault.way] = 0;
-        maybe[b][s][fault.way] = 0;
-        owned[b][s][fault.way] = 0;
-        set_lost(b, s, now);
-        result = 1;
+      for (int w = 0; w < 8; w++) begin
+        if (fault.tag_doubles[w]) begin
+          uncorrectable[b]++;
+          presence[b][s][w] = 0;
+          maybe[b][s][w] = 0;
+          owned[b][s][w] = 0;
+          set_lost(b, s, now);
+          result = 1;
+        end
       end
       return result;
     endfunction

@@ -925,6 +925,37 @@ module sf_slice_tb;
       fail($sformatf("priming bank %0d set %0d left the model's counter at %0d", bank, set, model.counter[bank][set]));
   endtask
 
+  // FAULTS IN THE SRAM MODELS
+  // Flips bits of a way's tag word at the next write of the row that holds the line unowned.
+  function automatic void plant_tag_flips(logic [34:0] line, int way, logic [31:0] flips);
+    fakeram_256x128_fault_pkg::fault_t fault;
+    int lsb;
+    lsb = 32 * (way % 4);
+    fault.address = line[9:2];
+    fault.mask = 128'h3FF_FFFF << lsb;
+    fault.value = 128'(line[34:10]) << lsb;
+    fault.flip = 128'(flips) << lsb;
+    fakeram_256x128_fault_pkg::planted.push_back(fault);
+  endfunction
+
+  // Flips bits of the meta row at its next write, in whichever bank writes that set first.
+  function automatic void plant_meta_flips(int set, logic [31:0] flips);
+    fakeram7_256x32_fault_pkg::fault_t fault;
+    fault.address = set[7:0];
+    fault.mask = '0;
+    fault.value = '0;
+    fault.flip = flips;
+    fakeram7_256x32_fault_pkg::planted.push_back(fault);
+  endfunction
+
+  function automatic void expect_planted_taken(string label);
+    if (fakeram_256x128_fault_pkg::planted.size() != 0 || fakeram7_256x32_fault_pkg::planted.size() != 0)
+      fail($sformatf("%s: %0d tag and %0d meta faults never written", label, fakeram_256x128_fault_pkg::planted.size(),
+                     fakeram7_256x32_fault_pkg::planted.size()));
+    fakeram_256x128_fault_pkg::planted.delete();
+    fakeram7_256x32_fault_pkg::planted.delete();
+  endfunction
+
   // DIRECTED RUNS
   task automatic run_ops();
     logic [31:0] value;
@@ -1380,6 +1411,94 @@ module sf_slice_tb;
       expect_response(id, 0, "lookup 3 cycles behind an uncorrectable way");
     end
     check_counts();
+    run_ecc_every_bit();
+  endtask
+
+  // Faults planted in the SRAM models reach every decoder bit that INJECT cannot.
+  task automatic run_ecc_every_bit();
+    int id;
+    logic [34:0] lines [4][8];
+    sf_ref_model_pkg::fault_t fault;
+    logic [31:0] meta_pairs [4] = '{32'h0001_8000, 32'h0003_0000, 32'h0018_0000, 32'h0060_0000};
+
+    // one flipped bit in each way's tag word, every bit position in every bank
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++) begin
+        lines[bank][i] = key_of(make_line(bank, 180 + bank, 25'h15A_C3C0 + 8 * bank + i));
+        id = send(OP_READ_SHARED, 1 + bank, {lines[bank][i], 5'd0});
+      end
+    wait_quiet();
+    for (int position = 0; position < 32; position++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int i = 0; i < 8; i++)
+          plant_tag_flips(lines[bank][i], model.way_of(lines[bank][i]), 32'h1 << ((position + i) % 32));
+        id = send(OP_QUERY, 0, {lines[bank][0], 5'd0});
+      end
+      wait_quiet();
+      expect_planted_taken($sformatf("tag bit %0d", position));
+      fault = '{tag_singles: 8, tag_doubles: 0, presence_flip: 0, meta_single: 0, meta_double: 0, way: 0};
+      for (int bank = 0; bank < 4; bank++)
+        model.planted(bank, 180 + bank, fault);
+      for (int i = 0; i < 8; i++)
+        for (int bank = 0; bank < 4; bank++)
+          id = send(OP_QUERY, 8 + i, {lines[bank][i], 5'd0});
+      wait_quiet();
+    end
+    check_counts();
+
+    // two flipped bits in every way at once
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int i = 0; i < 8; i++)
+        plant_tag_flips(lines[bank][i], model.way_of(lines[bank][i]), 32'h3 << (3 * i + bank));
+      id = send(OP_QUERY, 0, {lines[bank][0], 5'd0});
+    end
+    wait_quiet();
+    expect_planted_taken("tag double errors");
+    fault = '{tag_singles: 0, tag_doubles: 8'hFF, presence_flip: 0, meta_single: 0, meta_double: 0, way: 0};
+    for (int bank = 0; bank < 4; bank++)
+      model.planted(bank, 180 + bank, fault);
+    for (int bank = 0; bank < 4; bank++) begin
+      id = send(OP_QUERY, 2, {lines[bank][3], 5'd0});
+      wait_quiet();
+      if (answered(id) && !(response_word(id)[RSP_ERROR] && !response_word(id)[RSP_HIT]))
+        fail($sformatf("query of a set with every way uncorrectable: %h", response_word(id)));
+      id = send(OP_READ_SHARED, 9, {lines[bank][5], 5'd0});
+      wait_quiet();
+      expect_response(id, 1, "read of a line lost to a double error");
+    end
+    check_counts();
+
+    // one flipped bit of the stash word, then a miss that must allocate
+    for (int position = 15; position < 23; position++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        plant_meta_flips(184 + bank, 32'h1 << position);
+        id = send(OP_QUERY, 0, make_line(bank, 184 + bank, 25'h0C3_5A00));
+        wait_quiet();
+      end
+      expect_planted_taken($sformatf("meta bit %0d", position));
+      fault = '{tag_singles: 0, tag_doubles: 0, presence_flip: 0, meta_single: 1, meta_double: 0, way: 0};
+      for (int bank = 0; bank < 4; bank++) begin
+        model.planted(bank, 184 + bank, fault);
+        id = send(OP_READ_SHARED, 3, make_line(bank, 184 + bank, 25'h0C3_5A10 + position));
+        wait_quiet();
+        expect_response(id, 0, $sformatf("miss after stash bit %0d flipped in bank %0d", position, bank));
+      end
+    end
+
+    // two flipped bits of the stash word, the lost bit left alone because LOST_SETS counts a stored 0 that is set
+    for (int bank = 0; bank < 4; bank++) begin
+      plant_meta_flips(188 + bank, meta_pairs[bank]);
+      id = send(OP_QUERY, 0, make_line(bank, 188 + bank, 25'h0C3_5A00));
+      wait_quiet();
+    end
+    expect_planted_taken("meta double errors");
+    fault = '{tag_singles: 0, tag_doubles: 0, presence_flip: 0, meta_single: 0, meta_double: 1, way: 0};
+    for (int bank = 0; bank < 4; bank++) begin
+      model.planted(bank, 188 + bank, fault);
+      id = send(OP_READ_SHARED, 3, make_line(bank, 188 + bank, 25'h0C3_5A20));
+      wait_quiet();
+      expect_response(id, 1, "miss after a double stash error");
+    end
   endtask
 
   // rst_n falls at several points of the cycle with req_valid and reg_req high

@@ -1,3 +1,30 @@
+// Faults that the testbench plants in 256x32 rows as they are written.
+package fakeram7_256x32_fault_pkg;
+
+  typedef struct {
+    logic [7:0] address;
+    logic [31:0] mask;     // bits of the written row that must match
+    logic [31:0] value;
+    logic [31:0] flip;
+  } fault_t;
+
+  fault_t planted[$];
+
+  // Takes the faults that match a row being written and returns the bits to flip in it.
+  function automatic logic [31:0] take(logic [7:0] address, logic [31:0] data);
+    logic [31:0] flip;
+    flip = '0;
+    for (int i = planted.size() - 1; i >= 0; i--) begin
+      if (planted[i].address == address && (data & planted[i].mask) == planted[i].value) begin
+        flip ^= planted[i].flip;
+        planted.delete(i);
+      end
+    end
+    return flip;
+  endfunction
+
+endpackage
+
 // Simulation model of the 256x32 macro that replaces a row on write.
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
@@ -15,7 +42,7 @@ module fakeram7_256x32 (
     if (ce_in) begin
       rd_out <= memory[addr_in];
       if (we_in) begin
-        memory[addr_in] <= wd_in;
+        memory[addr_in] <= wd_in ^ fakeram7_256x32_fault_pkg::take(addr_in, wd_in);
       end
     end
   end
