@@ -1128,6 +1128,29 @@ module sf_slice_tb;
     logic [39:0] line_a;
     logic [39:0] line_d;
 
+    // the notice window of every bank, each entry in turn, first thing after reset
+    // A lost set discovers on every miss, and a query 4 to 6 cycles behind is parked only by the window.
+    for (int bank = 0; bank < 4; bank++) begin
+      reg_write_word(12'h114 + 12'h100 * bank, 32'h10);
+      id = send(OP_QUERY, 0, make_line(bank, 20, 1));
+      wait_quiet();
+    end
+    for (int episode = 0; episode < 6; episode++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        int distance;
+        distance = 4 + (episode + bank) % 3;
+        line_d = make_line(bank, 20, 200 + episode);
+        first_id = send(OP_READ_SHARED, 3, line_d);
+        gap(distance - 1);
+        id = send(OP_QUERY, 4, line_d);
+        wait_quiet();
+        expect_response(first_id, 1, "read that discovers in a lost set");
+        expect_response(id, 1, $sformatf("query %0d cycles behind a read that discovers", distance));
+        if (accepted_at(id) - accepted_at(first_id) != distance)
+          fail($sformatf("window case accepted %0d apart, not %0d", accepted_at(id) - accepted_at(first_id), distance));
+      end
+    end
+
     // discovery finds a dropped line
     prime_set(0, 30, 100, 1, 1);
     dropped = make_line(0, 30, 100);
