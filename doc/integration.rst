@@ -343,7 +343,7 @@ Hand-off views
      - DRC and LVS, which sign-off runs
    * - ``LEVEL.lef`` (partitions)
      - ``make views``, ``flow/common/views.tcl`` on the routed database
-     - holds cut obstructions over the pin metal
+     - holds cut-layer obstructions
      - against the GDS. The top's routing on it and the merged GDS's DRC are the test
    * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
      - partitions ``make views``, the slice ``make handoff-slice-views`` (``flow/sf_slice/slice_view.tcl``), one corner a session
@@ -380,4 +380,4 @@ Each Liberty view is written in a session that holds its own corner alone, from 
 
 The project's constraints count the port budgets from the register nearest the mean clock arrival, which the sign-off installation's procedures find. ``handoff-sdc`` reads them on the routed database with the clock propagated and writes what they set, so the budgets stand as delays with a ``-reference_pin``. Every level has one SDC for each mode and sign-off corner, because a partition's tap latency differs between SS and FF and the reference register is the one nearest that corner's mean. The partitions' assumed latencies (``tap_latency_ss`` and the rest) and the timer setting ``sta_preset_clear_arcs_enabled`` are Tcl variables that the writer drops, and they are carried over from the source file as written. Values are in ps and fF. A grep for the plain word "source" cannot be the check, because ``set_clock_latency -source`` and the ``dq_source`` and ``sm_source`` ports contain it. The check looks for ``source`` as a command and for ``/opt/signoff``. ``make handoff-sdc-broken`` shows it flagging ``constraints/sf_bank/func.sdc``, and the read-back rejecting an SDC without its late derate.
 
-We ran the three steps of the hand-off on the routed databases that preceded the current top run, and flat timing and the shares on the same files. Those runs wrote every file above, every read-back matched, and the gather failed once on a bank abstract written before the cut obstructions, as it should. ``make handoff`` as a whole, from a clean checkout, has not been run yet.
+We ran the hand-off's own steps, flat timing and the shares on copies of the routed databases of the latest top run and of the run before it. Both wrote every file above and every read-back matched. The gather failed once on a bank abstract written before the cut obstructions, as it should. ``make handoff`` as a whole, from a clean checkout, has not been run yet.
