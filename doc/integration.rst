@@ -376,6 +376,8 @@ Hand-off views
 
 The flat logs give the worst setup and hold slack with the three worst paths of each, the insertion delay and skew over every flop and SRAM clock pin, and each instance's tap and SRAM-pin latency against its partition's assumption. The shares logs give the hold buffers' share of cell area and the SLVT share at each level.
 
+A partition's abstract holds its outline, its signal pins on M5 and obstructions up to its top layer (bank M6, discovery M5). Shapes within 1 um of the edge are written as drawn, and the interior of each layer is closed.
+
 Each Liberty view is written in a session that holds its own corner alone, from the routed database and its SPEF, with the functional constraints less their driving cells and with the test inputs free, so that the models keep the shift arcs. The slice's models see the partitions as cells of their views at the same corner. They leave out the ``rst_n`` bounds of ``func.sdc``, which have ``-through`` or ``-to``, so the model is tighter than the layout on ``rst_n``. The SRAMs have typical views only, so every figure through an SRAM is an estimate.
 
 The project's constraints count the port budgets from the register nearest the mean clock arrival, which the sign-off installation's procedures find. ``handoff-sdc`` reads them on the routed database with the clock propagated and writes what they set, so the budgets stand as delays with a ``-reference_pin``. Every level has one SDC for each mode and sign-off corner, because a partition's tap latency differs between SS and FF and the reference register is the one nearest that corner's mean. The partitions' assumed latencies (``tap_latency_ss`` and the rest) and the timer setting ``sta_preset_clear_arcs_enabled`` are Tcl variables that the writer drops, and they are carried over from the source file as written. Values are in ps and fF. A grep for the plain word "source" cannot be the check, because ``set_clock_latency -source`` and the ``dq_source`` and ``sm_source`` ports contain it. The check looks for ``source`` as a command and for ``/opt/signoff``. ``make handoff-sdc-broken`` shows it flagging ``constraints/sf_bank/func.sdc``, and the read-back rejecting an SDC without its late derate.
