@@ -10,14 +10,16 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# The layout flow leaves scan_en and test_mode free (FLOW_TEST_INPUTS_FREE), so that shift paths get hold
-# repair with the functional ones.
+# The layout flow leaves scan_en free (FLOW_TEST_INPUTS_FREE), so that placement buffers its tree and shift
+# paths get hold repair with the functional ones.
 if {![info exists ::env(FLOW_TEST_INPUTS_FREE)]} {
   # Scan shift is off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
-  # Clock gates follow their functional enables, and the reset synchronizer is not bypassed.
-  set_case_analysis 0 [get_ports test_mode]
 }
+# Clock gates follow their functional enables, and the reset synchronizer is not bypassed. test_mode stays
+# held in the flow too: the bypass takes it to the outputs in one gate, a path that only a static pin can
+# afford, and repair would spend the top on it.
+set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -52,6 +54,12 @@ set_input_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_en tes
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+# scan_en changes only in shift, at a tenth of the functional rate. Where the flow times it against the
+# functional clock, it gets the whole cycle inside, still far tighter than in shift.sdc, so that its tree
+# across the slice is not sized for a budget that it never has to meet.
+if {[info exists ::env(FLOW_TEST_INPUTS_FREE)]} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
 # scan_in reaches only scan inputs, which scan_en low deselects, and scan_out is read by the tester in
 # shift alone. The partitions' timing views keep their shift arcs without that condition, so the long
 # feedthroughs to the far banks would otherwise be held to the functional cycle. Hold stays checked.

@@ -70,7 +70,7 @@ proc path_class { path } {
   if { $end_class ne "" } {
     return $end_class
   }
-  return "top flops"
+  return "registers"
 }
 
 # Buffers of a chain, through further hold buffers.

@@ -134,25 +134,73 @@ if {$corner eq "slow"} {
     }
   }
 
-  # CUTS UNDER AND OVER THE PINS
-  # The abstract carries no cut layers, and the slice's router would land its own vias on the pin metal
-  # beside the partition's vias under it (V4 spacing at the bank's M5 pins). The cut layers below and
-  # above each pin's metal are closed over that metal, so the slice reaches every pin on its own layer.
-  set cut_lines {}
-  dict for {layer items} $pin_shapes {
-    if { ![regexp {^M([0-9]+)$} $layer - level] } { continue }
-    foreach {cut} [list V[expr {$level - 1}] V$level] {
-      lappend cut_lines "    LAYER $cut ;"
-      foreach item $items {
-        lappend cut_lines "     RECT  [lindex $item 1] ;"
+  # CUTS NEAR THE EDGE
+  # The writer leaves out cut layers, and the slice's router then lands its own vias on the pin metal
+  # beside the partition's vias under it (V4 spacing at the bank's M5 pins, run 09). Every cut of the
+  # partition within the edge band, and a little beyond for the spacing rule, goes into the obstructions,
+  # so that the router keeps its distance from them and still reaches each pin where there is room.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set reach [expr { int(($edge_detail + 0.2) * $dbu) }]
+  set cuts {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  proc near_edge { die reach x0 y0 x1 y1 } {
+    expr { $x0 < [$die xMin] + $reach || $y0 < [$die yMin] + $reach ||
+      $x1 > [$die xMax] - $reach || $y1 > [$die yMax] - $reach }
+  }
+  proc add_cuts { boxes dx dy } {
+    upvar cuts cuts die die reach reach dbu dbu
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if { $layer eq "NULL" || [$layer getType] ne "CUT" } {
+        continue
+      }
+      set x0 [expr { [$box xMin] + $dx }]
+      set y0 [expr { [$box yMin] + $dy }]
+      set x1 [expr { [$box xMax] + $dx }]
+      set y1 [expr { [$box yMax] + $dy }]
+      if { [near_edge $die $reach $x0 $y0 $x1 $y1] } {
+        dict lappend cuts [$layer getName] [lmap value [list $x0 $y0 $x1 $y1] { expr { double($value) / $dbu } }]
       }
     }
   }
-  dict for {index found} $owner {
-    lassign $found pin layer shape
-    if { ![regexp {^M([0-9]+)$} $layer - level] } { continue }
-    foreach {cut} [list V[expr {$level - 1}] V$level] {
-      lappend cut_lines "    LAYER $cut ;" "     RECT  $shape ;"
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      $shapes begin $wire
+      while { [$shapes next $shape] } {
+        if { ![$shape isVia] } {
+          continue
+        }
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        add_cuts [$via getBoxes] $x $y
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if { ![$sbox isVia] } {
+          continue
+        }
+        set via [$sbox getTechVia]
+        if { $via eq "NULL" } {
+          set via [$sbox getBlockVia]
+        }
+        lassign [$sbox getViaXY] x y
+        add_cuts [$via getBoxes] $x $y
+      }
+    }
+  }
+  set cut_lines {}
+  dict for {layer boxes} $cuts {
+    lappend cut_lines "    LAYER $layer ;"
+    foreach box [lsort -unique $boxes] {
+      lappend cut_lines "     RECT  [join $box] ;"
     }
   }
 
@@ -175,5 +223,5 @@ if {$corner eq "slow"} {
   puts -nonewline $file [join $kept \n]
   close $file
   puts "abstract: [dict size $owner] obstruction shapes moved into [dict size $added] signal pins,\
-    [llength [lsearch -all $cut_lines *RECT*]] cut obstructions over pin metal"
+    [llength [lsearch -all $cut_lines *RECT*]] cut obstructions near the edge"
 }

@@ -9,8 +9,8 @@ export VERILOG_FILES = $(SLICE_ROOT)/rtl/sf_pkg.sv \
   $(wildcard $(SLICE_ROOT)/rtl/common/*.sv) $(wildcard $(SLICE_ROOT)/rtl/top/*.sv)
 export SDC_FILE ?= $(SLICE_ROOT)/constraints/sf_slice/func.sdc
 export ASAP7_USE_VT = LVT RVT
-# scan_en and test_mode stay free in the flow, as in the partitions, so that placement buffers the scan_en
-# tree and shift paths get hold repair with the functional ones.
+# scan_en stays free in the flow, as in the partitions, so that placement buffers its tree and shift paths
+# get hold repair with the functional ones (test_mode stays held, see func.sdc).
 export FLOW_TEST_INPUTS_FREE = 1
 
 # PARTITION VIEWS
@@ -62,16 +62,18 @@ export CLOCK_TRUNK_SPACING_UM = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export POST_CTS_TCL = $(SLICE_FLOW)/clock_balance.tcl
 export CONSTRAINTS_DIR = $(SLICE_ROOT)/constraints
-# Routed targets at SS. The taps stand under the partitions' assumed 260 ps so that their latest flops,
-# up to 266 ps (banks) and 265 ps (discovery) behind the tap flat, stay within 520 ps of the clk pin.
+# Routed targets at SS. Flat, a partition's flops and SRAM pins arrive later behind the trunk's slew than
+# behind a port driver (banks up to 267 ps after the tap, SRAM pins up to 256 ps, discovery 266 ps), so the
+# bank taps stand 8 ps under the 260 ps that the partitions assume, and discovery's 4 ps under, which
+# centres the flops and SRAM pins in the 500 +- 20 ps window and evens the earliest and latest sinks.
 export CLOCK_TOP_PS = 505
-export CLOCK_TAP_AIMS = u_bank0 254 u_bank1 254 u_bank2 254 \
-  u_bank3 256 u_discovery 253
+export CLOCK_TAP_AIMS = u_bank0 252 u_bank1 252 u_bank2 252 \
+  u_bank3 252 u_discovery 256
 # The routed trunk differs from its placement estimate by branch, since the left arm's branch rides M7
-# and the bottom arm's M6. Each aim is moved by what the last routed runs measured flat at SS (routed
-# minus balanced, ps, their mean).
-export CLOCK_ROUTE_OFFSETS = u_bank0 -7 u_bank1 -11 u_bank2 -3 \
-  u_bank3 3 u_discovery -4 top -6
+# and the bottom arm's M6. Each aim is moved by what the routed runs measured flat at SS (routed minus
+# balanced, ps, the mean of runs 09 and 11).
+export CLOCK_ROUTE_OFFSETS = u_bank0 -7 u_bank1 -10 u_bank2 -2 \
+  u_bank3 1 u_discovery -5 top -6
 export CLOCK_PAD_TOLERANCE_PS = 4
 export CLOCK_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export CLOCK_TRIM_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
