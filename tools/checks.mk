@@ -91,3 +91,18 @@ shares:
 	LEVEL=$(LEVEL) SHARES_DEF=$(SHARES_DEF) SHARES_LEFS="$(SHARES_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  laypnr -no_splash -exit scripts/level_shares.tcl > $(SHARES_BUILD)/shares.log 2>&1; \
 	status=$$?; grep -E "^(level|utilization|hold|slvt|cells|FAIL|pass)|ERROR|Error" $(SHARES_BUILD)/shares.log; exit $$status
+
+# HOLD BUFFERS BY PATH CLASS
+# One laypnr session a corner on the routed database, with the level's own libraries and views.
+HOLD_CLASSES_BUILD = $(CHECKS_BUILD)/hold_$(LEVEL)
+HOLD_CLASSES_RUN = $(if $(filter sf_slice,$(LEVEL)),$(TOP_FLOW),$(ORFS))
+
+hold-classes:
+	mkdir -p $(HOLD_CLASSES_BUILD)
+	for corner in slow fast; do \
+	  $(HOLD_CLASSES_RUN) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes_$$corner \
+	    CORNERS=$$corner REPORT_CORNER=$$corner REPORT_DB=$(CURDIR)/build/$(LEVEL)/final.odb \
+	    REPORT_SPEF=$(CURDIR)/build/$(LEVEL)/final.spef REPORT_SDC=$(CURDIR)/constraints/$(LEVEL)/func.sdc \
+	    > $(HOLD_CLASSES_BUILD)/$$corner.log 2>&1 || { tail -5 $(HOLD_CLASSES_BUILD)/$$corner.log; exit 1; }; \
+	  grep -E "^hold" $(HOLD_CLASSES_BUILD)/$$corner.log; \
+	done
