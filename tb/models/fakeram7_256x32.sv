@@ -1,4 +1,5 @@
 // Faults that the testbench plants in 256x32 rows as they are written.
+/* verilator lint_off DECLFILENAME */
 package fakeram7_256x32_fault_pkg;
 
   typedef struct {
@@ -24,6 +25,7 @@ package fakeram7_256x32_fault_pkg;
   endfunction
 
 endpackage
+/* verilator lint_on DECLFILENAME */
 
 // Simulation model of the 256x32 macro that replaces a row on write.
 module fakeram7_256x32 (
