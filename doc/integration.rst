@@ -2,13 +2,13 @@
 Integration notes
 =================
 
-The slice is delivered as three hardened levels. ``sf_bank`` is placed four times and ``sf_discovery`` once inside ``sf_slice``. The slice is L-shaped, with a bounding box of 359.37 x 362.61 um and the notch corner at (123.39, 124.47) um. The notch at the top right, 235.98 x 238.14 um or 43% of the box, is left to the LLC data-array partition, and the L itself covers 74,115 um2. Coordinates below are in um from the lower-left corner of the bounding box and are taken from the final DEFs.
+The slice is delivered as three hardened levels. ``sf_bank`` is placed four times and ``sf_discovery`` once inside ``sf_slice``. The slice is L-shaped, with a bounding box of 356.13 x 356.13 um and the notch corner at (122.31, 122.31) um (run 12). The notch at the top right, 233.82 x 233.82 um or 43% of the box, is left to the LLC data-array partition, and the L itself covers 72,157 um2. Coordinates below are in um from the lower-left corner of the bounding box and are taken from the final DEFs.
 
 
 Levels and instances
 ====================
 
-A bank is 113.40 x 114.48 um (12,982 um2) and discovery is 73.98 x 73.71 um (5,453 um2). Each instance is placed with its lower-left corner as given below. ``u_bank2`` and ``u_bank3`` are mirrored about the x axis (MX, written FS in DEF), so that their pins face the notch edge.
+A bank is 112.32 x 112.32 um (12,616 um2, run 11) and discovery is 73.98 x 73.71 um (5,453 um2, run 04). Each instance is placed with its lower-left corner as given below (run 12). ``u_discovery``, ``u_bank0`` and ``u_bank1`` are placed as drawn (R0, written N in DEF). ``u_bank2`` and ``u_bank3`` are mirrored about the x axis (MX, written FS in DEF), so that their pins face the notch edge.
 
 .. list-table::
    :header-rows: 1
@@ -26,36 +26,36 @@ A bank is 113.40 x 114.48 um (12,982 um2) and discovery is 73.98 x 73.71 um (5,4
      - top, with the snoop ports in its left third
    * - ``u_bank0``
      - ``sf_bank``
-     - (0, 124.47)
+     - (0, 122.31)
      - R0
      - bottom, facing the elbow
    * - ``u_bank1``
      - ``sf_bank``
-     - (0, 248.13)
+     - (0, 243.81)
      - R0
      - bottom, facing ``u_bank0``
    * - ``u_bank2``
      - ``sf_bank``
-     - (123.552, 0)
+     - (122.688, 0)
      - MX
      - top, facing the notch edge
    * - ``u_bank3``
      - ``sf_bank``
-     - (245.808, 0)
+     - (243.648, 0)
      - MX
      - top, facing the notch edge
 
-The banks of the left arm are 9.18 um apart and those of the bottom arm 8.86 um apart. ``u_bank0`` and ``u_bank2`` stand 9.99 um from the notch, and that strip of the top runs along both inner edges of the notch. It holds the request and response pins with their registers, the clock trunk and, in the bottom arm, the buses of ``u_bank3``. The rest of the top's logic sits in the elbow beside ``u_discovery``.
+The banks of the left arm are 9.18 um apart and those of the bottom arm 8.64 um apart. ``u_bank1`` meets the top edge of the box. ``u_bank3`` stops 0.16 um short of the right edge, because bank x positions keep to a 0.432 um step. ``u_bank0`` and ``u_bank2`` stand 9.99 um from the notch, and that strip of the top runs along both inner edges of the notch. It holds the request and response pins with their registers, the clock trunk and, in the bottom arm, the buses of ``u_bank3``. The rest of the top's logic sits in the elbow beside ``u_discovery``.
 
 
 Clock
 =====
 
-The slice's ``clk`` pin is at the notch's inner corner. Each partition has its ``clk`` pin at the middle of its pin edge, so the taps of ``u_bank0`` and ``u_bank2`` are about 67 um from the pin, that of ``u_discovery`` about 138 um and those of ``u_bank1`` and ``u_bank3`` about 190 um. The top's trunk runs from the corner up the left arm and along the bottom arm's strip, and the near taps are padded to match the far ones.
+The slice's ``clk`` pin is at the notch's inner corner. Each partition has its ``clk`` pin at the middle of its pin edge, so the taps of ``u_bank0`` and ``u_bank2`` are about 66 um from the pin, that of ``u_discovery`` about 134 um and those of ``u_bank1`` and ``u_bank3`` about 188 um. The top's trunk runs from the corner up the left arm and along the bottom arm's strip, and the near taps are padded to match the far ones.
 
-Each partition's constraints assume that the clock reaches its ``clk`` port (the tap) 260 ps after the slice's ``clk`` pin at SS, and 148 ps (bank) or 147 ps (discovery) at FF. A bank also assumes its SRAM clock pins at 501 ps at SS and 298 ps at FF from the slice's pin, which is the tap plus its own tree to the SRAMs. The flat run on the routed views of every level must land within 20 ps of each assumption, at every instance and both corners. The table gives the assumption and the flat figure, in ps.
+Each partition's constraints assume that the clock reaches its ``clk`` port (the tap) 260 ps after the slice's ``clk`` pin at SS, and 148 ps (bank) or 147 ps (discovery) at FF. A bank also assumes its SRAM clock pins at 500 ps at SS and 297 ps at FF from the slice's pin, which is the tap plus its own tree to the SRAMs. The flat run on the routed views of every level must land within 20 ps of each assumption, at every instance and both corners. The table gives the assumption and the flat figure of run 12, in ps. Both modes give the same clock figures.
 
-.. list-table:: Assumed and flat clock arrival
+.. list-table:: Assumed and flat clock arrival, run 12
    :header-rows: 1
    :widths: 16 18 24 18 24
 
@@ -65,34 +65,36 @@ Each partition's constraints assume that the clock reaches its ``clk`` port (the
      - Tap, FF
      - SRAM pins, FF
    * - ``u_bank0``
-     - 260 / 252.7
-     - 501 / 498.2 to 511.0
-     - 148 / 146.7
-     - 298 / 296.7 to 307.0
+     - 260 / 251.7
+     - 500 / 498.8 to 508.0
+     - 148 / 146.0
+     - 297 / 300.8 to 304.9
    * - ``u_bank1``
-     - 260 / 257.3
-     - 501 / 502.8 to 515.7
-     - 148 / 151.9
-     - 298 / 301.8 to 312.1
+     - 260 / 249.6
+     - 500 / 497.9 to 507.1
+     - 148 / 147.4
+     - 297 / 302.7 to 306.8
    * - ``u_bank2``
-     - 260 / 248.5
-     - 501 / 493.8 to 506.7
-     - 148 / 143.2
-     - 298 / 293.1 to 303.4
+     - 260 / 250.9
+     - 500 / 498.4 to 507.5
+     - 148 / 144.1
+     - 297 / 299.0 to 303.1
    * - ``u_bank3``
-     - 260 / 247.6
-     - 501 / 493.2 to 506.1
-     - 148 / 146.2
-     - 298 / 296.2 to 306.4
+     - 260 / 249.1
+     - 500 / 496.6 to 505.7
+     - 148 / 146.6
+     - 297 / 301.5 to 305.6
    * - ``u_discovery``
-     - 260 / 248.1
+     - 260 / 258.4
      - no SRAMs
-     - 147 / 145.5
+     - 147 / 151.1
      - no SRAMs
 
-Every figure lies within 20 ps of its assumption. The taps are aimed at 253 to 256 ps at SS, a few ps under the assumption, because flat a bank's latest flops arrive up to 266 ps after its tap and are meant to stay within 520 ps of the pin. The route moves a tap by a few ps from its aim. ``u_bank1``'s tap landed at 257.3 ps, and its latest flop sets the slice's insertion delay.
+Every figure lies within 20 ps of its assumption. The widest gap is 10.9 ps, at ``u_bank3``'s tap at SS. The flat run of run 12 compared the SRAM pins with the bank's earlier assumption of 501 and 298 ps. The flat arrivals do not depend on the partitions' assumptions, and each of them also lies within 20 ps of 500 and 297 ps.
 
-.. list-table:: Flat run, routed views of every level
+Flat, the partitions' sinks arrive later behind their tap than in the partition alone, because the tap's slew is the trunk's and not that of a port driver. A bank's flops arrive up to 267 ps after its tap and its SRAM pins up to 256 ps, and discovery's flops up to 266 ps. The taps are therefore aimed under the 260 ps assumption at SS, at 252 ps for the banks and 256 ps for discovery, which centres the flops and SRAM pins in the 500 +- 20 ps window. The route moves a tap from its aim, and each aim carries an offset for that (section Clock distribution and hold closure).
+
+.. list-table:: Flat run 12, routed views of every level
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -100,32 +102,313 @@ Every figure lies within 20 ps of its assumption. The taps are aimed at 253 to 2
      - SS
      - FF
      - Limit
-   * - Insertion delay, latest flop or SRAM pin
-     - 520.9 ps
-     - 312.1 ps
-     - 595 ps
-   * - Skew, SRAM pins included
-     - 92.5 ps
-     - 67.7 ps
-     - 100 ps
    * - Setup slack, ``func``
-     - +11.1 ps
-     - +210.8 ps
+     - +28.0 ps
+     - +219.8 ps
      - 0
    * - Hold slack, ``func``
-     - +30.3 ps
-     - +4.1 ps
+     - +28.3 ps
+     - +8.6 ps
      - 0
    * - Setup slack, ``shift``
-     - +1,574.2 ps
-     - +1,755.3 ps
+     - +1,584.2 ps
+     - +1,772.5 ps
      - 0
    * - Hold slack, ``shift``
-     - +30.3 ps
-     - +4.1 ps
+     - +28.3 ps
+     - +8.6 ps
      - 0
 
+The worst setup path at SS runs from ``snoop_ready`` into the snoop queue's count in ``u_discovery``. The worst hold path at FF runs from ``reg_wdata`` to its input register in ``u_register_port``, and at SS between two flops of ``u_register_port``. Insertion delay and skew are given in the next section.
+
+The flat run of run 12 reported 687 drivers whose nets carry no parasitics. Which nets these are has not been checked.
+
 The SRAMs have typical timing views only, which the flat run derates by 10% either way at both corners, as the banks' own constraints do. The slack of paths through an SRAM is therefore an estimate.
+
+
+Clock distribution and hold closure
+===================================
+
+Top trunk
+---------
+
+The top's tree to the five taps is built by our own scripts before the tree builder runs (``flow/sf_slice/clock_trunk.tcl`` and ``flow/sf_slice/clock_balance.tcl``). One root buffer at the notch's inner corner drives a separate branch to each tap, so the branches share nothing below the root. A branch runs along the notch channel of its arm and then along the channel in front of its partition's pins, with a buffer every 40 um. Two more branches beside the corner feed the top's own flops, one for the free-running flops and one for the clock gates, and the tree builder clocks only these.
+
+The far taps are almost three times as far from the pin as the near ones, so before balancing the near taps arrive about 75 ps ahead of the far ones. The balance meets each tap's target in three steps:
+
+* Pads are put in front of the branch's first buffer one at a time, each of the size that lands nearest the target, until the tap is within 4 ps of it.
+* The remainder is trimmed by the size of the branch's last buffer.
+* The balance works on placement estimates, and the routed trunk differs from them by branch, because the left arm's branch rides M7 and the bottom arm's M6. Each target is therefore the aim less a route offset, the difference between the routed and the balanced arrival that earlier routed runs measured.
+
+.. list-table:: Trunk branches and tap aims at SS, run 12
+   :header-rows: 1
+   :widths: 16 12 12 12 8 10 10 10 10
+
+   * - Tap
+     - Trunk buffers
+     - Trunk length
+     - Before pads
+     - Pads
+     - Aim
+     - Offset
+     - Balanced
+     - Flat
+   * - ``u_bank0``
+     - 2
+     - 66.2 um
+     - 101.1 ps
+     - 6
+     - 252 ps
+     - -7 ps
+     - 259.4 ps
+     - 251.7 ps
+   * - ``u_bank1``
+     - 5
+     - 187.7 um
+     - 174.8 ps
+     - 3
+     - 252 ps
+     - -10 ps
+     - 262.0 ps
+     - 249.6 ps
+   * - ``u_bank2``
+     - 2
+     - 66.6 um
+     - 97.5 ps
+     - 6
+     - 252 ps
+     - -2 ps
+     - 254.7 ps
+     - 250.9 ps
+   * - ``u_bank3``
+     - 5
+     - 187.5 um
+     - 173.2 ps
+     - 3
+     - 252 ps
+     - +1 ps
+     - 253.4 ps
+     - 249.1 ps
+   * - ``u_discovery``
+     - 4
+     - 124.0 um
+     - 143.6 ps
+     - 5
+     - 256 ps
+     - -5 ps
+     - 263.3 ps
+     - 258.4 ps
+
+Every tap landed within 3 ps of its aim. The route took 3.8 to 12.4 ps off the balanced arrival, and the offsets matched that to within 5.3 ps (``u_bank3``).
+
+The top's 731 flops are aimed at 505 ps, with an offset of -6 ps. The 188 free-running flops are padded at their tap and land at a mean of 513.3 ps after 15 pads. The gates' tap is padded until the latest gated group lands on the target, and each earlier gate then gets pads of its own in front of its clock pin. The ten gated groups, 543 flops, land at means of 503.7 to 516.9 ps (balanced).
+
+Partition trees and SRAM clock pins
+-----------------------------------
+
+Each partition builds its own tree from its ``clk`` port with a skew target of 20 ps. The tree builder would give the SRAMs a macro tree of their own, clocked apart from the flops, so their clock pins are taken off the clock net before the tree is built (``flow/common/cts_sram_off.tcl``). Once the register tree stands, each SRAM is hung on it through a branch of two buffers of the tree's kind (``flow/common/post_cts.tcl``):
+
+* A driver stands beside the SRAM's clock pin.
+* A tap stands beside one of the 16 tree buffers nearest the pin and joins that buffer's output net, which keeps the long wire off the tree's own nets.
+
+The tap takes the tree buffer that brings the SRAM pin nearest its aim, and the driver's size trims the rest. The aim lies 5 ps after the middle of the flops' spread, because placement estimates read these long branches 10 to 20 ps later than extraction does. Buffers at the root then bring the middle of the flops' spread to the plan's 240 ps at SS. In a bank they aim at 246 ps, since placement estimates read 6 ps over the routed tree there.
+
+A bank alone (run 11) reaches its flops at a mean of 245.8 ps at SS and 143.6 ps at FF, and its SRAM pins at 240.1 ps and 149.3 ps, with 14.6 ps of skew. Its SRAM assumption is the tap assumption plus this tree, 260 + 240.1 = 500 ps at SS and 148 + 149.3 = 297 ps at FF.
+
+The tap figures depend on the trunk alone. At SS they land within 11 ps of the 260 ps assumption, most of which is the 4 to 8 ps by which the aims stand under it, and at FF within 5 ps of theirs. The SRAM pins add the bank's own branch, which the bank alone measures and its assumption includes, so they stay within 10 ps of theirs at both corners.
+
+Insertion delay and skew
+------------------------
+
+.. list-table:: Flat run 12, every flop and SRAM clock pin (14,155 sinks)
+   :header-rows: 1
+   :widths: 28 16 16 12 28
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+     - Sink
+   * - Insertion delay
+     - 523.0 ps
+     - 309.6 ps
+     - 595 ps
+     - a tracker flop of ``u_discovery`` at SS, a register flop of ``u_bank1`` at FF
+   * - Skew, SRAM pins included
+     - 90.7 ps
+     - 65.5 ps
+     - 100 ps
+     - earliest ``u_register_port.answer[18]`` at both corners
+
+The latest sink at SS sits behind ``u_discovery``'s tap, which landed 2.4 ps after its aim. It lies 3.0 ps outside the 500 +- 20 ps window, and the insertion delay stays 72 ps under the limit. The earliest sink is one of the top's own flops, which are aimed at 505 ps.
+
+Hold repair
+-----------
+
+Hold is repaired with 5% OCV and the 8 ps hold uncertainty. The partitions repair with 15 ps in hand, which covers the 4 to 6 ps that flat timing adds inside a partition. The top repairs with 10 ps in hand. Its outputs get 20 ps more, because flat timing counts the output budgets from the mean arrival over the partitions' flops as well, which the top does not see. Its scan inputs get 10 ps more, after sign-off's extraction read one of them 2.7 ps short at FF in run 08.
+
+The table gives the hold buffers of each level by path class (``make hold-classes``). The FF corner binds every class at every level.
+
+.. list-table:: Hold buffers by path class
+   :header-rows: 1
+   :widths: 22 12 10 10 12 17 17
+
+   * - Level
+     - Class
+     - Chains
+     - Buffers
+     - Area
+     - Worst hold, SS
+     - Worst hold, FF
+   * - ``sf_bank``, run 11
+     - ports
+     - 133
+     - 336
+     - 28.5 um2
+     - +44.8 ps
+     - +14.3 ps
+   * - 
+     - registers
+     - 453
+     - 593
+     - 48.0 um2
+     - +78.3 ps
+     - +27.8 ps
+   * - 
+     - scan
+     - 646
+     - 656
+     - 48.6 um2
+     - +35.5 ps
+     - +16.9 ps
+   * - ``sf_discovery``, run 04
+     - ports
+     - 177
+     - 466
+     - 44.7 um2
+     - +41.3 ps
+     - +17.2 ps
+   * - 
+     - scan
+     - 1,298
+     - 1,321
+     - 97.7 um2
+     - +46.9 ps
+     - +15.4 ps
+   * - ``sf_slice``, run 12
+     - ports
+     - 100
+     - 281
+     - 24.9 um2
+     - +31.4 ps
+     - +4.1 ps
+   * - 
+     - scan
+     - 20
+     - 41
+     - 3.5 um2
+     - +38.2 ps
+     - +12.2 ps
+
+.. list-table:: Hold-buffer share of cell area
+   :header-rows: 1
+   :widths: 22 16 18 18 14 12
+
+   * - Level
+     - Hold buffers
+     - Area
+     - Cell area
+     - Share
+     - Limit
+   * - ``sf_bank``, run 11
+     - 1,585
+     - 125.2 um2
+     - 1,985.1 um2
+     - 6.3%
+     - 10%
+   * - ``sf_discovery``, run 04
+     - 1,787
+     - 142.4 um2
+     - 3,201.2 um2
+     - 4.4%
+     - 10%
+   * - ``sf_slice``, run 12
+     - 322
+     - 28.4 um2
+     - 841.7 um2
+     - 3.4%
+     - 10%
+
+At the top, repair at the clock stage added 309 hold buffers and the global route 18 (run 12). The top's port class stands at +4.1 ps at FF in the top's own report. That is met, but under the 10 ps margin that its repair aims at, and the least of any class. Flat, the worst hold path at FF is a register-port input at +8.6 ps.
+
+Changes at the top
+------------------
+
+Run 09 put 1,181 hold buffers into the top, 96.9 um2 or 10.2% of its 949.1 um2 of cells, over the 10% limit. By class at FF they were:
+
+.. list-table:: Hold buffers at the top, run 09
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Buffers
+     - Area
+   * - ports
+     - 598
+     - 48.8 um2
+   * - ``rs_*``
+     - 144
+     - 11.4 um2
+   * - ``dq_*``
+     - 113
+     - 10.2 um2
+   * - top flops
+     - 109
+     - 8.4 um2
+   * - scan
+     - 88
+     - 7.4 um2
+   * - ``snoop_*``
+     - 83
+     - 7.1 um2
+   * - ``rg_*``
+     - 25
+     - 1.9 um2
+   * - credits
+     - 21
+     - 1.7 um2
+
+The global-route stage alone added 737 of them. 584 of those came after the worst hold slack at FF already stood at +14.4 ps, so the repair was padding ends that met the 10 ps margin. The top's flow was changed as follows:
+
+* Hold repair at the top stops at the margin (the repair arguments of the top's make include under ``tools/``).
+* ``scan_en`` stays free in the flow, so placement buffers its tree and the shift paths are repaired with the functional ones. The separate ECO stage of run 10 is gone.
+* The extra input hold margin is given to the scan inputs alone. Every extra ps on the other inputs costs a hold buffer on every bit.
+* The tap aims carry the route offsets above.
+
+.. list-table:: Top before and after
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 09
+     - Run 12
+   * - Hold buffers
+     - 1,181
+     - 322
+   * - Hold-buffer area
+     - 96.9 um2
+     - 28.4 um2
+   * - Top cell area
+     - 949.1 um2
+     - 841.7 um2
+   * - Hold-buffer share
+     - 10.2%
+     - 3.4%
+   * - Hold buffers added at global route
+     - 737
+     - 18
+
+The hold-class report of run 12 lists the port and scan classes only.
 
 
 Port budgets

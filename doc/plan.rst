@@ -470,7 +470,7 @@ Sizes
 
 Utilization counts cells, taps and macros over the core area. Each partition is sized from its synthesized netlist. We take the cell area, add the growth when every flop becomes a scan flop, add 12% for the clock tree and repair and, in a bank, room for five hold buffers on each SRAM input, and divide by the target utilization.
 
-* Bank. (1,557 + 165) x 1.12 + 166 = 2,095 um2 of logic and 3 x 1,404.5 + 351.1 = 4,565 um2 of macros make 6,660 um2, and at 52% a core of 12,807 um2. The width is rounded up to ten sites, 113.40 um. The height is rounded up to a multiple of 2.16 um, the least common multiple of the 0.27 um row and the 0.048 um M4 pitch, so that the SRAMs flush with the top edge keep their M4 pins on tracks. It must also be at least the SRAM height plus a 24 um strip of logic (108 um). This gives 114.48 um.
+* Bank. In run 11, (1,555 + 165) x 1.12 + 166 = 2,093 um2 of logic and 3 x 1,404.5 + 351.1 = 4,565 um2 of macros make 6,657 um2, and at 53%, the middle of the specification's 52% to 54%, a core of 12,561 um2. The height is the side of that square rounded to the nearest multiple of 2.16 um, the least common multiple of the 0.27 um row and the 0.048 um M4 pitch, so that the SRAMs flush with the top edge keep their M4 pins on tracks. It must also be at least the SRAM height plus a 24 um strip of logic (108 um). This gives 112.32 um. The width takes up the rest of the area, rounded up to ten sites, and is also 112.32 um.
 * Discovery. (2,499 + 316) x 1.12 = 3,153 um2 of logic at 58% make 5,436 um2. The width is rounded up to ten sites and the height to whole rows, 73.98 x 73.71 um.
 
 The cells average 0.142 um2 in a bank and 0.151 um2 in discovery.
@@ -485,10 +485,10 @@ The cells average 0.142 um2 in a bank and 0.151 um2 in discovery.
      - Utilization, target
      - Utilization, routed
    * - ``sf_bank``
-     - 113.40 x 114.48
+     - 112.32 x 112.32
      - 10,928
-     - 52%
-     - 50.8%
+     - 53%
+     - 52.3%
    * - ``sf_discovery``
      - 73.98 x 73.71
      - 16,584
@@ -498,16 +498,16 @@ The cells average 0.142 um2 in a bank and 0.151 um2 in discovery.
 Outline and placement
 ---------------------
 
-The slice is L-shaped. The notch corner stands at the bank width plus the 10 um notch channel in x, and at the bank height plus 10 um in y, both rounded down to the 0.27 um grid. Each outer side is the corner plus two banks plus the 9 um channel between them, rounded up. With the bank at 113.40 x 114.48 um the corner is at (123.39, 124.47) and the bounding box is 359.37 x 362.61 um. The LLC data-array partition takes the notch at the top right, 235.98 x 238.14 um, which is 43% of the box.
+The slice is L-shaped. The notch corner stands at the bank width plus the 10 um notch channel in x, and at the bank height plus 10 um in y, both rounded down to the 0.27 um grid. Each outer side is the corner plus two banks plus the 9 um channel between them, rounded up to the same grid. With the bank at 112.32 x 112.32 um the corner is at (122.31, 122.31) and the bounding box is 356.13 x 356.13 um (126,829 um2). The LLC data-array partition takes the notch at the top right, 233.82 x 233.82 um, which is 43% of the box, and the L covers 72,157 um2.
 
 * Left arm: ``u_bank0`` directly above the elbow and ``u_bank1`` against the top edge, 9.18 um apart.
-* Bottom arm: ``u_bank2`` right of the elbow and ``u_bank3`` against the right edge, 8.86 um apart. Bank x positions are on a 0.432 um step, the common multiple of the site and the M5 pitch, so that the banks' M5 pins land on the top's tracks.
+* Bottom arm: ``u_bank2`` right of the elbow and ``u_bank3`` at the right edge, 8.64 um apart. Bank x positions are on a 0.432 um step, the common multiple of the site and the M5 pitch, so that the banks' M5 pins land on the top's tracks. ``u_bank3`` therefore stops 0.16 um short of the right edge.
 * The inner bank of each arm is 9.99 um from the notch.
 * Elbow: ``u_discovery`` in the bottom left corner, and the top's own logic towards the inner corner.
 
 Partition pins sit on one horizontal edge, on M5, with ``clk`` at its middle. A bank has 318 signal pins along its bottom edge. ``u_bank0`` and ``u_bank1`` face down (R0), and the top reaches ``u_bank1`` on M7 over ``u_bank0``. ``u_bank2`` and ``u_bank3`` are mirrored (MX) to face the notch edge. Because M7 is the only top signal layer over a bank and it runs vertically, the top's channel along the notch edge carries the buses of ``u_bank3`` past ``u_bank2``. ``u_discovery`` has every pin on its top edge, with the snoop ports in its left third, nearest the slice's ``snoop_*`` pins.
 
-Inside a bank the four SRAMs stand upright against the top edge, away from the pins. The macros have all their pins on one long side (M4), so they stand in two facing pairs (tag0 with tag1, presence with meta), each pair around a channel of 27.4 um that opens onto the logic below. A soft blockage keeps global placement out of a 6 um strip beside each SRAM pin edge, so that repair can put hold buffers there. The 30.5 um band below the SRAMs holds the rest of the pipeline.
+Inside a bank the four SRAMs stand upright against the top edge, away from the pins. The macros have all their pins on one long side (M4), so they stand in two facing pairs (tag0 with tag1, presence with meta), each pair around a channel of 26.9 um that opens onto the logic below. A soft blockage keeps global placement out of a 6 um strip beside each SRAM pin edge, so that repair can put hold buffers there. The 28.3 um band below the SRAMs holds the rest of the pipeline.
 
 Slice pins
 ----------
@@ -531,30 +531,30 @@ The only functional clock is ``core_clk`` at 943 ps. Scan shift runs at 10 ns on
      - Budget, SS
      - Measured, SS
      - Measured, FF
-   * - ``clk`` pin to each partition's ``clk`` port (tap), flat
-     - 260 ps assumed, 253 to 256 ps aimed
-     - 247.6 to 257.3 ps
-     - 143.2 to 151.9 ps
-   * - bank ``clk`` port to its flops, bank alone
+   * - ``clk`` pin to each partition's ``clk`` port (tap), flat, run 12
+     - 260 ps assumed, 252 ps (banks) and 256 ps (discovery) aimed
+     - 249.1 to 258.4 ps
+     - 144.1 to 151.1 ps
+   * - bank ``clk`` port to its flops, bank alone, run 11
      - 240 +- 10 ps
-     - 237.1 to 248.6 ps, mean 243.2 ps
-     - mean 142.5 ps
-   * - discovery ``clk`` port to its flops, discovery alone
+     - mean 245.8 ps
+     - mean 143.6 ps
+   * - discovery ``clk`` port to its flops, discovery alone, run 04
      - 240 +- 10 ps
      - 234.8 to 247.0 ps, mean 239.2 ps
      - mean 141.4 ps
-   * - bank ``clk`` port to its SRAM clock pins, bank alone
+   * - bank ``clk`` port to its SRAM clock pins, bank alone, run 11
      - 240 +- 10 ps
-     - 233.2 to 244.4 ps, mean 238.2 ps
-     - mean 147.8 ps
-   * - ``clk`` pin to the SRAM clock pins, flat
-     - 501 ps assumed
-     - 493.2 to 515.7 ps
-     - 293.1 to 312.1 ps
+     - mean 240.1 ps
+     - mean 149.3 ps
+   * - ``clk`` pin to the SRAM clock pins, flat, run 12
+     - 500 ps assumed
+     - 496.6 to 508.0 ps
+     - 299.0 to 306.8 ps
 
-Figures for a partition alone are taken on its routed database from its own ``clk`` port. The flat figures come from the flat run on the routed views of every level, which also gives each instance's figures, the insertion delay, the skew and the slack (integration notes, section Clock).
+Figures for a partition alone are taken on its routed database from its own ``clk`` port. The bank's tree has 14.6 ps of skew in run 11. The flat figures come from the flat run on the routed views of every level, which also gives each instance's figures, the insertion delay, the skew and the slack (integration notes, sections Clock and Clock distribution and hold closure).
 
-Flat, a bank's flops arrive up to 266 ps after its tap, later than the bank alone shows, because the tap's slew is the trunk's and not that of a port driver. The taps are therefore aimed a few ps under the 260 ps that the partitions assume, so that the banks' latest flops stay near 520 ps. The route moves a tap by a few ps from its aim. Every tap and SRAM pin still lies within the 20 ps allowed around its assumption, but ``u_bank1``'s tap landed at 257.3 ps, and its latest flop lies 0.9 ps outside the 500 +- 20 ps window. That flop sets the slice's insertion delay, which stays 74 ps under the limit.
+Flat, a bank's flops arrive up to 267 ps after its tap and its SRAM pins up to 256 ps, and discovery's flops up to 266 ps. This is later than the partitions alone show, because the tap's slew is the trunk's and not that of a port driver. The bank taps are therefore aimed 8 ps under the 260 ps that the partitions assume and discovery's 4 ps under, which centres the flops and SRAM pins in the 500 +- 20 ps window. The route moves a tap by a few ps from its aim, and each aim carries an offset for the difference that earlier routed runs measured. In run 12 every tap and SRAM pin lies within the 20 ps allowed around its assumption. ``u_discovery``'s tap landed 2.4 ps after its aim, and its latest flop lies 3.0 ps outside the 500 +- 20 ps window. That flop sets the slice's insertion delay, which stays 72 ps under the limit.
 
 With 5% OCV on the branches below the root, the worst pair of sinks differs by 520 x 1.05 - 480 x 0.95 = 546 - 456 = 90 ps, against the 100 ps limit. The latest sink, 546 ps, is 49 ps under the 595 ps insertion limit. A spread of +- 30 ps would give 530 x 1.05 - 470 x 0.95 = 110 ps, which is why the sinks are held to +- 20 ps.
 
@@ -564,7 +564,7 @@ The LLC and the mesh stop take 380 ps of the cycle on ``req_*`` and ``rsp_*``, 4
 
 Boundary paths are register to register with the top's wire between them. Port budgets count from the mean clock arrival at the registers, not from the ``clk`` pin. An output register launched at the mean arrival has 943 - 380 - 28 = 535 ps to the ``rsp_*`` pins, and after clock-to-output and the port buffer about 400 ps of that remain for wire. Port registers sit beside their pins. The one path from the pins into logic is ``req_valid`` and ``req_data[6:5]`` into the ``req_ready`` flop. The budgets of every partition and slice port are listed in the integration notes, section Port budgets.
 
-Hold is repaired at FF with 5% OCV and the 8 ps hold uncertainty, and hold buffers must stay under 10% of cell area at each level. Routed, they take 6.3% of the cell area in a bank, 4.4% in discovery and about 9.7% in the top.
+Hold is repaired at FF with 5% OCV and the 8 ps hold uncertainty, and hold buffers must stay under 10% of cell area at each level. The integration notes (section Clock distribution and hold closure) give the hold buffers of each level by path class and corner, and their share.
 
 The SRAMs have typical timing views only, which every timing run derates by 10% either way at both corners. The timing of paths through an SRAM is therefore an estimate.
 
@@ -652,7 +652,9 @@ Requests that are parked or discover have no bound.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 87e368e, and the routed levels described here are built from it. Each level's core is the area of its cells, taps and macros over its routed utilization. A tap cell takes 0.029 um2 (1,778 taps in a bank, 821 in discovery and 4,298 in the top). The top counts its partitions as macros, 4 x 12,982 + 5,453 = 57,381 um2. Core and die are the same at every level.
+The RTL is frozen at commit 87e368e, and the routed levels described here are built from it. Each level's core is the area of its cells, taps and macros over its routed utilization. A tap cell takes 0.029 um2 (0.108 x 0.27 um). The final DEFs hold 1,746 taps in a bank (run 11), 821 in discovery (run 04) and 4,218 in the top (run 12). The top counts its partitions as macros, 4 x 12,616 + 5,453 = 55,916 um2. Core and die are the same at every level.
+
+The specification's utilization gives each level a goal on its die area. The bank's core comes from 53% utilization, the middle of the specification's 52% to 54% (section Sizes), and its 12,616 um2 lie within the goal of 12,220 to 12,700 um2. Discovery's 5,453 um2 lie within 5,375 to 5,565 um2. The slice's bounding rectangle, 126,829 um2, meets the goal of at most 130,400 um2.
 
 .. list-table:: Final outlines
    :header-rows: 1
@@ -663,20 +665,20 @@ The RTL is frozen at commit 87e368e, and the routed levels described here are bu
      - Cells + taps + macros (um2)
      - Utilization
      - Core (um2)
-   * - ``sf_bank``
-     - 113.40 x 114.48
-     - 1,983.7 + 51.8 + 4,564.6 = 6,600.1
-     - 50.8%
-     - 6,600.1 / 0.50840 = 12,982
-   * - ``sf_discovery``
+   * - ``sf_bank``, run 11
+     - 112.32 x 112.32
+     - 1,985.1 + 50.9 + 4,564.6 = 6,600.6
+     - 52.3%
+     - 6,600.6 / 0.52320 = 12,616
+   * - ``sf_discovery``, run 04
      - 73.98 x 73.71
      - 3,201.2 + 23.9 = 3,225.1
      - 59.1%
      - 3,225.1 / 0.59142 = 5,453
-   * - ``sf_slice``
-     - 359.37 x 362.61 less the 235.98 x 238.14 notch
-     - 935.2 + 125.3 + 57,381.2 = 58,441.7
-     - 78.9%
-     - 58,441.7 / 0.78853 = 74,115
+   * - ``sf_slice``, run 12
+     - 356.13 x 356.13 less the 233.82 x 233.82 notch
+     - 841.7 + 123.0 + 55,916.2 = 56,880.9
+     - 78.8%
+     - 56,880.9 / 0.78830 = 72,157
 
 After the freeze, an RTL change needs a reason from a report, a review or a failing test, and the reason is given with the change.
