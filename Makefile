@@ -1,7 +1,7 @@
 LEVELS = sf_bank sf_discovery sf_slice
 PARTITIONS = sf_bank sf_discovery
 
-.PHONY: all lint model ci ci-bench ci-flow ci-early ci-floorplan signoff handoff pictures clean
+.PHONY: all lint model ci ci-bench ci-flow ci-early ci-floorplan signoff power-sources handoff pictures clean
 
 all: place
 
@@ -51,13 +51,14 @@ ci-floorplan: ci-flow
 # Every level from a clean checkout to GDS, then the command and the project's own checks. Each step
 # runs even when an earlier one failed, so one pass shows every miss; the target fails at the end.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?= --record
 
 signoff:
 	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level || exit 1; done
-	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views
+	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views power-sources
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) flat-views flat-timing || status=1; \
 	for level in $(PARTITIONS); do \
@@ -68,6 +69,11 @@ signoff:
 	$(MAKE) shares LEVEL=sf_slice SHARES_DEF=build/sf_slice/final.def || status=1; \
 	$(MAKE) four-state || status=1; \
 	exit $$status
+
+# POWER SOURCES
+# The bump sites follow the routed top's outline, and sign-off's power sources are rewritten from them.
+power-sources:
+	python3 flow/sf_slice/bump_sites.py build/sf_slice/final.def signoff/sf_slice.toml
 
 # HAND-OFF VIEWS
 # Routed databases, GDS, abstracts, Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints

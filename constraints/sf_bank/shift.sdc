@@ -12,8 +12,8 @@ set tap_latency_ss 260
 set tap_latency_ff 148
 set tree_latency_ss 246
 set tree_latency_ff 144
-set sram_latency_ss 501
-set sram_latency_ff 298
+set sram_latency_ss 500
+set sram_latency_ff 297
 set tap_latency $tap_latency_ss
 if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) in {FF BC}} {
   set tap_latency $tap_latency_ff
