@@ -84,13 +84,21 @@ clean:
 	rm -rf build/*
 
 # LAYOUT PICTURES
-# The pictures in doc/images, drawn from each level's GDS (the slice's is the merged one).
+# Placement with SRAM and partition outlines, names and pin edges over the faint routing, drawn from each
+# level's final DEF and GDS. Qt draws the text, so KLayout runs with an offscreen display.
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram7_256x32.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+DRAW_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_WIDTH=640 \
+  klayout -z -nc -rx -r scripts/layout_picture.py
+
 pictures: doc/images/kinloss_sf_slice.png doc/images/sf_bank.png doc/images/sf_discovery.png
 
-doc/images/kinloss_sf_slice.png: build/sf_slice/final.gds scripts/layout_picture.py
+doc/images/kinloss_sf_slice.png: build/sf_slice/final.def build/sf_slice/final.gds build/sf_bank/final.def \
+  build/sf_discovery/final.def scripts/layout_picture.py $(PICTURE_LEFS)
 	mkdir -p doc/images
-	PICTURE_GDS=$< PICTURE=$@ PICTURE_SIZE=640 klayout -zz -r scripts/layout_picture.py
+	PICTURE_DEF=build/sf_slice/final.def PICTURE_GDS=build/sf_slice/final.gds \
+	  PICTURE_PARTITIONS="build/sf_bank/final.def build/sf_discovery/final.def" PICTURE=$@ $(DRAW_PICTURE)
 
-doc/images/%.png: build/%/final.gds scripts/layout_picture.py
+doc/images/%.png: build/%/final.def build/%/final.gds scripts/layout_picture.py $(PICTURE_LEFS)
 	mkdir -p doc/images
-	PICTURE_GDS=$< PICTURE=$@ PICTURE_SIZE=480 klayout -zz -r scripts/layout_picture.py
+	PICTURE_DEF=build/$*/final.def PICTURE_GDS=build/$*/final.gds PICTURE=$@ $(DRAW_PICTURE)
