@@ -1,7 +1,7 @@
 # SETTINGS
 LEVEL ?= sf_bank
 THREADS ?= 4
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build/$(LEVEL)
 SYNTHESIS ?= gatesyn
 ROUTER ?= $(shell command -v laypnr)
