@@ -21,7 +21,8 @@ STAGE_HOOKS.floorplan = $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/mac
   flow/common/scan_swap.tcl flow/common/wire_rc.tcl
 STAGE_HOOKS.place = flow/$(LEVEL)/pins.tcl flow/common/scan_stitch.tcl flow/common/wire_rc.tcl
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps run one after another even under make -j: each reads the database of the one before.
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   BUILD_DIR=$(abspath $(BUILD_DIR)) \
   WORK_HOME=$(abspath $(BUILD_DIR))/orfs \

@@ -18,7 +18,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # 584 of 1,181 hold buffers at global route (run 09), so repair stops at the margin.
 TOP_REPAIR_ARGS = -hold_missed_only
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+TOP_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(TOP_THREADS) REPAIR_TIMING_ARGS="$(TOP_REPAIR_ARGS)" \
   SYNTH_NETLIST_FILES=$(TOP_WORK)/synth.v SDC_FILE=$(TOP_SDC) \
   BANK_VIEWS=$(TOP_VIEWS) DISCOVERY_VIEWS=$(TOP_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)"
