@@ -20,7 +20,7 @@ sf_discovery,excepted_endpoints,0
 sf_discovery,exceptions,4
 sf_discovery,hold_slack_ns,0.013308
 sf_discovery,period_ns,0.943
-sf_discovery,power_mw,3.02917
+sf_discovery,power_mw,3.02326
 sf_discovery,setup_slack_ns,0.029604
 sf_discovery,synth_cells,16423
 sf_discovery,timed_endpoints,17956
