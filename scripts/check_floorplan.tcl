@@ -31,7 +31,7 @@ regexp {top_supply_layer = "(M\d)"} $limits -> supply_layer
 close $file
 
 set targets {
-  sf_bank {utilization 0.52 pin_edge bottom pin_layer M5 chains 4 macros 4}
+  sf_bank {utilization 0.53 pin_edge bottom pin_layer M5 chains 4 macros 4}
   sf_discovery {utilization 0.58 pin_edge top pin_layer M5 chains 8 macros 0}
 }
 set target [dict get $targets $level]
