@@ -79,7 +79,9 @@ export CLOCK_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_TRIM_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired with 15 ps in hand, as in the partitions: run 11's sign-off read an input port path
+# 6 ps under what the global route estimate had left it (+4.1 ps at FF against +10).
+export HOLD_SLACK_MARGIN = 15
 # Flat timing counts the output budgets from the mean arrival over the partitions' flops as well, which
 # the top does not see. Outputs are repaired with this much more hold, and the scan inputs with the
 # input margin (run 08 found one 2.7 ps short at FF).
