@@ -48,6 +48,119 @@ A bank is 112.32 x 112.32 um (12,616 um2, run 11) and discovery is 73.98 x 73.71
 The banks of the left arm are 9.18 um apart and those of the bottom arm 8.64 um apart. ``u_bank1`` meets the top edge of the box. ``u_bank3`` stops 0.16 um short of the right edge, because bank x positions keep to a 0.432 um step. ``u_bank0`` and ``u_bank2`` stand 9.99 um from the notch, and that strip of the top runs along both inner edges of the notch. It holds the request and response pins with their registers, the clock trunk and, in the bottom arm, the buses of ``u_bank3``. The rest of the top's logic sits in the elbow beside ``u_discovery``.
 
 
+Pins and layers
+===============
+
+The slice's signal pins are on M4 along the vertical edges and on M5 along the horizontal ones. Each is 0.4 um deep and lies on a track of its layer. A group is spread evenly, in name order, along its stretch of edge (``flow/sf_slice/pins.tcl``). Pins on the notch's edges stand 0.1 um back from the outline, because the router treats the notch as an obstruction. The spans give the first and last pin centre along the edge.
+
+.. list-table:: Slice pins, run 12
+   :header-rows: 1
+   :widths: 34 8 28 8 22
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``clk``
+     - 1
+     - notch, horizontal edge (y = 122.31), at the inner corner
+     - M5
+     - x = 122.89
+   * - ``req_valid``, ``req_ready``, ``req_data``
+     - 66
+     - notch, vertical edge (x = 122.31)
+     - M4
+     - y = 124.72 to 179.87
+   * - ``rsp_valid``, ``rsp_data``
+     - 49
+     - notch, horizontal edge (y = 122.31)
+     - M5
+     - x = 124.86 to 179.72
+   * - ``snoop_*``, ``snoop_rsp_*``
+     - 99
+     - left (x = 0), between ``u_discovery`` and ``u_bank0``
+     - M4
+     - y = 75.95 to 120.11
+   * - ``reg_*``
+     - 79
+     - bottom (y = 0), right of ``u_discovery``
+     - M5
+     - x = 76.14 to 101.20
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - 59
+     - bottom (y = 0)
+     - M5
+     - x = 101.53 to 120.16
+
+VDD and VSS are pins on the M9 straps, where the bumps land (section Power bumps). The DEF also lists the ends of the M1, M2, M6 and M8 supply straps at the outline as pins of VDD and VSS. Sign-off feeds the slice from the bump points alone.
+
+Every partition pin is on M5 along one edge, with ``clk`` at its middle. The placer keeps 2 um clear at each end of the edge. Positions are in the partition's own coordinates, as drawn (R0).
+
+.. list-table:: Partition pins
+   :header-rows: 1
+   :widths: 22 20 10 8 40
+
+   * - Partition
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``sf_bank``, run 11
+     - 318 and ``clk``
+     - bottom
+     - M5
+     - x = 2.03 to 110.22, ``clk`` at 56.17
+   * - ``sf_discovery``, run 04
+     - 435 and ``clk``
+     - top
+     - M5
+     - x = 2.03 to 71.92, ``clk`` at 36.97, the 99 ``snoop_*`` pins within 2.03 to 24.59
+
+Each level routes signals from M2 up to its own top layer and keeps M1 for cell pins and rails.
+
+.. list-table:: Layers
+   :header-rows: 1
+   :widths: 18 16 42 24
+
+   * - Level
+     - Signals
+     - Supply grid
+     - Supply pins
+   * - ``sf_bank``
+     - M2 to M6
+     - M1 and M2 rails, M5 and M6 straps, M5 over the SRAMs' M4 bars
+     - M6 straps
+   * - ``sf_discovery``
+     - M2 to M5
+     - M1 and M2 rails, M5 straps
+     - M5 straps
+   * - ``sf_slice``
+     - M2 to M7
+     - M1 and M2 rails, M5, M6 and M7 straps, M8 and M9 mesh
+     - M9 straps
+
+Over a partition the top can use only the layers above its abstract, which is M7 over a bank and M6 and M7 over ``u_discovery``. M8 and M9 carry the slice's power mesh across the whole L, with the bumps above it. No layer over the L is left to the chip, so the chip's wires meet the slice at its pins and run around the L.
+
+
+Keep-outs
+=========
+
+The notch belongs to the LLC data array. The top puts a hard placement blockage over it and routing obstructions on M1 to M7 (``flow/sf_slice/partitions.tcl``), and its power grid is drawn within the L. In the final DEF of run 12 no cell, wire or strap of the slice lies in the notch, on any layer. Along the notch's edges the slice's nearest shapes are its pins, 0.1 um inside the outline. The M8 straps of the left arm and the M9 straps of the bottom arm stop 1 um short of the notch.
+
+For the chip, this leaves two rules:
+
+* The chip places and routes nothing inside the L, on any layer. The slice is entered only at its pins and fed only through its bumps.
+* The notch is free on every layer. Wires to ``req_*``, ``rsp_*`` and ``clk`` come from the notch side on the pin's own layer.
+
+The rest applies inside the slice and matters to anyone who routes the top again, or places the partitions in another top:
+
+* The top's rows stop 0.5 um from every partition (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``), 0.54 um once rounded to whole sites. The top's grid over the partitions has no halo.
+* Inside a bank the rows stop 1.5 um from each SRAM, and the SRAM grid keeps the same halo. A soft blockage 6 um wide beside each SRAM's pin edge keeps global placement out, so that repair has room for hold buffers there.
+* A partition's abstract closes the interior of every routing layer up to its top layer (bank M6, discovery M5). The shapes in a band 1 um wide along each edge are written as drawn, so the top reaches the pins between them.
+* Every via cut of the partition within 1.2 um of its edge is an obstruction on its cut layer (V1 to V5 in a bank, V1 to V4 in discovery). We added these after run 09, in which the top landed V4 vias on a bank's M5 pins beside the bank's own vias and broke the cut spacing. The top's vias near a partition must keep their spacing to these cuts.
+
+
 Clock
 =====
 
@@ -603,6 +716,72 @@ We reached this array after two patterns that failed the share:
 All three were judged with the first estimates, 26 mW for each bank and 8 mW for ``sf_discovery``. With the power that the partitions' own sign-off runs measured on the workload (34.4 mW for each bank, 32.0 mW of it the SRAMs at the specification's estimates, and 3.0 mW for ``sf_discovery``), the slice draws 143 mW and the checkerboard drops 1.45% on VDD and 1.37% on VSS, both worst at ``u_bank2``. The banks' own drop of 0.47% comes on top, for 1.92% against the 3% limit.
 
 
+Reset
+=====
+
+What the ports do in and after reset is specified in the interface document, section Reset. ``rst_n`` may be asserted at any time, with no relation to ``clk``, and its release is synchronized by two flops in the top. Its timing bounds are given in section Port budgets. The chip must in addition allow for the following:
+
+.. list-table:: Outputs in reset
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Outputs
+     - While ``rst_n`` is low and until the release has passed the synchronizer
+   * - ``req_ready``, ``rsp_valid``, ``snoop_valid``, ``reg_ack``
+     - Low. Each is gated by the synchronizer's output, so it falls without waiting for an edge. ``req_ready`` stays low after that until every bank has finished its sweep, which STATUS.init_done reports.
+   * - ``rsp_data``, ``snoop_data``, ``reg_rdata``
+     - Not reset. Each holds its last value, or is unknown after power-up, and is valid only in a cycle in which its valid or acknowledge is high.
+   * - ``scan_out``
+     - The last flop of each chain. It has a use only in shift.
+
+``test_mode`` must be held low in functional operation. The functional constraints hold it at 0, so the path from it through the synchronizer's bypass to the gated outputs is not timed. With ``test_mode`` high the synchronizer's output follows ``rst_n`` directly, so the tester controls reset in capture without the two cycles of delay. The two synchronizer flops are the only flops of the slice left off the scan chains. In ``shift``, ``rst_n`` is a clocked input with 40% of the period outside. Its recovery at the synchronizer is timed, and its removal is not, because the bypass leaves the stages' output unread.
+
+
+Scan chains
+===========
+
+The slice has 28 scan chains, each between one bit of ``scan_in`` and the same bit of ``scan_out``. Each level stitches its own flops by location after global placement, into chains of at most 600 flops that start and end near its pin edge. The top wires the partitions' chains straight to its ports, and its own flops form chains 24 to 27.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 18 20 32 30
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains of
+     - Flops a chain
+     - Inverting
+   * - 3:0
+     - ``u_bank0``
+     - 566, 566, 566, 565
+     - bit 3
+   * - 7:4
+     - ``u_bank1``
+     - 566, 566, 566, 565
+     - bit 7
+   * - 11:8
+     - ``u_bank2``
+     - 566, 566, 566, 565
+     - bit 11
+   * - 15:12
+     - ``u_bank3``
+     - 566, 566, 566, 565
+     - bit 15
+   * - 23:16
+     - ``u_discovery``
+     - 543 on bits 16 to 22, 539 on bit 23
+     - all
+   * - 27:24
+     - top
+     - 183, 183, 183, 180
+     - bits 24 to 26
+
+The 14,121 scan flops are 4 x 2,263 in the banks, 4,340 in discovery and 729 in the top. The ASAP7 scan flops have an inverted output (QN) only, and each flop's QN drives the next flop's scan input. A chain with an odd number of flops therefore inverts. Repair adds its inverters on the chains in pairs, as the chain traces of the partitions' final databases and the last scan shift of the slice show. Data shifted through an inverting chain comes out complemented, and the test patterns must be generated from the routed netlists, which show the polarity of every flop.
+
+Shift runs on ``clk`` at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high, under the ``shift`` constraints. Every scan and test port has 40% of the period outside (section Port budgets).
+
+``make signoff`` runs ``make scan-shift`` on the routed slice's netlist, with each partition's netlist written from its routed database. It traces all 28 chains from port to port and shifts a pattern through them in the simulator, checking the length and polarity of every chain. Its last run, on a top routed before run 11, passed with no wrong bit on any chain. The top of run 12 has not been shifted.
+
+
 Hand-off views
 ==============
 
@@ -666,3 +845,15 @@ Each Liberty view is written in a session that holds its own corner alone, from 
 The project's constraints count the port budgets from the register nearest the mean clock arrival, which the sign-off installation's procedures find. ``handoff-sdc`` reads them on the routed database with the clock propagated and writes what they set, so the budgets stand as delays with a ``-reference_pin``. Every level has one SDC for each mode and sign-off corner, because a partition's tap latency differs between SS and FF and the reference register is the one nearest that corner's mean. The partitions' assumed latencies (``tap_latency_ss`` and the rest) and the timer setting ``sta_preset_clear_arcs_enabled`` are Tcl variables that the writer drops, and they are carried over from the source file as written. Values are in ps and fF. A grep for the plain word "source" cannot be the check, because ``set_clock_latency -source`` and the ``dq_source`` and ``sm_source`` ports contain it. The check looks for ``source`` as a command and for ``/opt/signoff``. ``make handoff-sdc-broken`` shows it flagging ``constraints/sf_bank/func.sdc``, and the read-back rejecting an SDC without its late derate.
 
 We ran the hand-off's own steps, flat timing and the shares on copies of the routed databases of the latest top run and of the run before it. Both wrote every file above and every read-back matched. The gather failed once on a bank abstract written before the cut obstructions, as it should. ``make handoff`` as a whole, from a clean checkout, has not been run yet.
+
+
+What the views leave out
+========================
+
+The views describe the slice as built, with these gaps:
+
+* SRAM timing. The SRAMs have typical timing views only, which every timing run derates by 10% either way at both corners. Every slack through an SRAM, in a bank's Liberty and in the flat run alike, is an estimate.
+* SRAM power. Sign-off counts each SRAM at the specification's estimate (6 mW per 256x128, 2 mW per 256x32) on top of the power that its Liberty gives. Of a bank's 34.4 mW on the workload (run 11), 32.0 mW is SRAM power counted so, 20.0 mW of it from the estimates. The bank's power, the slice's and every IR drop that includes them are estimates.
+* Reset bounds. The slice's Liberty models leave out the ``rst_n`` bounds of the functional constraints (section Port budgets), because those use ``-through`` and ``-to``. A chip run on the models must bound ``rst_n`` itself.
+* Parasitics. ASAP7 has one set of extraction rules, so one SPEF serves both corners under two names.
+* Constraints. SDC is written for SS and FF in each mode. The typical corner has Liberty views but no SDC.
