@@ -8,7 +8,7 @@ PDK_ROOT::
 
    env -i PATH="$PATH" HOME=/tmp/ci-home-empty PDK_ROOT="$PDK_ROOT" bash .ci/run
 
-The first two tries failed on steps that the cache had hidden:
+The first three tries failed, each on a step that the cache had hidden:
 
 * The synthesis script read ``FLOW_HOME`` from the environment, which the make include only set for
   itself. It is now exported.
@@ -18,6 +18,6 @@ The first two tries failed on steps that the cache had hidden:
 * The floorplan check still held the bank to the 52% of its first plan, after the flow had moved to
   53%; the check follows the plan now.
 
-The third try passed in 562 s (9.4 minutes), under the 20 minutes aimed at: sign-off's lock, design,
+The fourth try passed in 562 s (9.4 minutes), under the 20 minutes aimed at: sign-off's lock, design,
 bench, coverage and mutants at every level, the bank synthesized, placed and proved equal to its RTL
 (eqcheck exit 0), the early checks of every level and the floorplan check (0 failures).
