@@ -685,10 +685,10 @@ M8 and M9 carry power in the top, and the package feeds them through bumps on M9
 
 * The 16 x 16 um pads stand on a 25 um pitch in both directions, centred at (8 + 25i, 8 + 25j) um, under the strap pairs.
 * The rails alternate as a checkerboard: VDD where i + j is even, VSS where it is odd.
-* A site is used only where its pad lies inside the L (359.37 x 362.61 um outline, notch from (123.39, 124.47) um) and its strap runs under the whole pad. The bottom arm's M9 straps stop 1 um below the notch.
+* A site is used only where its pad lies inside the L (356.13 x 356.13 um outline, notch from (122.31, 122.31) um) and its strap runs under the whole pad. The bottom arm's M9 straps stop 1 um below the notch.
 * Each bump feeds its own rail at three points on its M9 strap: the M8 and M9 crossing under the pad, and 6 um either side of it along the strap.
 
-This gives 57 VDD and 58 VSS bumps. Every bump lands on a crossing of its own rail, so its current goes straight down the via array into M8. M9 is thin in this kit (1.6 um straps at 0.4 ohm a square, 0.25 ohm per um), and a bump that lands between crossings drives its whole current along the strap first. The script ``flow/sf_slice/bump_sites.py`` prints the source points, which sign-off takes as the top's power sources. The top's drop from them is held to its 2% share of the limit.
+This gives 57 VDD and 58 VSS bumps. Every bump lands on a crossing of its own rail, so its current goes straight down the via array into M8. M9 is thin in this kit (1.6 um straps at 0.4 ohm a square, 0.25 ohm per um), and a bump that lands between crossings drives its whole current along the strap first. The script ``flow/sf_slice/bump_sites.py`` reads the outline from the routed top's DEF and writes the source points into the top's sign-off configuration (``make power-sources``, part of ``make signoff``). The top's drop from them is held to its 2% share of the limit.
 
 We reached this array after two patterns that failed the share:
 

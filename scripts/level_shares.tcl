@@ -3,7 +3,7 @@ set platform $::env(PLATFORM_DIR)
 
 # TARGETS
 # Utilization is the planned figure and is reported only. Hold buffers and SLVT cells are limits.
-set planned_utilization [dict create sf_bank 52 sf_discovery 58]
+set planned_utilization [dict create sf_bank 53 sf_discovery 58]
 set hold_limit 10.0
 set slvt_limit 28.0
 
