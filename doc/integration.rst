@@ -2,13 +2,13 @@
 Integration notes
 =================
 
-The slice is delivered as three hardened levels. ``sf_bank`` is placed four times and ``sf_discovery`` once inside ``sf_slice``. The slice is L-shaped, with a bounding box of 356.13 x 356.13 um and the notch corner at (122.31, 122.31) um (run 12). The notch at the top right, 233.82 x 233.82 um or 43% of the box, is left to the LLC data-array partition, and the L itself covers 72,157 um2. Coordinates below are in um from the lower-left corner of the bounding box and are taken from the final DEFs.
+The slice is delivered as three hardened levels. ``sf_bank`` is placed four times and ``sf_discovery`` once inside ``sf_slice``. The slice is L-shaped, with a bounding box of 356.13 x 356.13 um and the notch corner at (122.31, 122.31) um (run 14, the release run). The notch at the top right, 233.82 x 233.82 um or 43% of the box, is left to the LLC data-array partition, and the L itself covers 72,157 um2. Coordinates below are in um from the lower-left corner of the bounding box and are taken from the final DEFs.
 
 
 Levels and instances
 ====================
 
-A bank is 112.32 x 112.32 um (12,616 um2, run 11) and discovery is 73.98 x 73.71 um (5,453 um2, run 04). Each instance is placed with its lower-left corner as given below (run 12). ``u_discovery``, ``u_bank0`` and ``u_bank1`` are placed as drawn (R0, written N in DEF). ``u_bank2`` and ``u_bank3`` are mirrored about the x axis (MX, written FS in DEF), so that their pins face the notch edge.
+A bank is 112.32 x 112.32 um (12,616 um2, run 11) and discovery is 73.98 x 73.71 um (5,453 um2, run 04). Each instance is placed with its lower-left corner as given below (run 14). ``u_discovery``, ``u_bank0`` and ``u_bank1`` are placed as drawn (R0, written N in DEF). ``u_bank2`` and ``u_bank3`` are mirrored about the x axis (MX, written FS in DEF), so that their pins face the notch edge.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ Pins and layers
 
 The slice's signal pins are on M4 along the vertical edges and on M5 along the horizontal ones. Each is 0.4 um deep and lies on a track of its layer. A group is spread evenly, in name order, along its stretch of edge (``flow/sf_slice/pins.tcl``). Pins on the notch's edges stand 0.1 um back from the outline, because the router treats the notch as an obstruction. The spans give the first and last pin centre along the edge.
 
-.. list-table:: Slice pins, run 12
+.. list-table:: Slice pins, run 14
    :header-rows: 1
    :widths: 34 8 28 8 22
 
@@ -146,7 +146,7 @@ Over a partition the top can use only the layers above its abstract, which is M7
 Keep-outs
 =========
 
-The notch belongs to the LLC data array. The top puts a hard placement blockage over it and routing obstructions on M1 to M7 (``flow/sf_slice/partitions.tcl``), and its power grid is drawn within the L. In the final DEF of run 12 no cell, wire or strap of the slice lies in the notch, on any layer. Along the notch's edges the slice's nearest shapes are its pins, 0.1 um inside the outline. The M8 straps of the left arm and the M9 straps of the bottom arm stop 1 um short of the notch.
+The notch belongs to the LLC data array. The top puts a hard placement blockage over it and routing obstructions on M1 to M7 (``flow/sf_slice/partitions.tcl``), and its power grid is drawn within the L. In the final DEF of run 14 no cell, wire or strap of the slice lies in the notch, on any layer. Along the notch's edges the slice's nearest shapes are its pins, 0.1 um inside the outline. The M8 straps of the left arm and the M9 straps of the bottom arm stop 1 um short of the notch.
 
 For the chip, this leaves two rules:
 
@@ -166,9 +166,9 @@ Clock
 
 The slice's ``clk`` pin is at the notch's inner corner. Each partition has its ``clk`` pin at the middle of its pin edge, so the taps of ``u_bank0`` and ``u_bank2`` are about 66 um from the pin, that of ``u_discovery`` about 134 um and those of ``u_bank1`` and ``u_bank3`` about 188 um. The top's trunk runs from the corner up the left arm and along the bottom arm's strip, and the near taps are padded to match the far ones.
 
-Each partition's constraints assume that the clock reaches its ``clk`` port (the tap) 260 ps after the slice's ``clk`` pin at SS, and 148 ps (bank) or 147 ps (discovery) at FF. A bank also assumes its SRAM clock pins at 500 ps at SS and 297 ps at FF from the slice's pin, which is the tap plus its own tree to the SRAMs. The flat run on the routed views of every level must land within 20 ps of each assumption, at every instance and both corners. The table gives the assumption and the flat figure of run 12, in ps. Both modes give the same clock figures.
+Each partition's constraints assume that the clock reaches its ``clk`` port (the tap) 260 ps after the slice's ``clk`` pin at SS, and 148 ps (bank) or 147 ps (discovery) at FF. A bank also assumes its SRAM clock pins at 500 ps at SS and 297 ps at FF from the slice's pin, which is the tap plus its own tree to the SRAMs. The flat run on the routed views of every level must land within 20 ps of each assumption, at every instance and both corners. The table gives the assumption and the flat figure of run 14, the release run, in ps. Both modes give the same clock figures.
 
-.. list-table:: Assumed and flat clock arrival, run 12
+.. list-table:: Assumed and flat clock arrival, run 14
    :header-rows: 1
    :widths: 16 18 24 18 24
 
@@ -178,36 +178,36 @@ Each partition's constraints assume that the clock reaches its ``clk`` port (the
      - Tap, FF
      - SRAM pins, FF
    * - ``u_bank0``
-     - 260 / 251.7
-     - 500 / 498.8 to 508.0
-     - 148 / 146.0
-     - 297 / 300.8 to 304.9
-   * - ``u_bank1``
-     - 260 / 249.6
-     - 500 / 497.9 to 507.1
-     - 148 / 147.4
-     - 297 / 302.7 to 306.8
-   * - ``u_bank2``
-     - 260 / 250.9
+     - 260 / 251.2
      - 500 / 498.4 to 507.5
-     - 148 / 144.1
-     - 297 / 299.0 to 303.1
+     - 148 / 145.8
+     - 297 / 300.6 to 304.7
+   * - ``u_bank1``
+     - 260 / 249.4
+     - 500 / 497.7 to 506.9
+     - 148 / 147.5
+     - 297 / 302.8 to 306.9
+   * - ``u_bank2``
+     - 260 / 251.3
+     - 500 / 498.8 to 508.0
+     - 148 / 144.2
+     - 297 / 299.1 to 303.2
    * - ``u_bank3``
-     - 260 / 249.1
-     - 500 / 496.6 to 505.7
-     - 148 / 146.6
-     - 297 / 301.5 to 305.6
+     - 260 / 250.5
+     - 500 / 498.0 to 507.1
+     - 148 / 146.9
+     - 297 / 301.8 to 305.9
    * - ``u_discovery``
-     - 260 / 258.4
+     - 260 / 256.9
      - no SRAMs
-     - 147 / 151.1
+     - 147 / 150.2
      - no SRAMs
 
-Every figure lies within 20 ps of its assumption. The widest gap is 10.9 ps, at ``u_bank3``'s tap at SS. The flat run of run 12 compared the SRAM pins with the bank's earlier assumption of 501 and 298 ps. The flat arrivals do not depend on the partitions' assumptions, and each of them also lies within 20 ps of 500 and 297 ps.
+Every figure lies within 20 ps of its assumption. The widest gap is 10.6 ps, at ``u_bank1``'s tap at SS, and the SRAM pins stay within 9.9 ps of theirs. Run 14 compares the SRAM pins with 500 and 297 ps, where run 12 still used the bank's earlier assumption of 501 and 298 ps.
 
 Flat, the partitions' sinks arrive later behind their tap than in the partition alone, because the tap's slew is the trunk's and not that of a port driver. A bank's flops arrive up to 267 ps after its tap and its SRAM pins up to 256 ps, and discovery's flops up to 266 ps. The taps are therefore aimed under the 260 ps assumption at SS, at 252 ps for the banks and 256 ps for discovery, which centres the flops and SRAM pins in the 500 +- 20 ps window. The route moves a tap from its aim, and each aim carries an offset for that (section Clock distribution and hold closure).
 
-.. list-table:: Flat run 12, routed views of every level
+.. list-table:: Flat run 14, routed views of every level
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -216,25 +216,25 @@ Flat, the partitions' sinks arrive later behind their tap than in the partition 
      - FF
      - Limit
    * - Setup slack, ``func``
-     - +28.0 ps
-     - +219.8 ps
+     - +22.6 ps
+     - +217.5 ps
      - 0
    * - Hold slack, ``func``
-     - +28.3 ps
-     - +8.6 ps
+     - +30.3 ps
+     - +12.2 ps
      - 0
    * - Setup slack, ``shift``
-     - +1,584.2 ps
-     - +1,772.5 ps
+     - +1,585.7 ps
+     - +1,774.1 ps
      - 0
    * - Hold slack, ``shift``
-     - +28.3 ps
-     - +8.6 ps
+     - +30.3 ps
+     - +12.2 ps
      - 0
 
-The worst setup path at SS runs from ``snoop_ready`` into the snoop queue's count in ``u_discovery``. The worst hold path at FF runs from ``reg_wdata`` to its input register in ``u_register_port``, and at SS between two flops of ``u_register_port``. Insertion delay and skew are given in the next section.
+The worst setup path in ``func`` runs from ``snoop_ready`` into the snoop queue's count in ``u_discovery`` at both corners (``u_snoop.count[3]`` at SS). In ``shift`` it runs from ``rst_n`` to the ``rsp_valid`` output. The worst hold path at FF runs from ``u_response_merge.rsp_data[36]`` to its output pin, and at SS on the scan path from ``u_tracker.busy[16]`` to ``g_tracker[17].line_q[0]`` inside ``u_discovery``. Both modes give the same hold paths. Insertion delay and skew are given in the next section.
 
-The flat run of run 12 reported 687 drivers whose nets carry no parasitics. Which nets these are has not been checked.
+The flat run reports 687 drivers whose nets carry no parasitics. None of them has a load. 651 are carry outputs (``CON``) of full adders whose sum alone is used, 162 in each bank and 3 in the top. The other 36 are read bits 23 to 31 of each bank's meta SRAM, which the bank does not use.
 
 The SRAMs have typical timing views only, which the flat run derates by 10% either way at both corners, as the banks' own constraints do. The slack of paths through an SRAM is therefore an estimate.
 
@@ -253,7 +253,7 @@ The far taps are almost three times as far from the pin as the near ones, so bef
 * The remainder is trimmed by the size of the branch's last buffer.
 * The balance works on placement estimates, and the routed trunk differs from them by branch, because the left arm's branch rides M7 and the bottom arm's M6. Each target is therefore the aim less a route offset, the difference between the routed and the balanced arrival that earlier routed runs measured.
 
-.. list-table:: Trunk branches and tap aims at SS, run 12
+.. list-table:: Trunk branches and tap aims at SS, run 14
    :header-rows: 1
    :widths: 16 12 12 12 8 10 10 10 10
 
@@ -274,7 +274,7 @@ The far taps are almost three times as far from the pin as the near ones, so bef
      - 252 ps
      - -7 ps
      - 259.4 ps
-     - 251.7 ps
+     - 251.2 ps
    * - ``u_bank1``
      - 5
      - 187.7 um
@@ -283,7 +283,7 @@ The far taps are almost three times as far from the pin as the near ones, so bef
      - 252 ps
      - -10 ps
      - 262.0 ps
-     - 249.6 ps
+     - 249.4 ps
    * - ``u_bank2``
      - 2
      - 66.6 um
@@ -292,7 +292,7 @@ The far taps are almost three times as far from the pin as the near ones, so bef
      - 252 ps
      - -2 ps
      - 254.7 ps
-     - 250.9 ps
+     - 251.3 ps
    * - ``u_bank3``
      - 5
      - 187.5 um
@@ -301,7 +301,7 @@ The far taps are almost three times as far from the pin as the near ones, so bef
      - 252 ps
      - +1 ps
      - 253.4 ps
-     - 249.1 ps
+     - 250.5 ps
    * - ``u_discovery``
      - 4
      - 124.0 um
@@ -310,9 +310,9 @@ The far taps are almost three times as far from the pin as the near ones, so bef
      - 256 ps
      - -5 ps
      - 263.3 ps
-     - 258.4 ps
+     - 256.9 ps
 
-Every tap landed within 3 ps of its aim. The route took 3.8 to 12.4 ps off the balanced arrival, and the offsets matched that to within 5.3 ps (``u_bank3``).
+Every tap landed within 2.6 ps of its aim. The route took 2.9 to 12.6 ps off the balanced arrival, and the offsets matched that to within 3.9 ps (``u_bank3``).
 
 The top's 731 flops are aimed at 505 ps, with an offset of -6 ps. The 188 free-running flops are padded at their tap and land at a mean of 513.3 ps after 15 pads. The gates' tap is padded until the latest gated group lands on the target, and each earlier gate then gets pads of its own in front of its clock pin. The ten gated groups, 543 flops, land at means of 503.7 to 516.9 ps (balanced).
 
@@ -333,7 +333,7 @@ The tap figures depend on the trunk alone. At SS they land within 11 ps of the 2
 Insertion delay and skew
 ------------------------
 
-.. list-table:: Flat run 12, every flop and SRAM clock pin (14,155 sinks)
+.. list-table:: Flat run 14, every flop and SRAM clock pin (14,155 sinks)
    :header-rows: 1
    :widths: 28 16 16 12 28
 
@@ -343,22 +343,22 @@ Insertion delay and skew
      - Limit
      - Sink
    * - Insertion delay
-     - 523.0 ps
-     - 309.6 ps
+     - 521.5 ps
+     - 309.7 ps
      - 595 ps
      - a tracker flop of ``u_discovery`` at SS, a register flop of ``u_bank1`` at FF
    * - Skew, SRAM pins included
-     - 90.7 ps
-     - 65.5 ps
+     - 88.3 ps
+     - 65.1 ps
      - 100 ps
      - earliest ``u_register_port.answer[18]`` at both corners
 
-The latest sink at SS sits behind ``u_discovery``'s tap, which landed 2.4 ps after its aim. It lies 3.0 ps outside the 500 +- 20 ps window, and the insertion delay stays 72 ps under the limit. The earliest sink is one of the top's own flops, which are aimed at 505 ps.
+The latest sink at SS sits behind ``u_discovery``'s tap, which landed 0.9 ps after its aim. It lies 1.5 ps outside the 500 +- 20 ps window, and the insertion delay stays 73.5 ps under the limit. The earliest sink is one of the top's own flops, which are aimed at 505 ps.
 
 Hold repair
 -----------
 
-Hold is repaired with 5% OCV and the 8 ps hold uncertainty. The partitions repair with 15 ps in hand, which covers the 4 to 6 ps that flat timing adds inside a partition. The top repairs with 10 ps in hand. Its outputs get 20 ps more, because flat timing counts the output budgets from the mean arrival over the partitions' flops as well, which the top does not see. Its scan inputs get 10 ps more, after sign-off's extraction read one of them 2.7 ps short at FF in run 08.
+Hold is repaired with 5% OCV and the 8 ps hold uncertainty. The partitions repair with 15 ps in hand, which covers the 4 to 6 ps that flat timing adds inside a partition. The top repairs with 15 ps in hand as well. With 10 ps, run 11's sign-off read an input port path at +4.1 ps at FF that global route had left at +10 ps. Its outputs get 20 ps more, because flat timing counts the output budgets from the mean arrival over the partitions' flops as well, which the top does not see. Its scan inputs get 10 ps more, after sign-off's extraction read one of them 2.7 ps short at FF in run 08.
 
 The table gives the hold buffers of each level by path class (``make hold-classes``). The FF corner binds every class at every level.
 
@@ -408,20 +408,27 @@ The table gives the hold buffers of each level by path class (``make hold-classe
      - 97.7 um2
      - +46.9 ps
      - +15.4 ps
-   * - ``sf_slice``, run 12
+   * - ``sf_slice``, run 14
      - ports
-     - 100
-     - 281
-     - 24.9 um2
-     - +31.4 ps
-     - +4.1 ps
+     - 101
+     - 311
+     - 27.5 um2
+     - +44.6 ps
+     - +10.3 ps
+   * - 
+     - registers
+     - 12
+     - 12
+     - 0.9 um2
+     - +53.6 ps
+     - +25.7 ps
    * - 
      - scan
-     - 20
-     - 41
-     - 3.5 um2
-     - +38.2 ps
-     - +12.2 ps
+     - 24
+     - 45
+     - 3.8 um2
+     - +46.9 ps
+     - +16.6 ps
 
 .. list-table:: Hold-buffer share of cell area
    :header-rows: 1
@@ -445,14 +452,16 @@ The table gives the hold buffers of each level by path class (``make hold-classe
      - 3,201.2 um2
      - 4.4%
      - 10%
-   * - ``sf_slice``, run 12
-     - 322
-     - 28.4 um2
-     - 841.7 um2
-     - 3.4%
+   * - ``sf_slice``, run 14
+     - 368
+     - 32.2 um2
+     - 850.9 um2
+     - 3.8%
      - 10%
 
-At the top, repair at the clock stage added 309 hold buffers and the global route 18 (run 12). The top's port class stands at +4.1 ps at FF in the top's own report. That is met, but under the 10 ps margin that its repair aims at, and the least of any class. Flat, the worst hold path at FF is a register-port input at +8.6 ps.
+Chains, buffers and area are given as classed at SS. At FF one chain of a bank, with one buffer, counts as a register path instead of a scan path.
+
+At the top, repair added 368 hold buffers (32.2 um2, 3.8% of the cell area) in run 14. The top's port class stands at +10.3 ps at FF in the top's own report, against +4.1 ps in run 12, and is still the least of any class. Flat, the worst hold path at FF is the ``rsp_data[36]`` output at +12.2 ps.
 
 Changes at the top
 ------------------
@@ -497,31 +506,42 @@ The global-route stage alone added 737 of them. 584 of those came after the wors
 * ``scan_en`` stays free in the flow, so placement buffers its tree and the shift paths are repaired with the functional ones. The separate ECO stage of run 10 is gone.
 * The extra input hold margin is given to the scan inputs alone. Every extra ps on the other inputs costs a hold buffer on every bit.
 * The tap aims carry the route offsets above.
+* Hold repair keeps 15 ps in hand instead of 10 ps (run 12b, built again as run 14).
 
 .. list-table:: Top before and after
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Run 09
      - Run 12
+     - Run 14
+   * - Hold margin
+     - 10 ps
+     - 10 ps
+     - 15 ps
    * - Hold buffers
      - 1,181
      - 322
+     - 368
    * - Hold-buffer area
      - 96.9 um2
      - 28.4 um2
+     - 32.2 um2
    * - Top cell area
      - 949.1 um2
      - 841.7 um2
+     - 850.9 um2
    * - Hold-buffer share
      - 10.2%
      - 3.4%
+     - 3.8%
    * - Hold buffers added at global route
      - 737
      - 18
+     - not reported
 
-The hold-class report of run 12 lists the port and scan classes only.
+In run 12 the top's hold-class report listed the port and scan classes only. In run 14 it also lists 12 buffers on paths between the top's own registers. No partition bus (``lk_*``, ``mt_*``, ``rs_*``, ``nt_*``, ``dq_*``) or credit path needs a hold buffer.
 
 
 Port budgets

@@ -26,13 +26,13 @@ Levels
      - top
      - ingress queue, steering and slot calendar, credits, notice and response merge, register port, reset synchronizer
      - 2,416 (743) own
-     - 7,782 own
+     - 7,207 own
      - M1 to M7
    * - ``sf_bank``
      - ``u_bank0`` to ``u_bank3``
      - 8 ways by 256 sets in four SRAMs, lookup pipeline, same-set forwarding, notice window
      - 10,928 (2,263)
-     - 13,747
+     - 13,715
      - M1 to M6
    * - ``sf_discovery``
      - ``u_discovery``
@@ -41,13 +41,13 @@ Levels
      - 20,379
      - M1 to M5
 
-Routed counts leave out taps and fill. The slice holds 4 x 13,747 + 20,379 + 7,782 = 83,149 routed cells, about 83,000, from about 30,000 unique synthesized cells.
+Routed counts leave out taps and fill. The slice holds 4 x 13,715 + 20,379 + 7,207 = 82,446 routed cells, about 82,000, from about 30,000 unique synthesized cells.
 
 The requirements estimated 19,000 cells for a bank, 19,000 for discovery and 13,000 for the top's own logic, 51,000 unique and 108,000 placed. Those estimates were high. The function is as planned, and the design was neither padded nor cut to meet them.
 
 ``TRACKER_ENTRIES`` is 24, the largest value allowed and the one nearest the discovery estimate. Trial runs gave 14,236 cells at 20 trackers and 11,964 at 16.
 
-Cells are LVT, RVT and SLVT, and SLVT is held to at most 28% of the cells at each level. Routed, SLVT makes up 2.1% of the cells in a bank, 4.6% in discovery and none in the top.
+Cells are LVT, RVT and SLVT, and SLVT is held to at most 28% of the cells at each level. Routed, SLVT makes up 2.3% of the cells in a bank, 4.6% in discovery and none in the top.
 
 M8 and M9 carry power only. The slice has one clock (``core_clk`` on port ``clk``) and two modes, ``func`` at 943 ps and ``shift`` at 10 ns.
 
@@ -531,10 +531,10 @@ The only functional clock is ``core_clk`` at 943 ps. Scan shift runs at 10 ns on
      - Budget, SS
      - Measured, SS
      - Measured, FF
-   * - ``clk`` pin to each partition's ``clk`` port (tap), flat, run 12
+   * - ``clk`` pin to each partition's ``clk`` port (tap), flat, run 14
      - 260 ps assumed, 252 ps (banks) and 256 ps (discovery) aimed
-     - 249.1 to 258.4 ps
-     - 144.1 to 151.1 ps
+     - 249.4 to 256.9 ps
+     - 144.2 to 150.2 ps
    * - bank ``clk`` port to its flops, bank alone, run 11
      - 240 +- 10 ps
      - mean 245.8 ps
@@ -547,14 +547,14 @@ The only functional clock is ``core_clk`` at 943 ps. Scan shift runs at 10 ns on
      - 240 +- 10 ps
      - mean 240.1 ps
      - mean 149.3 ps
-   * - ``clk`` pin to the SRAM clock pins, flat, run 12
+   * - ``clk`` pin to the SRAM clock pins, flat, run 14
      - 500 ps assumed
-     - 496.6 to 508.0 ps
-     - 299.0 to 306.8 ps
+     - 497.7 to 508.0 ps
+     - 299.1 to 306.9 ps
 
 Figures for a partition alone are taken on its routed database from its own ``clk`` port. The bank's tree has 14.6 ps of skew in run 11. The flat figures come from the flat run on the routed views of every level, which also gives each instance's figures, the insertion delay, the skew and the slack (integration notes, sections Clock and Clock distribution and hold closure).
 
-Flat, a bank's flops arrive up to 267 ps after its tap and its SRAM pins up to 256 ps, and discovery's flops up to 266 ps. This is later than the partitions alone show, because the tap's slew is the trunk's and not that of a port driver. The bank taps are therefore aimed 8 ps under the 260 ps that the partitions assume and discovery's 4 ps under, which centres the flops and SRAM pins in the 500 +- 20 ps window. The route moves a tap by a few ps from its aim, and each aim carries an offset for the difference that earlier routed runs measured. In run 12 every tap and SRAM pin lies within the 20 ps allowed around its assumption. ``u_discovery``'s tap landed 2.4 ps after its aim, and its latest flop lies 3.0 ps outside the 500 +- 20 ps window. That flop sets the slice's insertion delay, which stays 72 ps under the limit.
+Flat, a bank's flops arrive up to 267 ps after its tap and its SRAM pins up to 256 ps, and discovery's flops up to 266 ps. This is later than the partitions alone show, because the tap's slew is the trunk's and not that of a port driver. The bank taps are therefore aimed 8 ps under the 260 ps that the partitions assume and discovery's 4 ps under, which centres the flops and SRAM pins in the 500 +- 20 ps window. The route moves a tap by a few ps from its aim, and each aim carries an offset for the difference that earlier routed runs measured. In run 14, the release run, every tap and SRAM pin lies within the 20 ps allowed around its assumption. ``u_discovery``'s tap landed 0.9 ps after its aim, and its latest flop lies 1.5 ps outside the 500 +- 20 ps window. That flop sets the slice's insertion delay, which stays 73.5 ps under the limit.
 
 With 5% OCV on the branches below the root, the worst pair of sinks differs by 520 x 1.05 - 480 x 0.95 = 546 - 456 = 90 ps, against the 100 ps limit. The latest sink, 546 ps, is 49 ps under the 595 ps insertion limit. A spread of +- 30 ps would give 530 x 1.05 - 470 x 0.95 = 110 ps, which is why the sinks are held to +- 20 ps.
 
@@ -652,7 +652,7 @@ Requests that are parked or discover have no bound.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 87e368e, and the routed levels described here are built from it. Each level's core is the area of its cells, taps and macros over its routed utilization. A tap cell takes 0.029 um2 (0.108 x 0.27 um). The final DEFs hold 1,746 taps in a bank (run 11), 821 in discovery (run 04) and 4,218 in the top (run 12). The top counts its partitions as macros, 4 x 12,616 + 5,453 = 55,916 um2. Core and die are the same at every level.
+The RTL is frozen at commit 87e368e, and the routed levels described here are built from it. Each level's core is the area of its cells, taps and macros over its routed utilization. A tap cell takes 0.029 um2 (0.108 x 0.27 um). The final DEFs hold 1,746 taps in a bank (run 11), 821 in discovery (run 04) and 4,218 in the top (run 14). The top counts its partitions as macros, 4 x 12,616 + 5,453 = 55,916 um2. Core and die are the same at every level.
 
 The specification's utilization gives each level a goal on its die area. The bank's core comes from 53% utilization, the middle of the specification's 52% to 54% (section Sizes), and its 12,616 um2 lie within the goal of 12,220 to 12,700 um2. Discovery's 5,453 um2 lie within 5,375 to 5,565 um2. The slice's bounding rectangle, 126,829 um2, meets the goal of at most 130,400 um2.
 
@@ -675,10 +675,10 @@ The specification's utilization gives each level a goal on its die area. The ban
      - 3,201.2 + 23.9 = 3,225.1
      - 59.1%
      - 3,225.1 / 0.59142 = 5,453
-   * - ``sf_slice``, run 12
+   * - ``sf_slice``, run 14
      - 356.13 x 356.13 less the 233.82 x 233.82 notch
-     - 841.7 + 123.0 + 55,916.2 = 56,880.9
+     - 850.9 + 123.0 + 55,916.2 = 56,890.1
      - 78.8%
-     - 56,880.9 / 0.78830 = 72,157
+     - 56,890.1 / 0.78842 = 72,157
 
 After the freeze, an RTL change needs a reason from a report, a review or a failing test, and the reason is given with the change.
