@@ -799,7 +799,7 @@ The 14,121 scan flops are 4 x 2,263 in the banks, 4,340 in discovery and 729 in 
 
 Shift runs on ``clk`` at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high, under the ``shift`` constraints. Every scan and test port has 40% of the period outside (section Port budgets).
 
-``make signoff`` runs ``make scan-shift`` on the routed slice's netlist, with each partition's netlist written from its routed database. It traces all 28 chains from port to port and shifts a pattern through them in the simulator, checking the length and polarity of every chain. Its last run, on a top routed before run 11, passed with no wrong bit on any chain. The top of run 12 has not been shifted.
+``make signoff`` runs ``make scan-shift`` on the routed slice's netlist, with each partition's netlist written from its routed database. It traces all 28 chains from port to port and shifts a pattern through them in the simulator, checking the length and polarity of every chain. In the release run (run 14) it passed on all 28 chains, 14,121 flops, with no wrong bit.
 
 
 Hand-off views
@@ -864,7 +864,7 @@ Each Liberty view is written in a session that holds its own corner alone, from 
 
 The project's constraints count the port budgets from the register nearest the mean clock arrival, which the sign-off installation's procedures find. ``handoff-sdc`` reads them on the routed database with the clock propagated and writes what they set, so the budgets stand as delays with a ``-reference_pin``. Every level has one SDC for each mode and sign-off corner, because a partition's tap latency differs between SS and FF and the reference register is the one nearest that corner's mean. The partitions' assumed latencies (``tap_latency_ss`` and the rest) and the timer setting ``sta_preset_clear_arcs_enabled`` are Tcl variables that the writer drops, and they are carried over from the source file as written. Values are in ps and fF. A grep for the plain word "source" cannot be the check, because ``set_clock_latency -source`` and the ``dq_source`` and ``sm_source`` ports contain it. The check looks for ``source`` as a command and for ``/opt/signoff``. ``make handoff-sdc-broken`` shows it flagging ``constraints/sf_bank/func.sdc``, and the read-back rejecting an SDC without its late derate.
 
-We ran the hand-off's own steps, flat timing and the shares on copies of the routed databases of the latest top run and of the run before it. Both wrote every file above and every read-back matched. The gather failed once on a bank abstract written before the cut obstructions, as it should. ``make handoff`` as a whole, from a clean checkout, has not been run yet.
+The release set comes from run 14. Its ``make signoff`` built every level, the flat run and the shares from a clean checkout with an empty build folder, and ``make handoff-slice-views handoff-sdc handoff-gather`` then ran on that build. Every file above was written, all twelve constraint sets read back alike, and the gather's checks passed. ``make handoff`` as a single command, which would lay the top out again first, was not run on it. During development the gather failed once on a bank abstract written before the cut obstructions, as it should.
 
 
 What the views leave out
