@@ -27,4 +27,8 @@ run  level         stage reached  WNS       TNS    hold      overflow  DRC    ar
 11   sf_slice      GDS            +52.4 ps  0      +4.1 ps   0         0      839.6 um2   partial: drc only a stale pending row
 12a  sf_slice      flat timing    +28.0 ps  0      +8.6 ps   0         -      841.7 um2   flat pass, skew 90.7 ps
 12b  sf_slice      flat timing    +22.6 ps  0      +12.2 ps  0         -      850.9 um2   flat pass, skew 88.3 ps
+13   all           CI             -         -      -         -         -      -           pass, 562 s from an empty build folder
+14   sf_bank       GDS            +29.7 ps  0      +14.1 ps  0         0      1985.1 um2  PASS (clean checkout, recorded)
+14   sf_discovery  GDS            +29.6 ps  0      +13.3 ps  0         0      3201.2 um2  PASS (clean checkout, recorded)
+14   sf_slice      GDS            +41.1 ps  0      +10.3 ps  0         0      850.9 um2   PASS (clean checkout, recorded)
 ===  ============  =============  ========  =====  ========  ========  =====  ==========  ===========
