@@ -96,10 +96,16 @@ Against run 09, the starting point of this round: flat setup +11.1 to +22.6 ps, 
 +12.2 ps, skew 92.5 to 88.3 ps, insertion 520.9 to 521.5 ps, worst latency offset 14.7 to 10.6 ps, top
 hold buffers 10.2% to 3.8%, top V4 markers 58 to 0.
 
+A second draw of the top's DRC windows (``signoff run signoff/sf_slice.toml --only drc --seed 2 -j 3
+--out build/signoff/sf_slice.drc_seed2``) judged another 260 windows of the same layout and passed::
+
+   PASS  drc          3 of 3 items passed, 6925 s
+           note: the deck ran on 260 of the die's 1296 windows; --seed draws others
+
 Not checked
 -----------
 
-The DRC deck ran on a sample of windows at each level (36 of 144 at the bank, 36 of 64 at discovery, 260
-of 1,296 at the top), as the command draws them. Power and every IR figure rest on the SRAMs' power at the
+The DRC deck ran on a sample of windows at each level (36 of 144 at the bank, 36 of 64 at discovery, and
+two draws of 260 of 1,296 at the top), as the command draws them. Power and every IR figure rest on the SRAMs' power at the
 specification's estimates, and timing through the SRAMs on their typical-only views. The top's IR drop
 and the banks' own add to 2.04% against the 3% limit.

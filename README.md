@@ -46,8 +46,8 @@ recorded in [runs/](runs/README.rst), and [signoff/pending](signoff/pending) is 
 - SRAM timing rests on typical-only views (derated 10% either way), and SRAM power on the
   specification's estimates, which the sign-off command adds on top of the SRAM Liberty power (a bank
   reports 32.0 mW of SRAM power). Slack through the SRAMs, power and every IR figure are estimates.
-- The DRC deck judges a sample of windows at each level (260 of 1,296 at the top); a run with a second
-  draw of windows at the top was started and is listed in runs/ with its outcome.
+- The DRC deck judges a sample of windows at each level. At the top two draws of 260 of its 1,296
+  windows passed (run 14); the rest of the die was not judged.
 - Four mutants survive at discovery and two at the bank and the slice; each is listed with its reason in
   doc/mutant_survivors.rst. One discovery survivor shows that bit 0 of the matched tracker number is
   never read.
