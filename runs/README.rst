@@ -31,4 +31,7 @@ run  level         stage reached  WNS       TNS    hold      overflow  DRC    ar
 14   sf_bank       GDS            +29.7 ps  0      +14.1 ps  0         0      1985.1 um2  PASS (clean checkout, recorded)
 14   sf_discovery  GDS            +29.6 ps  0      +13.3 ps  0         0      3201.2 um2  PASS (clean checkout, recorded)
 14   sf_slice      GDS            +41.1 ps  0      +10.3 ps  0         0      850.9 um2   PASS (clean checkout, recorded)
+15   sf_bank       release        +29.7 ps  0      +14.1 ps  0         0      1985.1 um2  PASS (--release)
+15   sf_discovery  release        +29.6 ps  0      +13.3 ps  0         0      3201.2 um2  PASS (--release)
+15   sf_slice      release        +41.1 ps  0      +10.3 ps  0         0      850.9 um2   PASS (--release)
 ===  ============  =============  ========  =====  ========  ========  =====  ==========  ===========
