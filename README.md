@@ -16,12 +16,13 @@ The slice is **signed off** on the design files of commit `960451c` (RTL frozen 
 Run 14 built every level from a clean checkout with an empty build folder through `make signoff`, and
 every project check passed there. The command refused that invocation's sign-off step, because it was
 given `--record` and `--release` together, so the three whole runs were made by hand on that same build
-with the figures recorded: SIGNOFF PASS at `sf_bank`, `sf_discovery` and `sf_slice`. Every run is
+with the figures recorded: SIGNOFF PASS at `sf_bank`, `sf_discovery` and `sf_slice`. The release runs on
+that build (run 15, `--release`) passed at every level too. Every run is
 recorded in [runs/](runs/README.rst), and [signoff/pending](signoff/pending) is empty.
 
 | target (specification) | limit | measured (run 14) | check |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS at every level | PASS, PASS, PASS (run 14) | `signoff run` |
+| sign-off command | SIGNOFF PASS at every level | PASS, PASS, PASS (run 14); release runs PASS, PASS, PASS (run 15) | `signoff run`, `signoff run --release` |
 | clock, setup at SS | 943 ps | flat +22.6 ps in func, +1,585.7 ps in shift; bank +29.7 ps, discovery +29.6 ps, top +41.1 ps alone | flat timing, sign-off slack |
 | hold at SS and FF | 0 ps | flat +30.3 ps SS, +12.2 ps FF; bank +14.1 ps, discovery +13.3 ps, top +10.3 ps at FF | flat timing, sign-off slack |
 | insertion delay | 595 ps | 521.5 ps SS, 309.7 ps FF | flat timing |
@@ -62,7 +63,8 @@ recorded in [runs/](runs/README.rst), and [signoff/pending](signoff/pending) is 
 ## Release 1.0
 
 Release 1.0 is the hand-off described in [doc/release.rst](doc/release.rst): the design files of commit
-`960451c`, rebuilt and judged in run 14, with the release verdicts of run 15. `make handoff` writes the
+`960451c`, rebuilt from a clean checkout and judged in run 14, and passed by the release runs of run 15
+(SIGNOFF PASS at every level) on commit `65b8e3c`, which adds only records and documents. `make handoff` writes the
 set (routed databases, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone constraints by mode
 and corner, flat reports) under `build/handoff/`; the list of files, the targets that make them and the
 checks run on each are in the integration notes, section Hand-off views.
