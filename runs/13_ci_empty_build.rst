@@ -20,4 +20,4 @@ The first three tries failed, each on a step that the cache had hidden:
 
 The fourth try passed in 562 s (9.4 minutes), under the 20 minutes aimed at: sign-off's lock, design,
 bench, coverage and mutants at every level, the bank synthesized, placed and proved equal to its RTL
-(eqcheck exit 0), the early checks of every level and the floorplan check (0 failures).
+(the equivalence tool exiting 0), the early checks of every level and the floorplan check (0 failures).
