@@ -49,7 +49,7 @@ for that spread and for 5% OCV between two different clock pins without common p
 Fixes
 -----
 
-* Hold repair at the top stops at the margin (``-hold_missed_only`` through ``REPAIR_TIMING_ARGS``,
+* Hold repair at the top stops at the margin (an option of the router, passed through ``REPAIR_TIMING_ARGS``,
   tools/README.rst), in the clock stage and at global route.
 * The extra input hold margin applies to ``scan_in*`` alone.
 * scan_en is free in the top flow (``FLOW_TEST_INPUTS_FREE``), so placement buffers its tree as the
