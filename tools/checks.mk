@@ -1,7 +1,7 @@
 # SETTINGS
 LEVEL ?= sf_bank
 FLOW_HOME ?= /opt/orfs/flow
-CHECKS_BUILD = build/checks
+CHECKS_BUILD = $(GRADE_BUILD)/checks
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 OWN_MODELS = tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
@@ -14,7 +14,7 @@ SLICE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('de
 # SCAN SHIFT
 # The netlist is written from the placed database unless SCAN_NETLIST names one (the final netlist).
 # Kit cells are library files (-v), so that our clock gate model takes the place of the kit's.
-SCAN_DB ?= build/$(LEVEL)/placed.odb
+SCAN_DB ?= $(GRADE_BUILD)/$(LEVEL)/placed.odb
 SCAN_BUILD = $(CHECKS_BUILD)/scan_$(LEVEL)
 SCAN_NETLIST ?=
 SCAN_SOURCE = $(if $(SCAN_NETLIST),$(SCAN_NETLIST),$(SCAN_BUILD)/written.v)
@@ -46,7 +46,7 @@ scan-shift:
 	rm -rf $(SCAN_BUILD) && mkdir -p $(SCAN_BUILD)
 	$(if $(SCAN_NETLIST),,SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_SOURCE) \
 	  laypnr -no_splash -exit scripts/scan_shift.tcl > $(SCAN_BUILD)/written.log 2>&1 || (tail -3 $(SCAN_BUILD)/written.log; false))
-	set -e; $(foreach block,$(SCAN_BLOCKS),SCAN_DB=build/$(block)/$(SCAN_BLOCK_STAGE).odb SCAN_NETLIST=$(SCAN_BUILD)/$(block).v \
+	set -e; $(foreach block,$(SCAN_BLOCKS),SCAN_DB=$(GRADE_BUILD)/$(block)/$(SCAN_BLOCK_STAGE).odb SCAN_NETLIST=$(SCAN_BUILD)/$(block).v \
 	  laypnr -no_splash -exit scripts/scan_shift.tcl > $(SCAN_BUILD)/$(block).log 2>&1 || (tail -3 $(SCAN_BUILD)/$(block).log; false);)
 	$(call scan_shift,$(SCAN_SOURCE),$(SCAN_BUILD)/run)
 
@@ -82,9 +82,9 @@ four-state-unreset:
 	  echo "four-state run passed an unreset register"; false; else echo "four-state run fails on an unreset register, as it must"; fi
 
 # SHARES
-SHARES_DEF ?= build/$(LEVEL)/placed.def
+SHARES_DEF ?= $(GRADE_BUILD)/$(LEVEL)/placed.def
 SHARES_BUILD = $(CHECKS_BUILD)/shares_$(LEVEL)
-SHARES_LEFS ?= $(if $(filter sf_slice,$(LEVEL)),build/sf_bank/views/sf_bank.lef build/sf_discovery/views/sf_discovery.lef)
+SHARES_LEFS ?= $(if $(filter sf_slice,$(LEVEL)),$(GRADE_BUILD)/sf_bank/views/sf_bank.lef $(GRADE_BUILD)/sf_discovery/views/sf_discovery.lef)
 
 shares:
 	mkdir -p $(SHARES_BUILD)
@@ -97,12 +97,12 @@ shares:
 HOLD_CLASSES_BUILD = $(CHECKS_BUILD)/hold_$(LEVEL)
 HOLD_CLASSES_RUN = $(if $(filter sf_slice,$(LEVEL)),$(TOP_FLOW),$(ORFS))
 
-hold-classes:
+hold-classes: grade-constraints
 	mkdir -p $(HOLD_CLASSES_BUILD)
 	for corner in slow fast; do \
 	  $(HOLD_CLASSES_RUN) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes_$$corner \
-	    CORNERS=$$corner REPORT_CORNER=$$corner REPORT_DB=$(CURDIR)/build/$(LEVEL)/final.odb \
-	    REPORT_SPEF=$(CURDIR)/build/$(LEVEL)/final.spef REPORT_SDC=$(CURDIR)/constraints/$(LEVEL)/func.sdc \
+	    CORNERS=$$corner REPORT_CORNER=$$corner REPORT_DB=$(CURDIR)/$(GRADE_BUILD)/$(LEVEL)/final.odb \
+	    REPORT_SPEF=$(CURDIR)/$(GRADE_BUILD)/$(LEVEL)/final.spef REPORT_SDC=$(CURDIR)/$(FLOW_SDC) \
 	    > $(HOLD_CLASSES_BUILD)/$$corner.log 2>&1 || { tail -5 $(HOLD_CLASSES_BUILD)/$$corner.log; exit 1; }; \
 	  grep -E "^hold" $(HOLD_CLASSES_BUILD)/$$corner.log; \
 	done

@@ -1,9 +1,9 @@
-EARLY_WORK = build/early/sf_slice
+EARLY_WORK = $(GRADE_BUILD)/early/sf_slice
 
 .PHONY: early-top-synth
 
 # The partitions stay black boxes, so the top's early check needs no partition layout.
-early-top-synth:
+early-top-synth: grade-constraints
 	mkdir -p $(EARLY_WORK)
 	gatesyn --top sf_slice $(foreach lib,$(TOP_SLOW_LIBS),--lib $(lib)) \
 	  --blackbox sf_bank --blackbox sf_discovery \

@@ -6,16 +6,16 @@ EQUIVALENCE_EXPECT ?= 0
 EQUIVALENCE_FAULT ?= 0
 
 # eqcheck refuses any path through a symbolic link, and build/ may be one.
-EQUIVALENCE_WORK ?= $(shell realpath -m build/equivalence/$(LEVEL))
+EQUIVALENCE_WORK ?= $(shell realpath -m $(GRADE_BUILD)/equivalence/$(LEVEL))
 
 EQUIVALENCE_CLOCKS ?= clk
 EQUIVALENCE_CONSTANTS ?= scan_en=0 test_mode=0
 EQUIVALENCE_SCAN_OUTPUTS ?= scan_out
 
 # Per level
-PLACED_DB.sf_bank = build/sf_bank/placed.odb
-PLACED_DB.sf_discovery = build/sf_discovery/placed.odb
-PLACED_DB.sf_slice = build/sf_slice/results/asap7/sf_slice/base/3_place.odb
+PLACED_DB.sf_bank = $(GRADE_BUILD)/sf_bank/placed.odb
+PLACED_DB.sf_discovery = $(GRADE_BUILD)/sf_discovery/placed.odb
+PLACED_DB.sf_slice = $(GRADE_BUILD)/sf_slice/results/asap7/sf_slice/base/3_place.odb
 PLACED_DB ?= $(PLACED_DB.$(LEVEL))
 
 # The top's own netlist holds the partitions as cells of their slow views.
@@ -27,14 +27,14 @@ EQUIVALENCE_LIBS.common = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_
   INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   SEQ_$(vt)_SS_nldm_220123.lib,$(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_$(group))) \
   $(EQUIVALENCE_LIB_DIR)/fakeram_256x128.lib $(EQUIVALENCE_LIB_DIR)/fakeram7_256x32.lib
-BANK_VIEWS ?= $(CURDIR)/build/sf_bank/views
-DISCOVERY_VIEWS ?= $(CURDIR)/build/sf_discovery/views
+BANK_VIEWS ?= $(CURDIR)/$(GRADE_BUILD)/sf_bank/views
+DISCOVERY_VIEWS ?= $(CURDIR)/$(GRADE_BUILD)/sf_discovery/views
 EQUIVALENCE_LIBS.sf_slice = $(shell realpath -m $(BANK_VIEWS)/sf_bank_slow.lib $(DISCOVERY_VIEWS)/sf_discovery_slow.lib)
 EQUIVALENCE_LIBS ?= $(EQUIVALENCE_LIBS.common) $(EQUIVALENCE_LIBS.$(LEVEL))
 
 # Stages of the synthesis run that made the netlist. They only guide the search, so the check runs
 # without them where synthesis wrote none.
-EQUIVALENCE_STAGES ?= $(abspath build/$(LEVEL)/stages)
+EQUIVALENCE_STAGES ?= $(abspath $(GRADE_BUILD)/$(LEVEL)/stages)
 
 empty :=
 space := $(empty) $(empty)

@@ -1,8 +1,17 @@
+# GRADE
+# GRADE names the clock grade being built: empty for the 943 ps release, 1200 for the 1.2 GHz grade. Each
+# grade has its own build folder, constraint parameters, flow settings and sign-off configurations.
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+GRADE_BUILD = build$(if $(GRADE),/$(GRADE))
+GRADE_CONSTRAINTS = $(GRADE_BUILD)/constraints
+export SF_GRADE = $(GRADE)
+
 # SETTINGS
 LEVEL ?= sf_bank
 THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
-BUILD_DIR ?= build/$(LEVEL)
+BUILD_DIR ?= $(GRADE_BUILD)/$(LEVEL)
 SYNTHESIS ?= gatesyn
 ROUTER ?= $(shell command -v laypnr)
 VIEWER ?= openroad
@@ -13,8 +22,8 @@ RTL_FILES.sf_slice = rtl/sf_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/ba
   $(wildcard rtl/discovery/*.sv) $(wildcard rtl/top/*.sv)
 RTL_FILES ?= $(RTL_FILES.$(LEVEL))
 
-FLOW_CONFIG = flow/$(LEVEL)/config.mk
-FLOW_SDC = constraints/$(LEVEL)/func.sdc
+FLOW_CONFIG = flow/$(LEVEL)/config.mk $(if $(GRADE),flow/$(LEVEL)/grade_$(GRADE).mk)
+FLOW_SDC = $(GRADE_CONSTRAINTS)/$(LEVEL)/func.sdc
 FLOW_RESULTS = $(abspath $(BUILD_DIR))/orfs/results/asap7/$(LEVEL)/base
 FLOW_REPORTS = $(abspath $(BUILD_DIR))/orfs/reports/asap7/$(LEVEL)/base
 STAGE_HOOKS.floorplan = $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/macro_place.tcl flow/$(LEVEL)/pdn.tcl) \
@@ -23,7 +32,8 @@ STAGE_HOOKS.place = flow/$(LEVEL)/pins.tcl flow/common/scan_stitch.tcl flow/comm
 
 # The flow's steps run one after another even under make -j: each reads the database of the one before.
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+  SDC_FILE=$(abspath $(FLOW_SDC)) \
   BUILD_DIR=$(abspath $(BUILD_DIR)) \
   WORK_HOME=$(abspath $(BUILD_DIR))/orfs \
   OPENROAD_EXE=$(ROUTER) \
@@ -45,10 +55,23 @@ define content_stage
 	fi
 endef
 
-.PHONY: synth floorplan place run-synth run-floorplan run-place report-place
+.PHONY: grade-constraints synth floorplan place run-synth run-floorplan run-place report-place
+
+# CONSTRAINTS
+# The tools read each level's constraints of a mode as one file: the grade's parameter file followed by
+# the mode's constraints. Sign-off reads the two files in that order. A file is replaced only when its
+# content changes.
+grade-constraints:
+	@set -e; for level in $(LEVELS); do for mode in func shift; do \
+	  mkdir -p $(GRADE_CONSTRAINTS)/$$level; \
+	  target=$(GRADE_CONSTRAINTS)/$$level/$$mode.sdc; \
+	  { echo "# Written by make grade-constraints from constraints/$$level/grade$(GRADE_SUFFIX).tcl and $$mode.sdc"; \
+	    cat constraints/$$level/grade$(GRADE_SUFFIX).tcl constraints/$$level/$$mode.sdc; } > $$target.$$$$; \
+	  if cmp -s $$target.$$$$ $$target; then rm $$target.$$$$; else mv $$target.$$$$ $$target; fi; \
+	done; done
 
 # SYNTHESIS
-synth:
+synth: grade-constraints
 	$(call content_stage,$(BUILD_DIR)/synth.stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC),run-synth)
 
 run-synth:
@@ -182,7 +205,7 @@ VIEW_STATE.placed = placed
 
 .PHONY: views run-views
 
-views: $(if $(wildcard $(BUILD_DIR)/final.odb),,place)
+views: grade-constraints $(if $(wildcard $(BUILD_DIR)/final.odb),,place)
 	$(call content_stage,$(VIEW_DIR)/views.stamp,$(VIEW_INPUTS.$(VIEW_SOURCE)) flow/common/views.tcl \
 	  $(FLOW_SDC),run-views)
 
@@ -200,3 +223,23 @@ run-views:
 	test -s $(VIEW_DIR)/$(LEVEL).lef && test -s $(VIEW_DIR)/$(LEVEL)_slow.lib && test -s $(VIEW_DIR)/$(LEVEL)_fast.lib
 	printf '%s\n' "$(VIEW_STATE.$(VIEW_SOURCE))" "source $(VIEW_SOURCE).odb" "written $$(date -u +%FT%TZ)" \
 	  "$(LEVEL).lef $(LEVEL)_slow.lib $(LEVEL)_fast.lib" > $(VIEW_DIR)/READY
+
+# PATH CLASSES
+# The worst setup path of each class at SS: ports by class, register to register, into and out of the
+# SRAMs, clock-gate enables. CLASSES_STAGE is placed, cts, global_route or final (for the top: 3_place,
+# 4_cts, 5_1_grt or 6_final); clocks are ideal before the tree.
+CLASSES_STAGE ?= placed
+CLASSES_TREE = $(if $(filter placed 3_place,$(CLASSES_STAGE)),0,1)
+CLASSES_GUIDES = $(if $(filter global_route,$(CLASSES_STAGE)),$(FLOW_RESULTS)/route.guide,$(if $(filter 5_1_grt,$(CLASSES_STAGE)),$(TOP_RESULTS)/route.guide))
+CLASSES_SPEF = $(if $(filter final,$(CLASSES_STAGE)),$(abspath $(BUILD_DIR))/final.spef,$(if $(filter 6_final,$(CLASSES_STAGE)),$(TOP_RESULTS)/6_final.spef))
+CLASSES_DB = $(if $(filter sf_slice,$(LEVEL)),$(TOP_RESULTS)/$(CLASSES_STAGE).odb,$(abspath $(BUILD_DIR))/$(CLASSES_STAGE).odb)
+CLASSES_LOG = $(if $(filter sf_slice,$(LEVEL)),$(TOP_WORK),$(BUILD_DIR))/classes_$(CLASSES_STAGE).log
+
+.PHONY: path-classes
+
+path-classes: grade-constraints
+	$(if $(filter sf_slice,$(LEVEL)),$(TOP_FLOW),$(ORFS)) run RUN_SCRIPT=$(CURDIR)/flow/common/path_classes.tcl \
+	  RUN_LOG_NAME_STEM=classes_$(CLASSES_STAGE) CORNERS=slow REPORT_CORNER=slow REPORT_DB=$(CLASSES_DB) \
+	  REPORT_SPEF=$(CLASSES_SPEF) REPORT_GUIDES=$(CLASSES_GUIDES) REPORT_TREE=$(CLASSES_TREE) \
+	  > $(CLASSES_LOG) 2>&1 || { tail -20 $(CLASSES_LOG); exit 1; }
+	grep -E "^class" $(CLASSES_LOG)

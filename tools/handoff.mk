@@ -1,9 +1,9 @@
 # SETTINGS
-HANDOFF_DIR ?= build/handoff
-HANDOFF_WORK ?= build/handoff_work
+HANDOFF_DIR ?= $(GRADE_BUILD)/handoff
+HANDOFF_WORK ?= $(GRADE_BUILD)/handoff_work
 # The steps after the build read the levels' routed files here. A copy elsewhere lets them be tried
 # while a level is being rebuilt.
-HANDOFF_SOURCE ?= build
+HANDOFF_SOURCE ?= $(GRADE_BUILD)
 HANDOFF_THREADS ?= 4
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_MODES = func shift
@@ -29,14 +29,14 @@ handoff-build:
 	$(MAKE) flat-views
 	$(MAKE) flat-timing || echo "flat timing reported failures, see $(HANDOFF_DIR)/reports"
 	for level in $(PARTITIONS) sf_slice; do \
-	  $(MAKE) shares LEVEL=$$level SHARES_DEF=build/$$level/final.def || echo "$$level: shares reported failures"; \
+	  $(MAKE) shares LEVEL=$$level SHARES_DEF=$(GRADE_BUILD)/$$level/final.def || echo "$$level: shares reported failures"; \
 	done
 
 # SLICE TIMING MODELS
 # One session a corner on the routed top, with each partition's view of that corner as its cell.
-handoff-slice-views:
+handoff-slice-views: grade-constraints
 	mkdir -p $(SLICE_VIEWS)
-	grep -v '^set_driving_cell' constraints/sf_slice/func.sdc > $(SLICE_VIEWS)/sf_slice_views.sdc
+	grep -v '^set_driving_cell' $(GRADE_CONSTRAINTS)/sf_slice/func.sdc > $(SLICE_VIEWS)/sf_slice_views.sdc
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner PLATFORM_DIR=$(HANDOFF_PLATFORM) PARTITION_VIEWS=$(SLICE_VIEWS) \
 	  VIEW_DB=$(HANDOFF_SOURCE)/sf_slice/final.odb VIEW_SPEF=$(HANDOFF_SOURCE)/sf_slice/final.spef \
@@ -55,12 +55,12 @@ HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) PLATFORM_DIR=$(HANDOFF_
   HANDOFF_PARTITION_VIEWS=$(SLICE_VIEWS) laypnr -threads $(HANDOFF_THREADS) -exit flow/common/handoff_sdc.tcl
 endef
 
-handoff-sdc:
+handoff-sdc: grade-constraints
 	mkdir -p $(HANDOFF_WORK)/sdc
 	set -e; for level in $(LEVELS); do mkdir -p $(HANDOFF_DIR)/$$level; \
 	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    name=$${level}_$${mode}_$$corner; sdc=$(HANDOFF_DIR)/$$level/$$name.sdc; log=$(HANDOFF_WORK)/sdc/$$name; \
-	    HANDOFF_SDC_SOURCE=constraints/$$level/$$mode.sdc HANDOFF_SDC=$$sdc \
+	    HANDOFF_SDC_SOURCE=$(GRADE_CONSTRAINTS)/$$level/$$mode.sdc HANDOFF_SDC=$$sdc \
 	      $(call handoff_sdc_session,$$level,$$mode,$$corner) > $$log.write.log 2>&1 || { tail -20 $$log.write.log; exit 1; }; \
 	    HANDOFF_SDC_READ=$$sdc \
 	      $(call handoff_sdc_session,$$level,$$mode,$$corner) > $$log.read.log 2>&1 || { tail -20 $$log.read.log; exit 1; }; \
