@@ -48,8 +48,9 @@ ci-floorplan: ci-flow
 	LEVEL=sf_bank DEF=build/sf_bank/placed.def openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the command and the project's own checks. Each step
-# runs even when an earlier one failed, so one pass shows every miss; the target fails at the end.
+# Every level of the grade (GRADE, empty for the 943 ps release) from a clean checkout to GDS, then the
+# command and the project's own checks. Each step runs even when an earlier one failed, so one pass shows
+# every miss; the target fails at the end.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?= --record
 
@@ -58,22 +59,22 @@ signoff:
 	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views power-sources
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/$$level$(GRADE_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) flat-views flat-timing || status=1; \
 	for level in $(PARTITIONS); do \
-	  $(MAKE) scan-shift LEVEL=$$level SCAN_DB=build/$$level/final.odb || status=1; \
-	  $(MAKE) shares LEVEL=$$level SHARES_DEF=build/$$level/final.def || status=1; \
+	  $(MAKE) scan-shift LEVEL=$$level SCAN_DB=$(GRADE_BUILD)/$$level/final.odb || status=1; \
+	  $(MAKE) shares LEVEL=$$level SHARES_DEF=$(GRADE_BUILD)/$$level/final.def || status=1; \
 	done; \
-	$(MAKE) scan-shift LEVEL=sf_slice SCAN_NETLIST=build/sf_slice/final.v SCAN_BLOCK_STAGE=final || status=1; \
-	$(MAKE) shares LEVEL=sf_slice SHARES_DEF=build/sf_slice/final.def || status=1; \
+	$(MAKE) scan-shift LEVEL=sf_slice SCAN_NETLIST=$(GRADE_BUILD)/sf_slice/final.v SCAN_BLOCK_STAGE=final || status=1; \
+	$(MAKE) shares LEVEL=sf_slice SHARES_DEF=$(GRADE_BUILD)/sf_slice/final.def || status=1; \
 	$(MAKE) four-state || status=1; \
 	exit $$status
 
 # POWER SOURCES
 # The bump sites follow the routed top's outline, and sign-off's power sources are rewritten from them.
 power-sources:
-	python3 flow/sf_slice/bump_sites.py build/sf_slice/final.def signoff/sf_slice.toml
+	python3 flow/sf_slice/bump_sites.py $(GRADE_BUILD)/sf_slice/final.def signoff/sf_slice$(GRADE_SUFFIX).toml
 
 # HAND-OFF VIEWS
 # Routed databases, GDS, abstracts, Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints

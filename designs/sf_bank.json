@@ -80,6 +80,7 @@
   "flow": {
     "config": "flow/sf_bank/config.mk",
     "sdc": [
+      "constraints/sf_bank/grade.tcl",
       "constraints/sf_bank/func.sdc"
     ]
   },

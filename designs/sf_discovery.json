@@ -80,6 +80,7 @@
   "flow": {
     "config": "flow/sf_discovery/config.mk",
     "sdc": [
+      "constraints/sf_discovery/grade.tcl",
       "constraints/sf_discovery/func.sdc"
     ]
   },

@@ -81,6 +81,7 @@
   "flow": {
     "config": "flow/sf_slice/config.mk",
     "sdc": [
+      "constraints/sf_slice/grade.tcl",
       "constraints/sf_slice/func.sdc"
     ]
   },

@@ -8,11 +8,11 @@ gds = "build/sf_bank/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sf_bank/func.sdc"]
+sdc = ["constraints/sf_bank/grade.tcl", "constraints/sf_bank/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sf_bank/shift.sdc"]
+sdc = ["constraints/sf_bank/grade.tcl", "constraints/sf_bank/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -8,11 +8,11 @@ gds = "build/sf_discovery/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sf_discovery/func.sdc"]
+sdc = ["constraints/sf_discovery/grade.tcl", "constraints/sf_discovery/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sf_discovery/shift.sdc"]
+sdc = ["constraints/sf_discovery/grade.tcl", "constraints/sf_discovery/shift.sdc"]
 
 # The bench runs the whole slice, so the banks' SRAMs need their models at this level too.
 [[macro]]

@@ -8,11 +8,11 @@ gds = "build/sf_slice/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sf_slice/func.sdc"]
+sdc = ["constraints/sf_slice/grade.tcl", "constraints/sf_slice/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sf_slice/shift.sdc"]
+sdc = ["constraints/sf_slice/grade.tcl", "constraints/sf_slice/shift.sdc"]
 
 [[macro]]
 name = "sf_bank"

@@ -1,19 +1,19 @@
+# GRADE
+# The period, the port budgets and the measured clock latencies come from the grade's parameter file,
+# read just before this one: grade.tcl for the 943 ps release, grade_1200.tcl for the 1.2 GHz grade.
+if {![info exists grade_period]} {
+  error "read the grade's parameter file (grade.tcl or grade_1200.tcl) before this one"
+}
+
 # CLOCK
-create_clock -name core_clk -period 943 [get_ports clk]
+create_clock -name core_clk -period $grade_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # CLOCK LATENCY
-# The slice's tree brings the clock to the clk port tap_latency after the slice's clk pin. The FF figure
-# scales the SS one by this partition's own tree, which uses the same buffers. tree_latency is the own
-# tree from the clk port to the flops (their mean), and sram_latency runs from the slice's clk pin to the
-# SRAM clock pins (tap and own tree), both measured on the routed partition.
-set tap_latency_ss 260
-set tap_latency_ff 148
-set tree_latency_ss 246
-set tree_latency_ff 144
-set sram_latency_ss 500
-set sram_latency_ff 297
+# The slice's tree brings the clock to the clk port tap_latency after the slice's clk pin. tree_latency is
+# the own tree from the clk port to the flops (their mean), and sram_latency runs from the slice's clk pin
+# to the SRAM clock pins (tap and own tree). The grade's file states each at SS and FF.
 set tap_latency $tap_latency_ss
 if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) in {FF BC}} {
   set tap_latency $tap_latency_ff
@@ -46,35 +46,31 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # Every boundary signal leaves a register on one side and enters a register on the other, with only the
-# slice's wire between. The outside gets 60% of the period at this partition's pin (566 ps) and the inside
-# the remaining 377 ps, for inputs and outputs alike. From the slice's steer or merge register that leaves
-# about 510 ps of wire after clock to output. Between two partitions (mt_* from sf_discovery) it leaves
-# 943 - 2 x 377 = 189 ps for the slice's wire.
+# slice's wire between. The grade's file gives the time outside this partition's pin for each class of
+# port, from the mean clock arrival, and derives it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set input_budget [expr {0.60 * 943}]
-set output_budget [expr {0.60 * 943}]
 
 # Lookup from the steer register
-set_input_delay {*}$outside -max $input_budget [get_ports {lk_*}]
+set_input_delay {*}$outside -max [dict get $grade_budget lookup] [get_ports {lk_*}]
 set_input_delay {*}$outside -min 0 [get_ports {lk_*}]
 
 # Match from sf_discovery
-set_input_delay {*}$outside -max $input_budget [get_ports {mt_*}]
+set_input_delay {*}$outside -max [dict get $grade_budget match] [get_ports {mt_*}]
 set_input_delay {*}$outside -min 0 [get_ports {mt_*}]
 
 # Result and notice to the merge register
-set_output_delay {*}$outside -max $output_budget [get_ports {rs_* init_done}]
+set_output_delay {*}$outside -max [dict get $grade_budget result] [get_ports {rs_* init_done}]
 set_output_delay {*}$outside -min 0 [get_ports {rs_* init_done}]
 
 # Register fabric
-set_input_delay {*}$outside -max $input_budget [get_ports {rg_req rg_write rg_addr* rg_wdata*}]
+set_input_delay {*}$outside -max [dict get $grade_budget register_in] [get_ports {rg_req rg_write rg_addr* rg_wdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {rg_req rg_write rg_addr* rg_wdata*}]
-set_output_delay {*}$outside -max $output_budget [get_ports {rg_ack rg_rdata*}]
+set_output_delay {*}$outside -max [dict get $grade_budget register_out] [get_ports {rg_ack rg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {rg_ack rg_rdata*}]
 
 # Reset, bank number and test
-set_input_delay {*}$outside -max $input_budget [get_ports {rst_n bank_id* scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -max [dict get $grade_budget test_in] [get_ports {rst_n bank_id* scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n bank_id* scan_en test_mode scan_in*}]
-set_output_delay {*}$outside -max $output_budget [get_ports {scan_out*}]
+set_output_delay {*}$outside -max [dict get $grade_budget test_out] [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

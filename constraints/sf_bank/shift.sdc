@@ -1,19 +1,18 @@
+# GRADE
+# The measured clock latencies come from the grade's parameter file, read just before this one:
+# grade.tcl for the 943 ps release, grade_1200.tcl for the 1.2 GHz grade. Shift runs at 10 ns in both.
+if {![info exists grade_period]} {
+  error "read the grade's parameter file (grade.tcl or grade_1200.tcl) before this one"
+}
+
 # CLOCK
 create_clock -name core_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # CLOCK LATENCY
-# The slice's tree brings the clock to the clk port tap_latency after the slice's clk pin. The FF figure
-# scales the SS one by this partition's own tree, which uses the same buffers. tree_latency is the own
-# tree from the clk port to the flops (their mean), and sram_latency runs from the slice's clk pin to the
-# SRAM clock pins (tap and own tree), both measured on the routed partition.
-set tap_latency_ss 260
-set tap_latency_ff 148
-set tree_latency_ss 246
-set tree_latency_ff 144
-set sram_latency_ss 500
-set sram_latency_ff 297
+# The slice's tree brings the clock to the clk port tap_latency after the slice's clk pin, as in
+# functional mode. The grade's file states it at SS and FF.
 set tap_latency $tap_latency_ss
 if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) in {FF BC}} {
   set tap_latency $tap_latency_ff

@@ -1,16 +1,18 @@
+# GRADE
+# The period, the port budgets and the measured clock latencies come from the grade's parameter file,
+# read just before this one: grade.tcl for the 943 ps release, grade_1200.tcl for the 1.2 GHz grade.
+if {![info exists grade_period]} {
+  error "read the grade's parameter file (grade.tcl or grade_1200.tcl) before this one"
+}
+
 # CLOCK
-create_clock -name core_clk -period 943 [get_ports clk]
+create_clock -name core_clk -period $grade_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # CLOCK LATENCY
-# The slice's tree brings the clock to the clk port tap_latency after the slice's clk pin. The FF figure
-# scales the SS one by this partition's own tree, which uses the same buffers. tree_latency is the own
-# tree from the clk port to the flops (their mean), measured on the routed partition.
-set tap_latency_ss 260
-set tap_latency_ff 147
-set tree_latency_ss 239
-set tree_latency_ff 141
+# The slice's tree brings the clock to the clk port tap_latency after the slice's clk pin, and tree_latency
+# is the own tree from the clk port to the flops (their mean). The grade's file states each at SS and FF.
 set tap_latency $tap_latency_ss
 if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) in {FF BC}} {
   set tap_latency $tap_latency_ff
@@ -39,51 +41,47 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # Every boundary signal leaves a register on one side and enters a register on the other, with only the
-# slice's wire between. The outside gets 60% of the period at this partition's pin (566 ps) and the inside
-# the remaining 377 ps, for inputs and outputs alike. From the slice's steer or merge register that leaves
-# about 510 ps of wire after clock to output. Between two partitions (mt_* to the banks) it leaves
-# 943 - 2 x 377 = 189 ps for the slice's wire.
+# slice's wire between. The grade's file gives the time outside this partition's pin for each class of
+# port, from the mean clock arrival, and derives it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set input_budget [expr {0.60 * 943}]
-set output_budget [expr {0.60 * 943}]
 
 # Match request from the steer register
-set_input_delay {*}$outside -max $input_budget [get_ports {sm_*}]
+set_input_delay {*}$outside -max [dict get $grade_budget steer_match] [get_ports {sm_*}]
 set_input_delay {*}$outside -min 0 [get_ports {sm_*}]
 
 # Match result to the banks
-set_output_delay {*}$outside -max $output_budget [get_ports {mt_*}]
+set_output_delay {*}$outside -max [dict get $grade_budget match] [get_ports {mt_*}]
 set_output_delay {*}$outside -min 0 [get_ports {mt_*}]
 
 # Notices from the merge register
-set_input_delay {*}$outside -max $input_budget [get_ports {nt_*}]
+set_input_delay {*}$outside -max [dict get $grade_budget notice] [get_ports {nt_*}]
 set_input_delay {*}$outside -min 0 [get_ports {nt_*}]
 
 # Reinstalls and replays to the steering
-set_output_delay {*}$outside -max $output_budget [get_ports {dq_valid dq_source* dq_op* dq_cluster* dq_id* dq_line* dq_tracker* dq_presence* dq_owned}]
+set_output_delay {*}$outside -max [dict get $grade_budget requeue_out] [get_ports {dq_valid dq_source* dq_op* dq_cluster* dq_id* dq_line* dq_tracker* dq_presence* dq_owned}]
 set_output_delay {*}$outside -min 0 [get_ports {dq_valid dq_source* dq_op* dq_cluster* dq_id* dq_line* dq_tracker* dq_presence* dq_owned}]
-set_input_delay {*}$outside -max $input_budget [get_ports dq_ready]
+set_input_delay {*}$outside -max [dict get $grade_budget requeue_in] [get_ports dq_ready]
 set_input_delay {*}$outside -min 0 [get_ports dq_ready]
 
 # Credits
-set_output_delay {*}$outside -max $output_budget [get_ports {free_*}]
+set_output_delay {*}$outside -max [dict get $grade_budget credit] [get_ports {free_*}]
 set_output_delay {*}$outside -min 0 [get_ports {free_*}]
 
 # Snoop messages and answers, through the slice's snoop registers
-set_output_delay {*}$outside -max $output_budget [get_ports {snoop_valid snoop_data*}]
+set_output_delay {*}$outside -max [dict get $grade_budget snoop_out] [get_ports {snoop_valid snoop_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {snoop_valid snoop_data*}]
-set_input_delay {*}$outside -max $input_budget [get_ports {snoop_ready snoop_rsp_* slice_id*}]
+set_input_delay {*}$outside -max [dict get $grade_budget snoop_in] [get_ports {snoop_ready snoop_rsp_* slice_id*}]
 set_input_delay {*}$outside -min 0 [get_ports {snoop_ready snoop_rsp_* slice_id*}]
 
 # Register fabric
-set_input_delay {*}$outside -max $input_budget [get_ports {rg_req rg_write rg_addr* rg_wdata*}]
+set_input_delay {*}$outside -max [dict get $grade_budget register_in] [get_ports {rg_req rg_write rg_addr* rg_wdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {rg_req rg_write rg_addr* rg_wdata*}]
-set_output_delay {*}$outside -max $output_budget [get_ports {rg_ack rg_rdata*}]
+set_output_delay {*}$outside -max [dict get $grade_budget register_out] [get_ports {rg_ack rg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {rg_ack rg_rdata*}]
 
 # Reset and test
-set_input_delay {*}$outside -max $input_budget [get_ports {rst_n scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -max [dict get $grade_budget test_in] [get_ports {rst_n scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en test_mode scan_in*}]
-set_output_delay {*}$outside -max $output_budget [get_ports {scan_out*}]
+set_output_delay {*}$outside -max [dict get $grade_budget test_out] [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

@@ -1,5 +1,12 @@
+# GRADE
+# The period and the port budgets come from the grade's parameter file, read just before this one:
+# grade.tcl for the 943 ps release, grade_1200.tcl for the 1.2 GHz grade.
+if {![info exists grade_period]} {
+  error "read the grade's parameter file (grade.tcl or grade_1200.tcl) before this one"
+}
+
 # CLOCK
-create_clock -name core_clk -period 943 [get_ports clk]
+create_clock -name core_clk -period $grade_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -29,24 +36,24 @@ set_load 8 [get_ports {snoop_valid snoop_data*}]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set period 943
+set period $grade_period
 
 # Requests and responses, beside the LLC pipeline
-set_input_delay {*}$outside -max 380 [get_ports {req_valid req_data*}]
+set_input_delay {*}$outside -max [dict get $grade_budget request] [get_ports {req_valid req_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data*}]
-set_output_delay {*}$outside -max 380 [get_ports {req_ready rsp_valid rsp_data*}]
+set_output_delay {*}$outside -max [dict get $grade_budget request] [get_ports {req_ready rsp_valid rsp_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {req_ready rsp_valid rsp_data*}]
 
 # Snoop messages and answers, to and from the mesh stop
-set_input_delay {*}$outside -max 470 [get_ports {snoop_ready snoop_rsp_valid snoop_rsp_data*}]
+set_input_delay {*}$outside -max [dict get $grade_budget snoop] [get_ports {snoop_ready snoop_rsp_valid snoop_rsp_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {snoop_ready snoop_rsp_valid snoop_rsp_data*}]
-set_output_delay {*}$outside -max 470 [get_ports {snoop_valid snoop_data*}]
+set_output_delay {*}$outside -max [dict get $grade_budget snoop] [get_ports {snoop_valid snoop_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {snoop_valid snoop_data*}]
 
 # Register port
-set_input_delay {*}$outside -max 500 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$outside -max [dict get $grade_budget register] [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_output_delay {*}$outside -max 500 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -max [dict get $grade_budget register] [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Test

@@ -6,7 +6,8 @@ export PLATFORM = asap7
 
 # SYNTHESIS
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth.v
-export SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/sf_discovery/func.sdc)
+# The grade's constraints, as make grade-constraints writes them beside the build folder.
+export SDC_FILE ?= $(abspath $(BUILD_DIR)/../constraints/sf_discovery/func.sdc)
 export FLOW_TEST_INPUTS_FREE = 1
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
@@ -56,3 +57,10 @@ export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/global_route.tcl
+
+# GRADE
+# A grade's own settings (SF_GRADE, flow/sf_discovery/grade_SF_GRADE.mk) come last and take the place of
+# those above.
+ifneq ($(SF_GRADE),)
+include $(FLOW_DIR)/sf_discovery/grade_$(SF_GRADE).mk
+endif

@@ -7,7 +7,8 @@ SLICE_FLOW := $(SLICE_ROOT)/flow/sf_slice
 # INPUTS
 export VERILOG_FILES = $(SLICE_ROOT)/rtl/sf_pkg.sv \
   $(wildcard $(SLICE_ROOT)/rtl/common/*.sv) $(wildcard $(SLICE_ROOT)/rtl/top/*.sv)
-export SDC_FILE ?= $(SLICE_ROOT)/constraints/sf_slice/func.sdc
+# The grade's constraints, as make grade-constraints writes them (passed by the make include).
+export SDC_FILE ?= $(SLICE_ROOT)/build/constraints/sf_slice/func.sdc
 export ASAP7_USE_VT = LVT RVT
 # scan_en stays free in the flow, as in the partitions, so that placement buffers its tree and shift paths
 # get hold repair with the functional ones (test_mode stays held, see func.sdc).
@@ -61,7 +62,7 @@ export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING_UM = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export POST_CTS_TCL = $(SLICE_FLOW)/clock_balance.tcl
-export CONSTRAINTS_DIR = $(SLICE_ROOT)/constraints
+export CONSTRAINTS_DIR ?= $(SLICE_ROOT)/build/constraints
 # Routed targets at SS. Flat, a partition's flops and SRAM pins arrive later behind the trunk's slew than
 # behind a port driver (banks up to 267 ps after the tap, SRAM pins up to 256 ps, discovery 266 ps), so the
 # bank taps stand 8 ps under the 260 ps that the partitions assume, and discovery's 4 ps under, which
@@ -97,3 +98,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_ROOT)/flow/common/repair_args.tcl
 BANK_GDS ?= $(SLICE_ROOT)/build/sf_bank/orfs/results/asap7/sf_bank/base/6_final.gds
 DISCOVERY_GDS ?= $(SLICE_ROOT)/build/sf_discovery/orfs/results/asap7/sf_discovery/base/6_final.gds
 export ADDITIONAL_GDS = $(BANK_GDS) $(DISCOVERY_GDS)
+
+# GRADE
+# A grade's own settings (SF_GRADE, flow/sf_slice/grade_SF_GRADE.mk) come last and take the place of
+# those above.
+ifneq ($(SF_GRADE),)
+include $(SLICE_FLOW)/grade_$(SF_GRADE).mk
+endif

@@ -1,0 +1,33 @@
+# GRADE: 1.2 GHZ
+# Read before func.sdc and shift.sdc.
+
+# CLOCK
+set grade_period 833
+
+# CLOCK LATENCY (ps)
+# As in the release's file (grade.tcl): tap from the slice's clk pin to this partition's clk port, tree
+# from the clk port to the flops (their mean).
+set tap_latency_ss 260
+set tap_latency_ff 147
+set tree_latency_ss 239
+set tree_latency_ff 141
+
+# PORT BUDGETS (ps outside the pin, from the mean clock arrival)
+# Derived for 833 ps from the slice's wire and each side's logic, as placed at this grade (integration
+# notes and plan, section Port budgets of the 1.2 GHz grade). The match result to the banks leaves a
+# register and crosses the slice to the banks' check registers, so the outside gets the wire and the
+# banks' side; snoop answers come from the slice's ports through one gate, so the outside is the slice's
+# budget and that gate. The rest keep the 60% split.
+set grade_budget [dict create \
+  steer_match [expr {0.60 * $grade_period}] \
+  match 680 \
+  notice [expr {0.60 * $grade_period}] \
+  requeue_out [expr {0.60 * $grade_period}] \
+  requeue_in [expr {0.60 * $grade_period}] \
+  credit [expr {0.60 * $grade_period}] \
+  snoop_out [expr {0.60 * $grade_period}] \
+  snoop_in 475 \
+  register_in [expr {0.60 * $grade_period}] \
+  register_out [expr {0.60 * $grade_period}] \
+  test_in [expr {0.60 * $grade_period}] \
+  test_out [expr {0.60 * $grade_period}]]

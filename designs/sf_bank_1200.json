@@ -1,0 +1,95 @@
+{
+  "top": "sf_bank",
+  "files": [
+    "rtl/sf_pkg.sv",
+    "rtl/common/sf_clock_gate.sv",
+    "rtl/bank/sf_bank.sv",
+    "rtl/bank/sf_bank_check.sv",
+    "rtl/bank/sf_bank_compare.sv",
+    "rtl/bank/sf_bank_regs.sv",
+    "rtl/bank/sf_bank_sweep.sv",
+    "rtl/bank/sf_bank_update.sv",
+    "rtl/bank/sf_bank_window.sv",
+    "rtl/bank/sf_event_counter.sv",
+    "rtl/bank/sf_meta_ram.sv",
+    "rtl/bank/sf_plru.sv",
+    "rtl/bank/sf_row_ram.sv",
+    "rtl/bank/sf_secded_decode.sv",
+    "rtl/bank/sf_secded_encode.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sf_slice_tb",
+    "files": [
+      "rtl/common/sf_reset_sync.sv",
+      "rtl/discovery/sf_discovery.sv",
+      "rtl/discovery/sf_discovery_hold.sv",
+      "rtl/discovery/sf_discovery_match.sv",
+      "rtl/discovery/sf_discovery_registers.sv",
+      "rtl/discovery/sf_discovery_snoop.sv",
+      "rtl/discovery/sf_discovery_tracker.sv",
+      "rtl/top/sf_inflight.sv",
+      "rtl/top/sf_ingress.sv",
+      "rtl/top/sf_notice_merge.sv",
+      "rtl/top/sf_register_port.sv",
+      "rtl/top/sf_response_merge.sv",
+      "rtl/top/sf_slice.sv",
+      "rtl/top/sf_steer.sv",
+      "tb/sf_cluster_model.sv",
+      "tb/sf_mesh_stop_model.sv",
+      "tb/sf_ref_model.sv",
+      "tb/sf_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=ops",
+      "+test=collisions",
+      "+test=discovery",
+      "+test=back_invalidation",
+      "+test=ecc",
+      "+test=reset_phases",
+      "+test=reset_traffic",
+      "+test=credits",
+      "+test=random +seed=1",
+      "+test=random_stalls +seed=2",
+      "+test=workload"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/sf_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sf_bank/config.mk",
+    "sdc": [
+      "constraints/sf_bank/grade_1200.tcl",
+      "constraints/sf_bank/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_1000_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

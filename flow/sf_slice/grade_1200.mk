@@ -1,0 +1,2 @@
+# GRADE: 1.2 GHZ
+# Read after config.mk.
