@@ -50,7 +50,7 @@ load_ff = 4
 [[timing.port]]
 name = ["snoop_ready", "snoop_rsp_*", "slice_id*"]
 modes = ["func"]
-input_ns = [0.0, 0.475]
+input_ns = [0.0, 0.505]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

@@ -6,18 +6,20 @@ set grade_period 833
 
 # CLOCK LATENCY (ps)
 # As in the release's file (grade.tcl): tap from the slice's clk pin to this partition's clk port, tree
-# from the clk port to the flops (their mean).
+# from the clk port to the flops (their mean), measured on discovery routed at this grade (run 16).
 set tap_latency_ss 260
 set tap_latency_ff 147
-set tree_latency_ss 239
-set tree_latency_ff 141
+set tree_latency_ss 238
+set tree_latency_ff 140
 
 # PORT BUDGETS (ps outside the pin, from the mean clock arrival)
-# Derived for 833 ps from the slice's wire and each side's logic, as placed at this grade (integration
-# notes and plan, section Port budgets of the 1.2 GHz grade). The match result to the banks leaves a
-# register and crosses the slice to the banks' check registers, so the outside gets the wire and the
-# banks' side; snoop answers come from the slice's ports through one gate, so the outside is the slice's
-# budget and that gate. The rest keep the 60% split.
+# Derived for 833 ps from the slice's wire and each side's logic, as placed at this grade (plan, section
+# Port budgets of the 1.2 GHz grade). The match result to the banks leaves a register and crosses the
+# slice to the banks' check registers, so the outside gets the wire and the banks' side. snoop_ready and
+# the snoop answers come from the slice's ports through an input buffer and one gate (50 ps), so the
+# outside is the slice's 415 ps budget, that gate, and what flat timing adds to a port path over the
+# partition's own: 5% OCV on both sides of the trunk to the tap (26 ps) and the slice's mean clock
+# arrival, 7 ps later than the partition's (run 16, flat). The rest keep the 60% split.
 set grade_budget [dict create \
   steer_match [expr {0.60 * $grade_period}] \
   match 680 \
@@ -26,7 +28,7 @@ set grade_budget [dict create \
   requeue_in [expr {0.60 * $grade_period}] \
   credit [expr {0.60 * $grade_period}] \
   snoop_out [expr {0.60 * $grade_period}] \
-  snoop_in 475 \
+  snoop_in 505 \
   register_in [expr {0.60 * $grade_period}] \
   register_out [expr {0.60 * $grade_period}] \
   test_in [expr {0.60 * $grade_period}] \

@@ -2,7 +2,7 @@
 # Read after config.mk.
 
 # PLACEMENT
-# At 833 ps repair adds about 350 cells, and with the release's density one M4 edge at the block's centre
-# overflowed at global route (102% of what detailed routing can fill, run 16). The same outline with the
-# cells spread a little further takes them.
+# At 833 ps repair adds about 350 cells. With the release's density the tightest tile at the block's
+# centre needed 102% of what detailed routing can fill (run 16); with the cells spread a little further
+# in the same outline the tightest needs 99%.
 export PLACE_DENSITY = 0.62
