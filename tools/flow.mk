@@ -26,7 +26,8 @@ FLOW_CONFIG = flow/$(LEVEL)/config.mk $(if $(GRADE),flow/$(LEVEL)/grade_$(GRADE)
 FLOW_SDC = $(GRADE_CONSTRAINTS)/$(LEVEL)/func.sdc
 FLOW_RESULTS = $(abspath $(BUILD_DIR))/orfs/results/asap7/$(LEVEL)/base
 FLOW_REPORTS = $(abspath $(BUILD_DIR))/orfs/reports/asap7/$(LEVEL)/base
-STAGE_HOOKS.floorplan = $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/macro_place.tcl flow/$(LEVEL)/pdn.tcl) \
+STAGE_HOOKS.floorplan = $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/macro_place.tcl flow/$(LEVEL)/pdn.tcl \
+  flow/$(LEVEL)/pins_release.tcl) \
   flow/common/scan_swap.tcl flow/common/wire_rc.tcl
 STAGE_HOOKS.place = flow/$(LEVEL)/pins.tcl flow/common/scan_stitch.tcl flow/common/wire_rc.tcl
 
