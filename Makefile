@@ -1,7 +1,7 @@
 LEVELS = sf_bank sf_discovery sf_slice
 PARTITIONS = sf_bank sf_discovery
 
-.PHONY: all lint model ci ci-bench ci-flow ci-early ci-floorplan signoff power-sources handoff pictures clean
+.PHONY: all lint model ci ci-bench ci-flow ci-early ci-floorplan signoff power-sources release-pins handoff pictures clean
 
 all: place
 
@@ -75,6 +75,17 @@ signoff:
 # The bump sites follow the routed top's outline, and sign-off's power sources are rewritten from them.
 power-sources:
 	python3 flow/sf_slice/bump_sites.py $(GRADE_BUILD)/sf_slice/final.def signoff/sf_slice$(GRADE_SUFFIX).toml
+
+# RELEASE PIN POSITIONS
+# The 1.2 GHz grade keeps the release's partition pins, so that a partition of either grade drops into the
+# same slice. They are read from each partition's placed layout in a 943 ps build.
+RELEASE_PINS_BUILD ?= build
+
+release-pins:
+	set -e; for level in $(PARTITIONS); do \
+	  python3 scripts/release_pins.py $(RELEASE_PINS_BUILD)/$$level/placed.def $$level > flow/$$level/pins_release.tcl; \
+	  echo "$$level: $$(grep -c '^place_pin ' flow/$$level/pins_release.tcl) pins"; \
+	done
 
 # HAND-OFF VIEWS
 # Routed databases, GDS, abstracts, Liberty at SS, TT and FF, netlists, SPEF and stand-alone constraints

@@ -569,6 +569,62 @@ Hold is repaired at FF with 5% OCV and the 8 ps hold uncertainty, and hold buffe
 The SRAMs have typical timing views only, which every timing run derates by 10% either way at both corners. The timing of paths through an SRAM is therefore an estimate.
 
 
+Port budgets of the 1.2 GHz grade
+---------------------------------
+
+The 1.2 GHz grade runs the same slice at 833 ps. The slice's own budgets scale with the period, since the
+LLC pipeline and the mesh stop run on the same faster clock: 336 ps on ``req_*`` and ``rsp_*``, 415 ps on
+the snoop ports and 442 ps on the register port. The partitions' budgets are not the release's 60% split
+scaled down: each class is derived from what the slice's side and the partition's side need, as the
+levels placed at 833 ps with the release's floorplans measured them (run 16, worst path of each class at
+SS). Where one side holds logic, it gets what it needs with about 5% of the period in hand, and the other
+side the rest. Where both sides are a register and a buffer or two, the 60% split stays.
+
+.. list-table:: Partition port budgets at 833 ps, outside the pin from the mean clock arrival
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Class
+     - Outside
+     - Derivation
+   * - bank ``lk_*`` in
+     - 540 ps
+     - The steer register's fan-out to all four banks takes 495 ps placed; inside, a lookup pin reaches its
+       register in about 60 ps.
+   * - bank ``mt_*`` in
+     - 560 ps
+     - Discovery's match register, its output buffer and the wire across the slice take 511 ps placed;
+       inside, 35 ps to the check register.
+   * - bank ``rs_*`` and ``init_done`` out, ``rg_ack`` and ``rg_rdata`` out
+     - 620 ps
+     - A register, an inverter and a buffer inside: 126 ps from the clock pin of the latest flop, which
+       arrives 38 ps after the reference with 5% OCV on the tree, and the 28 ps uncertainty (run 17). The
+       merge of results and answers outside takes up to 601 ps placed, with the bank's clock-to-output.
+       The budget stands between the two needs: at 680 and 650 ps the bank came out only 3 and 2 ps inside
+       its budget after routing.
+   * - bank ``rg_*`` in
+     - 510 ps
+     - The register port's address reaches the far bank in 476 ps placed; inside, the read multiplexer
+       takes 246 ps to ``rg_rdata``.
+   * - discovery ``mt_*`` out
+     - 620 ps
+     - As the banks' results: a register and a buffer inside, the wire and the banks' side outside.
+   * - discovery ``snoop_ready``, ``snoop_rsp_*``, ``slice_id`` in
+     - 505 ps
+     - The mesh stop's 415 ps, then the top's input buffer and one gate (50 ps in SLVT), and what flat
+       timing adds to a port path over the partition alone: 5% OCV on both sides of the trunk to the tap
+       (26 ps) and the slice's mean arrival, 7 ps later than the partition's (run 16). Inside, the snoop
+       counter's increment and decrement take the remaining 328 ps.
+   * - every other class, and scan and test ports
+     - 500 ps
+     - 60% of the period: both sides hold 100 to 200 ps of logic at most, and flat timing left them 70 ps
+       and more (run 16).
+
+The release keeps its 60% split at 943 ps (566 ps outside every partition pin). Each grade's budgets are
+in its parameter file (``constraints/LEVEL/grade.tcl`` and ``grade_1200.tcl``), and its sign-off
+configuration lists them port by port.
+
+
 Power
 =====
 

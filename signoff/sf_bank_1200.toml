@@ -67,7 +67,7 @@ load_ff = 4
 [[timing.port]]
 name = ["rs_*", "init_done", "rg_ack", "rg_rdata*"]
 modes = ["func"]
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.620]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

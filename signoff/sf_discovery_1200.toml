@@ -43,7 +43,7 @@ reason = "writes to read-only registers, address bits 1:0 and reserved answer bi
 [[timing.port]]
 name = ["mt_*"]
 modes = ["func"]
-output_ns = [0.0, 0.680]
+output_ns = [0.0, 0.620]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

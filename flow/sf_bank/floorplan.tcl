@@ -54,6 +54,13 @@ set height_step 2.16
 set height [expr {max(round($height / $height_step), ceil(($sram_height + 24.0) / $height_step - 1e-9)) * $height_step}]
 set width [expr {ceil($core_area / $height / ($site_width * 10)) * $site_width * 10}]
 
+# FIXED OUTLINE
+# A grade that keeps the release's outline names it (FLOORPLAN_OUTLINE: width and height in um), in place
+# of the size planned above.
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
+  lassign $::env(FLOORPLAN_OUTLINE) width height
+}
+
 puts [format "Floorplan: cells %.1f um2, scan growth %.1f, SRAM hold room %.1f, macros %.1f" \
   $cell_area $scan_growth $sram_hold_area $macro_area]
 puts [format "Floorplan: core %.3f x %.3f um for %.0f%% utilization" $width $height \

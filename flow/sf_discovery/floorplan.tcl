@@ -26,6 +26,13 @@ set side [expr {sqrt($core_area)}]
 set width [expr {ceil($side / ($site_width * 10)) * $site_width * 10}]
 set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
 
+# FIXED OUTLINE
+# A grade that keeps the release's outline names it (FLOORPLAN_OUTLINE: width and height in um), in place
+# of the size planned above.
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
+  lassign $::env(FLOORPLAN_OUTLINE) width height
+}
+
 puts [format "Floorplan: cells %.1f um2, scan growth %.1f" $cell_area $scan_growth]
 puts [format "Floorplan: core %.3f x %.3f um for %.0f%% utilization" $width $height \
   [expr {100 * $::env(CORE_UTILIZATION_TARGET)}]]
