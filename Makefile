@@ -59,7 +59,7 @@ signoff:
 	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views power-sources
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level$(GRADE_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/$${level}$(GRADE_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) flat-views flat-timing || status=1; \
 	for level in $(PARTITIONS); do \
