@@ -103,14 +103,15 @@ PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef
 DRAW_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_WIDTH=640 \
   klayout -z -nc -rx -r scripts/layout_picture.py
 
-pictures: doc/images/kinloss_sf_slice.png doc/images/sf_bank.png doc/images/sf_discovery.png
+pictures: doc/images/kinloss_sf_slice$(GRADE_SUFFIX).png doc/images/sf_bank$(GRADE_SUFFIX).png \
+  doc/images/sf_discovery$(GRADE_SUFFIX).png
 
-doc/images/kinloss_sf_slice.png: build/sf_slice/final.def build/sf_slice/final.gds build/sf_bank/final.def \
-  build/sf_discovery/final.def scripts/layout_picture.py $(PICTURE_LEFS)
+doc/images/kinloss_sf_slice$(GRADE_SUFFIX).png: $(GRADE_BUILD)/sf_slice/final.def $(GRADE_BUILD)/sf_slice/final.gds \
+  $(GRADE_BUILD)/sf_bank/final.def $(GRADE_BUILD)/sf_discovery/final.def scripts/layout_picture.py $(PICTURE_LEFS)
 	mkdir -p doc/images
-	PICTURE_DEF=build/sf_slice/final.def PICTURE_GDS=build/sf_slice/final.gds \
-	  PICTURE_PARTITIONS="build/sf_bank/final.def build/sf_discovery/final.def" PICTURE=$@ $(DRAW_PICTURE)
+	PICTURE_DEF=$(GRADE_BUILD)/sf_slice/final.def PICTURE_GDS=$(GRADE_BUILD)/sf_slice/final.gds \
+	  PICTURE_PARTITIONS="$(GRADE_BUILD)/sf_bank/final.def $(GRADE_BUILD)/sf_discovery/final.def" PICTURE=$@ $(DRAW_PICTURE)
 
-doc/images/%.png: build/%/final.def build/%/final.gds scripts/layout_picture.py $(PICTURE_LEFS)
+doc/images/%$(GRADE_SUFFIX).png: $(GRADE_BUILD)/%/final.def $(GRADE_BUILD)/%/final.gds scripts/layout_picture.py $(PICTURE_LEFS)
 	mkdir -p doc/images
-	PICTURE_DEF=build/$*/final.def PICTURE_GDS=build/$*/final.gds PICTURE=$@ $(DRAW_PICTURE)
+	PICTURE_DEF=$(GRADE_BUILD)/$*/final.def PICTURE_GDS=$(GRADE_BUILD)/$*/final.gds PICTURE=$@ $(DRAW_PICTURE)

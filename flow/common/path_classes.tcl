@@ -3,25 +3,7 @@
 # uses (period less slack); the data time runs from the launch point (clock pin or input delay) to the
 # endpoint. Before the clock tree the clocks are ideal, after it propagated.
 
-# LIBRARIES OF ONE CORNER
-set corner $::env(REPORT_CORNER)
-define_corners $corner
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty -corner $corner $lib
-}
-
-# DESIGN AND PARASITICS
-read_db $::env(REPORT_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(LAYER_PARASITICS_FILE)
-if {$::env(REPORT_SPEF) ne ""} {
-  read_spef $::env(REPORT_SPEF)
-} elseif {$::env(REPORT_GUIDES) ne ""} {
-  read_guides $::env(REPORT_GUIDES)
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] load_corner.tcl]
 set ::env(SIGNOFF_CORNER) [dict get {slow SS fast FF} $corner]
 set tree [expr {$::env(REPORT_TREE) ne "0"}]
 if {$tree} {
