@@ -802,10 +802,164 @@ Shift runs on ``clk`` at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` high
 ``make signoff`` runs ``make scan-shift`` on the routed slice's netlist, with each partition's netlist written from its routed database. It traces all 28 chains from port to port and shifts a pattern through them in the simulator, checking the length and polarity of every chain. In the release run (run 14) it passed on all 28 chains, 14,121 flops, with no wrong bit.
 
 
+The 1.2 GHz grade
+=================
+
+The 1.2 GHz grade (release 1.1) is the same slice at 833 ps: the same RTL, outline, pins, partition
+footprints and instance placement, so that either grade drops into the same place beside an LLC slice.
+Everything above holds for it but for what this section lists. It is built with ``GRADE=1200`` into
+``build/1200/`` (``make signoff GRADE=1200``, ``make handoff GRADE=1200``), and signed off with the
+configurations ``signoff/LEVEL_1200.toml``. Figures are from run 17 on the development build unless a
+run is named.
+
+Outline and pins
+----------------
+
+Each partition is built in the release's outline (112.32 x 112.32 um and 73.98 x 73.71 um) with the
+release's pins, placed at the floorplan from ``flow/LEVEL/pins_release.tcl`` (``make release-pins``, from
+the 943 ps build's placed layouts). The slice's own pins follow discovery's width and are the release's
+too. The instances stand where the release puts them.
+
+Port budgets
+------------
+
+The slice's budgets scale with the period: 336 ps on ``req_*`` and ``rsp_*``, 415 ps on the snoop ports
+and 442 ps on the register port; the other ports keep 40% of the period. The partitions' budgets are
+derived per class (plan, section Port budgets of the 1.2 GHz grade):
+
+.. list-table:: Partition budgets outside the pin at 833 ps (``func``), from the mean clock arrival
+   :header-rows: 1
+   :widths: 46 10 14 30
+
+   * - Signals
+     - Dir
+     - Outside
+     - Inside
+   * - bank ``lk_*``
+     - in
+     - 540 ps
+     - 293 ps
+   * - bank ``mt_*``
+     - in
+     - 560 ps
+     - 273 ps
+   * - bank ``rs_*``, ``init_done``, ``rg_ack``, ``rg_rdata``
+     - out
+     - 620 ps
+     - 213 ps
+   * - bank ``rg_req``, ``rg_write``, ``rg_addr``, ``rg_wdata``
+     - in
+     - 510 ps
+     - 323 ps
+   * - discovery ``mt_*``
+     - out
+     - 620 ps
+     - 213 ps
+   * - discovery ``snoop_ready``, ``snoop_rsp_*``, ``slice_id``
+     - in
+     - 505 ps
+     - 328 ps
+   * - every other port of either partition, scan and test included
+     - both
+     - 500 ps
+     - 333 ps
+
+In ``shift`` every partition port keeps 6,000 ps outside, as in the release.
+
+Clock latencies
+---------------
+
+The taps are assumed where the release assumes them: 260 ps at SS, 148 ps (bank) and 147 ps (discovery) at
+FF. The partitions' own trees were measured again on the grade's routed partitions: bank flops 240.4 ps
+(SS) and 140.6 ps (FF) behind the clk port, bank SRAM pins 235.1 and 145.8 ps, discovery flops 239.3 and
+140.4 ps. A bank therefore assumes its SRAM pins at 495 ps (SS) and 294 ps (FF) from the slice's pin,
+against the release's 500 and 297 ps.
+
+.. list-table:: Assumed and flat clock arrival at 833 ps (ps)
+   :header-rows: 1
+   :widths: 16 18 24 18 24
+
+   * - Instance
+     - Tap, SS
+     - SRAM pins, SS
+     - Tap, FF
+     - SRAM pins, FF
+   * - ``u_bank0``
+     - 260 / 251.9
+     - 495 / 497.6 to 502.3
+     - 148 / 146.1
+     - 294 / 298.1 to 302.8
+   * - ``u_bank1``
+     - 260 / 250.3
+     - 495 / 497.0 to 501.7
+     - 148 / 148.4
+     - 294 / 300.8 to 305.5
+   * - ``u_bank2``
+     - 260 / 251.3
+     - 495 / 497.1 to 501.8
+     - 148 / 144.2
+     - 294 / 296.2 to 300.8
+   * - ``u_bank3``
+     - 260 / 249.8
+     - 495 / 495.5 to 500.3
+     - 148 / 147.4
+     - 294 / 299.3 to 304.0
+   * - ``u_discovery``
+     - 260 / 256.0
+     - no SRAMs
+     - 147 / 149.5
+     - no SRAMs
+
+The widest gap is 11.5 ps (``u_bank1``'s SRAM pins at FF). Flat: insertion 519.3 ps (SS) and 305.5 ps
+(FF), skew 87.7 ps and 56.1 ps, setup +16.2 ps at SS (a register-to-register path inside discovery), hold
++26.1 ps at SS and +14.8 ps at FF.
+
+Clock distribution and hold closure
+-----------------------------------
+
+The trunk is the release's, with the same route offsets. The bank taps are aimed at 252 ps as in the
+release; discovery's at 252 ps, 4 ps earlier than the release's 256 ps, since its flops spread a little
+later behind the tap at this grade and its latest flop had set the flat skew at 97.0 ps. The top's own
+flops keep their 505 ps aim.
+
+Hold is repaired at both corners. The partitions keep the release's 15 ps margin. The top repairs with
+25 ps (release 15 ps) and its outputs with 30 ps (release 20 ps): at 15 ps, extraction read a top scan
+path 9 ps worse at FF than the global-route estimate that repair judged by, and flat hold came out at
+2.5 ps; the register port's read data outputs came out at 6.2 ps with 20 ps. The top may use SLVT cells
+at this grade.
+
+.. list-table:: Hold buffers by path class, 1.2 GHz grade (run 17, ``make hold-classes GRADE=1200``)
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Level
+     - Buffers by class (worst hold after repair, SS / FF)
+     - Total, share of cell area
+   * - ``sf_bank``
+     - ports 319 (43.2 / 16.6 ps), registers 636 (54.6 / 22.2 ps), scan 96 (37.8 / 10.2 ps)
+     - 1,051, 4.4%
+   * - ``sf_discovery``
+     - ports 508 (55.2 / 16.8 ps), registers 12 (52.5 / 31.8 ps), scan 191 (49.8 / 18.4 ps)
+     - 711, 2.0%
+   * - ``sf_slice``
+     - ports 352, scan 439, registers 93, ``dq_*`` 44, ``rs_*`` 11, ``snoop_*`` 8 (classed at SS;
+       worst at FF 18.4 ps on the ports, 19.1 ps on scan)
+     - 947, 8.9%
+
+SLVT cells: bank 3.6%, discovery 10.3%, top 17.3% of each level's cells (limit 28%).
+
+Power
+-----
+
+The SRAMs count at the grade's estimates (6.8 mW per 256x128, 2.3 mW per 256x32). A bank draws 39.0 mW on
+the workload at 833 ps, 36.2 mW of it in its SRAMs, and discovery 3.5 mW (run 17); the slice's grade
+configuration counts these for its instances. The bumps and the power grid are the release's.
+
+
 Hand-off views
 ==============
 
-``make handoff`` builds every level from the checkout and gathers the set below under ``build/handoff/LEVEL/``, with the flat reports under ``build/handoff/reports/``. It runs ``make final views`` for each partition, the top from ``top-synth`` to ``top-finish`` and ``top-typical-views``, then ``flat-views flat-timing`` and ``shares`` at every level. Three steps of its own follow: ``handoff-slice-views`` writes the slice's timing models, ``handoff-sdc`` writes the stand-alone constraints and ``handoff-gather`` copies the files and checks them. Flat timing and the shares are reported and do not stop the hand-off, so a set can go out from the best routed database while sign-off items are open. A report that is missing, or holds no verdict, fails the gather.
+``make handoff`` builds every level from the checkout and gathers the set below under ``build/handoff/LEVEL/`` (``build/1200/handoff/LEVEL/`` with ``GRADE=1200``), with the flat reports under ``build/handoff/reports/``. It runs ``make final views`` for each partition, the top from ``top-synth`` to ``top-finish`` and ``top-typical-views``, then ``flat-views flat-timing`` and ``shares`` at every level. Three steps of its own follow: ``handoff-slice-views`` writes the slice's timing models, ``handoff-sdc`` writes the stand-alone constraints and ``handoff-gather`` copies the files and checks them. Flat timing and the shares are reported and do not stop the hand-off, so a set can go out from the best routed database while sign-off items are open. A report that is missing, or holds no verdict, fails the gather.
 
 .. list-table::
    :header-rows: 1
@@ -864,7 +1018,7 @@ Each Liberty view is written in a session that holds its own corner alone, from 
 
 The project's constraints count the port budgets from the register nearest the mean clock arrival, which the sign-off installation's procedures find. ``handoff-sdc`` reads them on the routed database with the clock propagated and writes what they set, so the budgets stand as delays with a ``-reference_pin``. Every level has one SDC for each mode and sign-off corner, because a partition's tap latency differs between SS and FF and the reference register is the one nearest that corner's mean. The partitions' assumed latencies (``tap_latency_ss`` and the rest) and the timer setting ``sta_preset_clear_arcs_enabled`` are Tcl variables that the writer drops, and they are carried over from the source file as written. Values are in ps and fF. A grep for the plain word "source" cannot be the check, because ``set_clock_latency -source`` and the ``dq_source`` and ``sm_source`` ports contain it. The check looks for ``source`` as a command and for ``/opt/signoff``. ``make handoff-sdc-broken`` shows it flagging ``constraints/sf_bank/func.sdc``, and the read-back rejecting an SDC without its late derate.
 
-The release set comes from run 14. Its ``make signoff`` built every level, the flat run and the shares from a clean checkout with an empty build folder, and ``make handoff-slice-views handoff-sdc handoff-gather`` then ran on that build. Every file above was written, all twelve constraint sets read back alike, and the gather's checks passed. ``make handoff`` as a single command, which would lay the top out again first, was not run on it. During development the gather failed once on a bank abstract written before the cut obstructions, as it should.
+The release set comes from run 14. Its ``make signoff`` built every level, the flat run and the shares from a clean checkout with an empty build folder, and ``make handoff-slice-views handoff-sdc handoff-gather`` then ran on that build. Every file above was written, all twelve constraint sets read back alike, and the gather's checks passed. ``make handoff`` as a single command laid the top out again on that build, because the top's stages then carried no content stamps and ran on every call. They carry stamps now, and ``make handoff`` ran as one command on the signed-off builds of both grades (runs 18 and 19): every stage of every level was up to date, nothing was laid out again, all twelve constraint sets of each grade read back alike and the gather's checks passed. During development the gather failed once on a bank abstract written before the cut obstructions, as it should.
 
 
 What the views leave out
