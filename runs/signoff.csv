@@ -12,6 +12,19 @@ sf_bank,setup_slack_ns,0.029664
 sf_bank,synth_cells,10953
 sf_bank,timed_endpoints,10284
 sf_bank,wire_length_um,104404
+sf_bank_1200,bench_requests_per_1000_cycles,1000
+sf_bank_1200,cell_area_um2,1980.82
+sf_bank_1200,core_area_um2,12615.8
+sf_bank_1200,die_area_um2,12615.8
+sf_bank_1200,excepted_endpoints,0
+sf_bank_1200,exceptions,4
+sf_bank_1200,hold_slack_ns,0.010045
+sf_bank_1200,period_ns,0.833
+sf_bank_1200,power_mw,39.0435
+sf_bank_1200,setup_slack_ns,0.018392
+sf_bank_1200,synth_cells,11063
+sf_bank_1200,timed_endpoints,10284
+sf_bank_1200,wire_length_um,108927
 sf_discovery,bench_requests_per_1000_cycles,1000
 sf_discovery,cell_area_um2,3201.18
 sf_discovery,core_area_um2,5453.07
@@ -25,6 +38,19 @@ sf_discovery,setup_slack_ns,0.029604
 sf_discovery,synth_cells,16423
 sf_discovery,timed_endpoints,17956
 sf_discovery,wire_length_um,118911
+sf_discovery_1200,bench_requests_per_1000_cycles,1000
+sf_discovery_1200,cell_area_um2,3128.39
+sf_discovery_1200,core_area_um2,5453.07
+sf_discovery_1200,die_area_um2,5453.07
+sf_discovery_1200,excepted_endpoints,0
+sf_discovery_1200,exceptions,4
+sf_discovery_1200,hold_slack_ns,0.014204
+sf_discovery_1200,period_ns,0.833
+sf_discovery_1200,power_mw,3.45682
+sf_discovery_1200,setup_slack_ns,0.013895
+sf_discovery_1200,synth_cells,16686
+sf_discovery_1200,timed_endpoints,17956
+sf_discovery_1200,wire_length_um,124357
 sf_slice,bench_requests_per_1000_cycles,1000
 sf_slice,cell_area_um2,850.86
 sf_slice,core_area_um2,126829
@@ -39,3 +65,17 @@ sf_slice,setup_slack_ns,0.041092
 sf_slice,synth_cells,2345
 sf_slice,timed_endpoints,4536
 sf_slice,wire_length_um,214510
+sf_slice_1200,bench_requests_per_1000_cycles,1000
+sf_slice_1200,cell_area_um2,870.601
+sf_slice_1200,core_area_um2,126829
+sf_slice_1200,die_area_um2,126829
+sf_slice_1200,excepted_endpoints,176
+sf_slice_1200,exceptions,11
+sf_slice_1200,hold_slack_ns,0.017176
+sf_slice_1200,max_delays_ns,1.1662
+sf_slice_1200,period_ns,0.833
+sf_slice_1200,power_mw,162.204
+sf_slice_1200,setup_slack_ns,0.036992
+sf_slice_1200,synth_cells,2344
+sf_slice_1200,timed_endpoints,4536
+sf_slice_1200,wire_length_um,218533
