@@ -1,7 +1,7 @@
 Mutant survivors
 ================
 
-Sign-off draws 30 mutants at each level and 20 more in control logic, and ``sf_slice_tb`` runs for all three levels. The ecc run plants faults through the SRAM simulation models, so every bit of every way's tag word and every bit of the stash word is corrected once in each bank. The discovery run parks a query through each entry of every bank's notice window. The mutants below still survive. Each one either changes nothing that the interface document specifies, or needs a state that no short run reaches.
+Sign-off draws 30 mutants at each level and 20 more in control logic, and ``sf_slice_tb`` runs for all three levels. The ecc run plants faults through the SRAM simulation models, so every bit of every way's tag word and every bit of the stash word is corrected once in each bank. The discovery run parks a query through each entry of every bank's notice window. The mutants below still survive. Each one either changes nothing that the interface document specifies, or needs a state that no short run reaches. The 1.2 GHz grade's sign-off runs (run 19) draw the same mutants from the same RTL and bench, and the same ones survive at every level.
 
 .. list-table::
    :header-rows: 1

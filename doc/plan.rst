@@ -521,7 +521,7 @@ Slice pins
 Clocking
 ========
 
-The only functional clock is ``core_clk`` at 943 ps. Scan shift runs at 10 ns on the same pin. Every flop and SRAM clock pin targets 500 ps from the ``clk`` pin at SS, within 20 ps.
+The only functional clock is ``core_clk`` at 943 ps, and at 833 ps in the 1.2 GHz grade (section Port budgets of the 1.2 GHz grade below; integration notes, section The 1.2 GHz grade). Scan shift runs at 10 ns on the same pin in both. Every flop and SRAM clock pin targets 500 ps from the ``clk`` pin at SS, within 20 ps.
 
 .. list-table:: Clock latency at SS (0.63 V, 100 C) and FF
    :header-rows: 1

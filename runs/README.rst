@@ -34,4 +34,16 @@ run  level         stage reached  WNS       TNS    hold      overflow  DRC    ar
 15   sf_bank       release        +29.7 ps  0      +14.1 ps  0         0      1985.1 um2  PASS (--release)
 15   sf_discovery  release        +29.6 ps  0      +13.3 ps  0         0      3201.2 um2  PASS (--release)
 15   sf_slice      release        +41.1 ps  0      +10.3 ps  0         0      850.9 um2   PASS (--release)
+16a  sf_bank       placement      +1.6 ps   0      -         -         -      -           833 ps with the release's flows
+16a  sf_discovery  placement      -13.2 ps  -29.5  -         -         -      -           snoop counter; then overflow 1
+16a  sf_slice      placement      -1.6 ps   -1.6   -         -         -      -           on the placed partitions' views
+16b  sf_slice      flat timing    -17.9 ps  -      +6.2 ps   0         -      839.5 um2   flat fail: snoop_ready, FF hold
+17   sf_slice      flat timing    +16.2 ps  0      +14.8 ps  0         -      870.6 um2   flat pass, skew 87.7 ps
+18   sf_bank       release        +29.7 ps  0      +14.1 ps  0         0      1985.1 um2  PASS (943 ps, clean, --release)
+18   sf_discovery  release        +29.6 ps  0      +13.3 ps  0         0      3201.2 um2  PASS (943 ps, clean, --release)
+18   sf_slice      release        +41.1 ps  0      +10.3 ps  0         0      850.9 um2   PASS (943 ps, clean, --release)
+19   sf_bank_1200  GDS            +18.4 ps  0      +10.0 ps  0         0      1980.8 um2  PASS (833 ps, clean, recorded)
+19   sf_disc_1200  GDS            +13.9 ps  0      +14.2 ps  0         0      3128.4 um2  PASS (833 ps, clean, recorded)
+19   sf_slice_1200 GDS            +37.0 ps  0      +17.2 ps  0         0      870.6 um2   PASS (833 ps, clean, recorded)
+19   all           CI             -         -      -         -         -      -           pass, 576 s from an empty build folder
 ===  ============  =============  ========  =====  ========  ========  =====  ==========  ===========
