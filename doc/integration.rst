@@ -809,8 +809,8 @@ The 1.2 GHz grade (release 1.1) is the same slice at 833 ps: the same RTL, outli
 footprints and instance placement, so that either grade drops into the same place beside an LLC slice.
 Everything above holds for it but for what this section lists. It is built with ``GRADE=1200`` into
 ``build/1200/`` (``make signoff GRADE=1200``, ``make handoff GRADE=1200``), and signed off with the
-configurations ``signoff/LEVEL_1200.toml``. Figures are from run 17 on the development build unless a
-run is named.
+configurations ``signoff/LEVEL_1200.toml``. Figures are from run 17 on the development build; the clean
+build of run 19, which was signed off, gave the same figures, stage for stage.
 
 Outline and pins
 ----------------
@@ -1027,7 +1027,7 @@ What the views leave out
 The views describe the slice as built, with these gaps:
 
 * SRAM timing. The SRAMs have typical timing views only, which every timing run derates by 10% either way at both corners. Every slack through an SRAM, in a bank's Liberty and in the flat run alike, is an estimate.
-* SRAM power. Sign-off counts each SRAM at the specification's estimate (6 mW per 256x128, 2 mW per 256x32) on top of the power that its Liberty gives. Of a bank's 34.4 mW on the workload (run 11), 32.0 mW is SRAM power counted so, 20.0 mW of it from the estimates. The bank's power, the slice's and every IR drop that includes them are estimates.
+* SRAM power. Sign-off counts each SRAM at the specification's estimate (6 mW per 256x128, 2 mW per 256x32; 6.8 and 2.3 mW in the 1.2 GHz grade) on top of the power that its Liberty gives. Of a bank's 34.4 mW on the workload (run 11), 32.0 mW is SRAM power counted so, 20.0 mW of it from the estimates. The bank's power, the slice's and every IR drop that includes them are estimates.
 * Reset bounds. The slice's Liberty models leave out the ``rst_n`` bounds of the functional constraints (section Port budgets), because those use ``-through`` and ``-to``. A chip run on the models must bound ``rst_n`` itself.
 * Parasitics. ASAP7 has one set of extraction rules, so one SPEF serves both corners under two names.
 * Constraints. SDC is written for SS and FF in each mode. The typical corner has Liberty views but no SDC.
