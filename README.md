@@ -52,7 +52,9 @@ unchanged since the freeze at `87e368e`, and the bench is the locked one. Every 
 Built with `GRADE=1200`: the grade's constraints (`constraints/LEVEL/grade_1200.tcl`), flow settings
 (`flow/LEVEL/grade_1200.mk`) and configurations (`signoff/LEVEL_1200.toml`, which include the grade's
 locked limits), into `build/1200/`. The partitions keep the release's outlines and pins; what differs
-for an integrator is in the integration notes, section The 1.2 GHz grade.
+for an integrator is in the integration notes, section The 1.2 GHz grade. Where the 110 ps came from and
+how each class of path was closed is in runs 16 and 17; the RTL was not touched, and no violation was
+left after routing, so no ECO stage ran and sign-off judged the routed layouts as the flow wrote them.
 
 ![The 1.2 GHz grade's slice: the same L, partitions and pins as the release (make pictures GRADE=1200, run 19)](doc/images/kinloss_sf_slice_1200.png)
 
@@ -93,8 +95,8 @@ for an integrator is in the integration notes, section The 1.2 GHz grade.
   top row beside the clock pin; inside the 1% limit, but the cause was not traced (run 19).
 - The grade's top spends 8.9% of its cell area on hold buffers (under the 10% limit; release 3.8%),
   after its hold margin went from 15 to 25 ps.
-- The grade's partitions were judged with the partitions' power measured on their routed layouts before
-  the clean build (run 17); the clean build's layouts are the same, so the figures are too.
+- The grade's slice counts its partitions' power as measured on their routed layouts in run 17 (39.0 and
+  3.5 mW); the clean build's own partition runs measured 39.04 and 3.46 mW on the same layouts (run 19).
 - Four mutants survive at discovery and two at the bank and the slice in the release (the grade's runs:
   the same mutants, one for one); each is listed with its reason in doc/mutant_survivors.rst. One discovery survivor shows
   that bit 0 of the matched tracker number is never read.
