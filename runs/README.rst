@@ -46,4 +46,7 @@ run  level         stage reached  WNS       TNS    hold      overflow  DRC    ar
 19   sf_disc_1200  GDS            +13.9 ps  0      +14.2 ps  0         0      3128.4 um2  PASS (833 ps, clean, recorded)
 19   sf_slice_1200 GDS            +37.0 ps  0      +17.2 ps  0         0      870.6 um2   PASS (833 ps, clean, recorded)
 19   all           CI             -         -      -         -         -      -           pass, 576 s from an empty build folder
+20   sf_bank_1200  release        +18.4 ps  0      +10.0 ps  0         0      1980.8 um2  PASS (--release)
+20   sf_disc_1200  release        +13.9 ps  0      +14.2 ps  0         0      3128.4 um2  PASS (--release)
+20   sf_slice_1200 release        +37.0 ps  0      +17.2 ps  0         0      870.6 um2   PASS (--release)
 ===  ============  =============  ========  =====  ========  ========  =====  ==========  ===========

@@ -21,7 +21,7 @@ unchanged since the freeze at `87e368e`, and the bench is the locked one. Every 
 | grade | period | built and judged | release runs | verdicts |
 |---|---|---|---|---|
 | 1.0 | 943 ps | run 14 (commit `960451c`); again in run 18 from commit `d461ef1`, and its layouts rebuilt identically at `68fa611` | run 15; run 18's runs were release runs against run 14's record | PASS, PASS, PASS |
-| 1.1, 1.2 GHz | 833 ps | run 19 (commit `6d48399` built, `68fa611` judged: a quoting fix in the Makefile only) | run 20 | PASS, PASS, PASS (run 19) |
+| 1.1, 1.2 GHz | 833 ps | run 19 (commit `6d48399` built, `68fa611` judged: a quoting fix in the Makefile only) | run 20 (commit `9220fef`, which adds the record): PASS, PASS, PASS | PASS, PASS, PASS (run 19) |
 
 ### The 943 ps release (1.0)
 
@@ -60,7 +60,7 @@ left after routing, so no ECO stage ran and sign-off judged the routed layouts a
 
 | target (specification at 833 ps) | limit | measured (run 19) | check |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS at every level | PASS, PASS, PASS (run 19, recorded); release runs in run 20 | `signoff run`, `signoff run --release` |
+| sign-off command | SIGNOFF PASS at every level | PASS, PASS, PASS (run 19, recorded); release runs PASS, PASS, PASS (run 20) | `signoff run`, `signoff run --release` |
 | clock, setup at SS | 833 ps | flat +16.2 ps in func, +1,578.7 ps in shift; bank +18.4 ps, discovery +13.9 ps, top +37.0 ps alone | flat timing, sign-off slack |
 | hold at SS and FF | 0 ps; FF not under 1.0's margins without a reason | flat +26.1 ps SS, +14.8 ps FF (1.0: +12.2 ps); bank +10.0 ps (1.0: +14.1 ps, see open items), discovery +14.2 ps (+13.3 ps), top +17.2 ps (+10.3 ps) at FF | flat timing, sign-off slack |
 | insertion delay | 595 ps | 519.3 ps SS, 305.5 ps FF | flat timing |
