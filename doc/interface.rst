@@ -315,7 +315,7 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
    * - 0x10
      - SATURATIONS
      - RO
-     - drops refused because the stash counter was 7
+     - victims held by one cluster that were back-invalidated because the set's stash counter had reached DROP_LIMIT (release 1.2; before it, because the counter was 7)
    * - 0x14
      - INJECT
      - RW
@@ -328,6 +328,10 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
      - LOST_SETS
      - RO
      - lookups that read a set's lost bit clear and set it, after an uncorrectable tag or stash-word error
+   * - 0x20
+     - DROP_LIMIT
+     - RW
+     - release 1.2: bits 2:0, reset 7, the stash count below which a victim held by one cluster may be dropped silently (section Drop limit). Bits 31:3 read 0 and ignore writes.
 
 The error counters and LOST_SETS count only rows read from the SRAM. A lookup that takes a forwarded row counts nothing.
 
@@ -365,6 +369,20 @@ The error counters and LOST_SETS count only rows read from the SRAM. A lookup th
      - held requests replayed
 
 Register accesses and requests are not ordered against each other. A read returns the value its register held at some edge between the rise of ``reg_req`` and ``reg_ack``, and a write takes effect at some edge in that interval.
+
+Drop limit
+----------
+
+Release 1.2 adds DROP_LIMIT to every bank. Each outstanding silent drop in a set turns every miss in that set into a discovery broadcast, while each drop saves a back-invalidation. Which costs more depends on the system, so software sets the ceiling per bank, down to no silent drops at all.
+
+When a lookup allocates and every way is valid, its victim is handled by the victim's presence and the set's stash counter as the lookup sees it (read, or forwarded from an older lookup of the set):
+
+* A victim held by exactly one cluster, with the counter below DROP_LIMIT, is dropped silently and the counter counts up.
+* Any other victim is removed with a back-invalidation to its holders. If it was held by exactly one cluster, SATURATIONS counts it.
+
+With DROP_LIMIT = 7 (the reset value) this is the behaviour of releases 1.0 and 1.1, exactly. With DROP_LIMIT = 0 no victim is dropped silently in that bank, and its counters only count down. A set whose counter stands at or above a lowered limit keeps turning its misses into discoveries until reinstalls count it down, as before. Every lookup takes DROP_LIMIT as it stands at its compare edge, and a write is unordered against requests like any other register write (above). So lookups in flight when the limit changes may use either value, and each uses one.
+
+Back-invalidations hold trackers until every target has answered (section Credits below). A low limit turns drops into back-invalidations, so with slow answers the tracker credit can hold ``req_ready`` low for longer than with the reset value. Responses with ``discovered`` = 0 are never delayed by it.
 
 
 Where requests meet

@@ -108,8 +108,10 @@ Victims, drops and back-invalidations
 
 An allocation takes the lowest-numbered invalid way. If every way is valid it takes the pseudo-LRU victim, which is then handled by its own presence:
 
-* A victim held by exactly one cluster, in a set whose counter is below 7, is dropped silently and the counter counts up.
-* A victim held by more than one cluster, or any victim while the counter is 7, is removed with a back-invalidation to its holders. A single holder refused at counter 7 is counted as a saturation.
+* A victim held by exactly one cluster, in a set whose counter is below the bank's DROP_LIMIT, is dropped silently and the counter counts up.
+* A victim held by more than one cluster, or any victim while the counter is at or above DROP_LIMIT, is removed with a back-invalidation to its holders. A single holder refused so is counted as a saturation.
+
+DROP_LIMIT is a bank register of release 1.2 (section Release 1.2, the drop limit). Its reset value is 7, the counter's ceiling, which is the only limit that releases 1.0 and 1.1 have.
 
 A back-invalidation holds a tracker on the victim's line until every target has answered. A later lookup of that line is not held, because it has met no discovery and keeps the 9-cycle bound. Its match returns the targets that have not answered yet, and the lookup counts them as present as described under Lookups.
 
@@ -738,3 +740,36 @@ The specification's utilization gives each level a goal on its die area. The ban
      - 56,890.1 / 0.78842 = 72,157
 
 After the freeze, an RTL change needs a reason from a report, a review or a failing test, and the reason is given with the change.
+
+
+Release 1.2, the drop limit
+===========================
+
+Change
+------
+
+Each outstanding silent drop in a set turns every miss in that set into a discovery broadcast over the mesh, and each drop saves one back-invalidation. The release fixes the ceiling at 7 drops a set. Which of the two costs more depends on the system, so release 1.2 lets software set the ceiling per bank with a new register, DROP_LIMIT at offset 0x20 of each bank (interface document, sections Register port and Drop limit). At its reset value of 7 the slice behaves exactly as releases 1.0 and 1.1.
+
+In the RTL the change is three flops in ``sf_bank_regs`` (written at offset 0x20, reset to 7 by the synchronous reset, read back in bits 2:0) and two lines of ``sf_bank_compare``. The drop condition ``counter != 3'd7`` becomes ``counter < drop_limit``, and the saturation event ``counter == 3'd7`` becomes ``counter >= drop_limit``. The counter is the one that compare already uses, read or forwarded, so a lookup sees one limit and one counter. A limit that drops below a set's counter leaves that counter standing, and the set's misses keep discovering until reinstalls count it down. No other unit changes, and the limit never reaches a port.
+
+With DROP_LIMIT = 0 every victim is back-invalidated, and each back-invalidation holds a tracker until its targets answer. The credits already cover this case, because a lookup can start at most one tracker whatever the limit, so the limit changes only how often the tracker credit runs short. The bench measures the round-robin throughput with the limit at 0 in every bank.
+
+ECO plan
+--------
+
+Releases 1.0 and 1.1 are signed off from one frozen RTL, and release 1.2 is taken as an ECO on each grade's signed-off bank database. ``rtl/``, ``tb/`` and the release flows stay as they are, so ``make`` first rebuilds each grade's released databases. The RTL and bench changes are patches in ``eco/``, which ``make`` applies to copies in the build folder. The ECO itself is a script on the rebuilt routed bank:
+
+* Before it edits anything, the script compares the SHA-256 of the rebuilt final DEF and GDS of every level with those recorded for the release in the run records, and says plainly when one differs. It goes on in either case, because it finds every object by name or by query.
+* The nets that the patch reads are found by query on the routed netlist. Each cell's Liberty function is simulated on 16,384 random patterns with the register outputs, SRAM outputs and ports as free inputs, and a net is taken when its patterns equal those of the wanted function (for example, the compare's counter bit 1, inverted). These are the three inverted counter bits, the counter-not-7 term of the drop condition, and the register fabric's access term. The old rg_rdata bits are found by register name. A query that finds no net, or finds the counter term feeding cells outside the drop and saturation logic, stops the ECO.
+* The patch is 3 scan flops and 18 gates: the write decode of offset 0x20, the write multiplexer with the reset value, the read multiplexer into ``rg_rdata[2:0]`` and a 3-bit compare (two majority gates and an AND). The compare's output takes over every load of the counter-not-7 term, whose OR gate stays in place with no load. Up to 10 buffers may follow for hold and drive, so at most 31 cells are added. No start cell is removed, moved or resized.
+* New cells are placed at the centre of the pins they connect to and legalised into free sites with every start cell locked. Fill is taken out before and put back after, and counts as no cell.
+* The three new flops join the scan chain whose flops lie nearest, between two of its consecutive flops, which makes that chain 569 flops long. They hang on the clock leaf net of that nearest flop, so no clock cell is added or moved, and the leaf's load grows by three flop pins.
+* Global routing runs incrementally and detailed routing reroutes only the nets whose pins changed or that were created (``nets_rerouted`` counts these, plus any net that the router rips up to clear a violation).
+* Hold is checked at FF on the new flops' inputs and mended by delay buffers on those pins alone.
+
+The counter-not-7 term is an OR3 of 92 ps on the 1.2 GHz grade's compare path into ``upd_notice_tag``, which has 221 ps of setup slack at 833 ps before the clock tree's skew. The 3-bit compare that replaces it is two majority gates behind an AND gate, which costs less than that slack. The limit flops change only on register writes.
+
+Discovery and the top keep their signed-off layouts byte for byte. The bank's pins and outline do not change, so its LEF abstract is the release's, and only its Liberty views and netlist change. The slice's sign-off reads the ECO'd bank of its grade.
+
+Each ECO'd bank is proved equal to the re-synthesized patched RTL and to the patched RTL. The patched bench runs on the patched RTL and on each ECO'd netlist, and mutants and coverage run on the patched RTL. Every target of each grade is held at every level and flat as in its release, and any figure that moves beyond its release's record is named with its cause.
+
