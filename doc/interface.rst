@@ -380,9 +380,11 @@ When a lookup allocates and every way is valid, its victim is handled by the vic
 * A victim held by exactly one cluster, with the counter below DROP_LIMIT, is dropped silently and the counter counts up.
 * Any other victim is removed with a back-invalidation to its holders. If it was held by exactly one cluster, SATURATIONS counts it.
 
-With DROP_LIMIT = 7 (the reset value) this is the behaviour of releases 1.0 and 1.1, exactly. With DROP_LIMIT = 0 no victim is dropped silently in that bank, and its counters only count down. A set whose counter stands at or above a lowered limit keeps turning its misses into discoveries until reinstalls count it down, as before. Every lookup takes DROP_LIMIT as it stands at its compare edge, and a write is unordered against requests like any other register write (above). So lookups in flight when the limit changes may use either value, and each uses one.
+With DROP_LIMIT = 7 (the reset value) this is the behaviour of releases 1.0 and 1.1, exactly. With DROP_LIMIT = 0 no victim is dropped silently in that bank. Lowering the limit lowers no counter. A miss that needs holders discovers while its set's counter is nonzero (or its lost bit set), whatever the limit, and only reinstalls that find a holder count the counter down. While the counter stands at or above the limit every victim is back-invalidated, and once it is below, single-holder victims are dropped again. So at a limit of 1 or more a set's counter can stay nonzero, and a line that was dropped and then evicted silently by its cluster is never counted down, as before.
 
-Back-invalidations hold trackers until every target has answered (section Credits below). A low limit turns drops into back-invalidations, so with slow answers the tracker credit can hold ``req_ready`` low for longer than with the reset value. Responses with ``discovered`` = 0 are never delayed by it.
+A lookup compares its counter with DROP_LIMIT at its compare edge, three edges before its response register loads (for a lookup that sends no response, three edges before it would). A write to DROP_LIMIT takes effect at one edge between the rise of ``reg_req`` and ``reg_ack``, like any register write (above). So every lookup whose response loads up to three edges after ``reg_req`` rises uses the old limit, every lookup whose response loads four or more edges after ``reg_ack`` uses the new one, and in between the bank switches once, in response order.
+
+Back-invalidations hold trackers until every target has answered (section Credits below). A low limit turns drops into back-invalidations, so the tracker credit can hold ``req_ready`` low where the reset value would not. Acceptance continues at one request a cycle while at most 10 trackers are busy (plan, section Credits), which holds when every back-invalidation is answered within about 7 cycles of its snoop transfer. Slower answers lower the rate, and responses with ``discovered`` = 0 are never delayed by it.
 
 
 Where requests meet

@@ -750,9 +750,9 @@ Change
 
 Each outstanding silent drop in a set turns every miss in that set into a discovery broadcast over the mesh, and each drop saves one back-invalidation. The release fixes the ceiling at 7 drops a set. Which of the two costs more depends on the system, so release 1.2 lets software set the ceiling per bank with a new register, DROP_LIMIT at offset 0x20 of each bank (interface document, sections Register port and Drop limit). At its reset value of 7 the slice behaves exactly as releases 1.0 and 1.1.
 
-In the RTL the change is three flops in ``sf_bank_regs`` (written at offset 0x20, reset to 7 by the synchronous reset, read back in bits 2:0) and two lines of ``sf_bank_compare``. The drop condition ``counter != 3'd7`` becomes ``counter < drop_limit``, and the saturation event ``counter == 3'd7`` becomes ``counter >= drop_limit``. The counter is the one that compare already uses, read or forwarded, so a lookup sees one limit and one counter. A limit that drops below a set's counter leaves that counter standing, and the set's misses keep discovering until reinstalls count it down. No other unit changes, and the limit never reaches a port.
+In the RTL the change is three flops in ``sf_bank_regs`` (written at offset 0x20, reset to 7 by the synchronous reset, read back in bits 2:0) and two lines of ``sf_bank_compare``. The drop condition ``counter != 3'd7`` becomes ``counter < drop_limit``, and the saturation event ``counter == 3'd7`` becomes ``counter >= drop_limit``. The counter is the one that compare already uses, read or forwarded, so a lookup sees one limit and one counter. A limit that drops below a set's counter leaves that counter standing. Misses in the set discover while the counter is nonzero, whatever the limit, and only reinstalls that find a holder count it down. No other unit changes, and the limit never reaches a port.
 
-With DROP_LIMIT = 0 every victim is back-invalidated, and each back-invalidation holds a tracker until its targets answer. The credits already cover this case, because a lookup can start at most one tracker whatever the limit, so the limit changes only how often the tracker credit runs short. The bench measures the round-robin throughput with the limit at 0 in every bank.
+With DROP_LIMIT = 0 every victim is back-invalidated, and each back-invalidation holds a tracker until its targets answer. The credits already cover this case, because a lookup can start at most one tracker whatever the limit, so the limit changes only how often the tracker credit runs short. The full rate needs at most 10 busy trackers, so back-invalidations must be answered within about 7 cycles of their snoop transfer. The bench measures the round-robin throughput with the limit at 0 in every bank and its mesh stop's answer delay, and checks the 9-cycle bound and the return of ``req_ready`` with slow answers.
 
 ECO plan
 --------
@@ -760,14 +760,18 @@ ECO plan
 Releases 1.0 and 1.1 are signed off from one frozen RTL, and release 1.2 is taken as an ECO on each grade's signed-off bank database. ``rtl/``, ``tb/`` and the release flows stay as they are, so ``make`` first rebuilds each grade's released databases. The RTL and bench changes are patches in ``eco/``, which ``make`` applies to copies in the build folder. The ECO itself is a script on the rebuilt routed bank:
 
 * Before it edits anything, the script compares the SHA-256 of the rebuilt final DEF and GDS of every level with those recorded for the release in the run records, and says plainly when one differs. It goes on in either case, because it finds every object by name or by query.
-* The nets that the patch reads are found by query on the routed netlist. Each cell's Liberty function is simulated on 16,384 random patterns with the register outputs, SRAM outputs and ports as free inputs, and a net is taken when its patterns equal those of the wanted function (for example, the compare's counter bit 1, inverted). These are the three inverted counter bits, the counter-not-7 term of the drop condition, and the register fabric's access term. The old rg_rdata bits are found by register name. A query that finds no net, or finds the counter term feeding cells outside the drop and saturation logic, stops the ECO.
-* The patch is 3 scan flops and 18 gates: the write decode of offset 0x20, the write multiplexer with the reset value, the read multiplexer into ``rg_rdata[2:0]`` and a 3-bit compare (two majority gates and an AND). The compare's output takes over every load of the counter-not-7 term, whose OR gate stays in place with no load. Up to 10 buffers may follow for hold and drive, so at most 31 cells are added. No start cell is removed, moved or resized.
+* The nets that the patch reads are found by query on the routed netlist. Each cell's Liberty function is simulated on 16,384 patterns with the register outputs, SRAM outputs and ports as free inputs, each drawn with its own bias in every block of 64 patterns so that rare conditions (a full set, a single holder) occur. A net is taken when its patterns equal those of the wanted function. These are the three counter bits as compare uses them (read or forwarded, either polarity), the counter-not-7 term of the drop condition and the counter-is-7 term of the saturation event (both polarities, every copy), the register fabric's access term and the reset. The port nets and the old ``rg_rdata`` inputs are found by name. A query that finds no net stops the ECO.
+* The patch is 3 scan flops and at most 22 gates: the write decode of offset 0x20, the write multiplexer with the reset value, the read path into ``rg_rdata[2:0]``, and a 3-bit compare (an AND and two majority gates) whose output, and its inversion, take over every load of the counter-not-7 and counter-is-7 terms. The old terms' gates stay in place with no load. Up to 6 buffers may follow for hold, so at most 31 cells are added. No start cell is removed, moved or resized.
+* The read path keeps the register fabric's timing. Where an old ``rg_rdata`` input is driven by an inverter, as synthesis leaves it, the new bit is a NAND of that inverter's input and of the NAND of read select and limit, which costs one gate in place of the inverter. Otherwise it is an AND-OR behind the old input.
+* Before routing, the ECO'd netlist is simulated against the patched RTL's synthesis on the same patterns, register by register, and a difference stops the ECO. After routing, the ECO'd netlist is proved equal to the patched RTL, and sign-off's equivalence checks prove it again against the re-synthesized patched RTL and the patched RTL.
 * New cells are placed at the centre of the pins they connect to and legalised into free sites with every start cell locked. Fill is taken out before and put back after, and counts as no cell.
-* The three new flops join the scan chain whose flops lie nearest, between two of its consecutive flops, which makes that chain 569 flops long. They hang on the clock leaf net of that nearest flop, so no clock cell is added or moved, and the leaf's load grows by three flop pins.
+* The three new flops join the scan chain ahead of the nearest register-map flop, which makes that chain 569 flops long. They hang on that flop's clock leaf net, which must be driven from the root through clock buffers alone, so that no clock gate stands above the limit flops and their reset always loads. No clock cell is added or moved, and the leaf's load grows by three flop pins.
 * Global routing runs incrementally and detailed routing reroutes only the nets whose pins changed or that were created (``nets_rerouted`` counts these, plus any net that the router rips up to clear a violation).
-* Hold is checked at FF on the new flops' inputs and mended by delay buffers on those pins alone.
+* Hold is checked at FF on every endpoint whose fan-in changed (the new flops, the ``rg_rdata`` bits, the next flop of the scan chain and the compare's loads) in both modes, and a miss is mended by delay buffers on the new nets alone.
 
-The counter-not-7 term is an OR3 of 92 ps on the 1.2 GHz grade's compare path into ``upd_notice_tag``, which has 221 ps of setup slack at 833 ps before the clock tree's skew. The 3-bit compare that replaces it is two majority gates behind an AND gate, which costs less than that slack. The limit flops change only on register writes.
+The counter-not-7 term sits on compare paths into ``upd_notice_tag``, ``upd_targets`` and ``upd_counter``. With propagated clocks and 5% OCV at SS the worst path through it has 294 ps of slack at 943 ps and 199 ps at 833 ps, and the OR3 that forms the term takes 92 ps at 833 ps. The 3-bit compare that replaces it is an AND and two majority gates on the same counter bits, so those paths keep well over 100 ps. The ``rg_rdata`` inputs are tighter, at 28.9 ps (943 ps) and 25.5 ps (833 ps) for bits 2:0, from ``rg_addr`` through the read multiplexer. The NAND in place of the last inverter adds a few picoseconds there, and the new read select is shorter than the multiplexer. The limit flops change only on register writes.
+
+If a rebuilt start database differs from the release, the ECO still applies and the ECO's sign-off judges every level of the rebuild in full, so the difference is recorded in its run record.
 
 Discovery and the top keep their signed-off layouts byte for byte. The bank's pins and outline do not change, so its LEF abstract is the release's, and only its Liberty views and netlist change. The slice's sign-off reads the ECO'd bank of its grade.
 
