@@ -7,7 +7,7 @@ CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLAT
 OWN_MODELS = tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 LEF_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-SLICE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sf_slice.json'))['files']))")
+SLICE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sf_slice$(ECO_SUFFIX).json'))['files']))")
 
 .PHONY: scan-shift scan-shift-broken four-state four-state-unreset shares
 

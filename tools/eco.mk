@@ -1,0 +1,98 @@
+# ECO
+# ECO names a change taken on the signed-off databases: eco1 is release 1.2's drop limit. Its RTL and bench
+# patches (eco/ECO/*.patch) apply to copies under build/ECO/src. The ECO'd layouts stand in an overlay of
+# the grade's build folder, BASE_BUILD/ECO, beside copies of the levels that the ECO leaves alone, so that
+# every later step reads the overlay as it reads a grade's build folder.
+ECO ?=
+ECO_SUFFIX = $(if $(ECO),_$(ECO))
+BASE_BUILD = build$(if $(GRADE),/$(GRADE))
+ECO_SOURCES = build/$(ECO)/src
+ECO_BUILD = $(BASE_BUILD)/$(ECO)
+ECO_BANK = $(ECO_BUILD)/sf_bank
+ECO_RTL = $(patsubst %,$(ECO_SOURCES)/%,$(RTL_FILES.sf_bank))
+ECO_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/sf_bank/config.mk) \
+  SDC_FILE=$(abspath $(BASE_BUILD)/constraints/sf_bank/func.sdc) \
+  BUILD_DIR=$(abspath $(ECO_BANK)) \
+  WORK_HOME=$(abspath $(ECO_BANK))/orfs \
+  OPENROAD_EXE=$(ROUTER) \
+  NUM_CORES=$(THREADS)
+ECO_RESULTS = $(abspath $(ECO_BANK))/orfs/results/asap7/sf_bank/base
+ECO_START = $(BASE_BUILD)/sf_bank
+ECO_START_RESULTS = $(abspath $(ECO_START))/orfs/results/asap7/sf_bank/base
+ECO_STAGE_INPUTS = $(ECO_START)/final.odb $(ECO_START)/final.v $(ECO_BANK)/synth.v scripts/$(ECO)_drop_limit.py \
+  scripts/netlist_sim.py flow/sf_bank/$(ECO).tcl $(FLOW_CONFIG)
+
+.PHONY: eco eco-sources eco-overlay eco-synth eco-start eco-bank run-eco-synth run-eco-bank
+
+eco: eco-sources eco-overlay eco-start
+	$(MAKE) --no-print-directory grade-constraints GRADE_BUILD=$(ECO_BUILD)
+	$(MAKE) --no-print-directory eco-bank
+	$(MAKE) --no-print-directory top-typical-views GRADE_BUILD=$(ECO_BUILD)
+
+# PATCHED SOURCES
+# The copy is replaced only when the patched text differs, so that the stages behind it stay up to date.
+eco-sources:
+	rm -rf $(ECO_SOURCES).new && mkdir -p $(ECO_SOURCES).new
+	cp -r rtl tb $(ECO_SOURCES).new/
+	set -e; for patch in eco/$(ECO)/*.patch; do patch -s -p1 -d $(ECO_SOURCES).new < $$patch; done
+	if diff -r -q $(ECO_SOURCES).new $(ECO_SOURCES) > /dev/null 2>&1; then rm -rf $(ECO_SOURCES).new; \
+	else rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES); fi
+
+# OVERLAY
+# Discovery and the top are the release's, copied whenever the release's final layout changes.
+eco-overlay:
+	set -e; for level in sf_discovery sf_slice; do \
+	  if ! cmp -s $(BASE_BUILD)/$$level/final.def $(ECO_BUILD)/$$level/final.def; then \
+	    rm -rf $(ECO_BUILD)/$$level && mkdir -p $(ECO_BUILD) && cp -a $(BASE_BUILD)/$$level $(ECO_BUILD)/$$level; \
+	    echo "$$level: copied from $(BASE_BUILD)"; \
+	  fi; \
+	done
+
+# START DATABASES
+# The rebuilt final DEF and GDS of every level against the release's, whose hashes the run records keep.
+eco-start:
+	@python3 scripts/release_hashes.py --build $(BASE_BUILD) --grade "$(GRADE)" --record runs/release_hashes.csv
+
+# PATCHED SYNTHESIS
+# The patched bank is synthesized as the release was. Its netlist is what equivalence checking holds the
+# ECO'd layout against, and it names the new registers.
+eco-synth: grade-constraints eco-sources
+	$(MAKE) --no-print-directory run-eco-stage STAGE_STAMP=$(ECO_BANK)/synth.stamp \
+	  STAGE_INPUTS="$(ECO_RTL) tools/synth.tcl $(FLOW_SDC)" STAGE_TARGET=run-eco-synth LEVEL=sf_bank BUILD_DIR=$(ECO_BANK)
+
+run-eco-synth:
+	mkdir -p $(ECO_BANK)
+	$(SYNTHESIS) tools/synth.tcl sf_bank $(ECO_BANK)/synth.v $(FLOW_SDC) $(ECO_RTL) \
+	  > $(ECO_BANK)/synth.log 2>&1 || (tail -30 $(ECO_BANK)/synth.log; false)
+	grep -E "Chip area|^wns|^tns" $(ECO_BANK)/synth.log
+
+run-eco-stage:
+	$(call content_stage,$(STAGE_STAMP),$(STAGE_INPUTS),$(STAGE_TARGET))
+
+# ECO ON THE ROUTED BANK
+# The query of the start netlist writes the edits, the layout script makes them on the signed-off
+# database and routes the touched nets, and the flow's final steps extract, report and stream the GDS.
+eco-bank: eco-synth
+	$(MAKE) --no-print-directory final views LEVEL=sf_bank GRADE=$(GRADE)
+	$(MAKE) --no-print-directory run-eco-stage STAGE_STAMP=$(ECO_BANK)/final.stamp \
+	  STAGE_INPUTS="$(ECO_STAGE_INPUTS)" STAGE_TARGET=run-eco-bank LEVEL=sf_bank BUILD_DIR=$(ECO_BANK)
+	$(MAKE) --no-print-directory views LEVEL=sf_bank BUILD_DIR=$(ECO_BANK) GRADE_BUILD=$(ECO_BUILD)
+
+run-eco-bank:
+	mkdir -p $(ECO_RESULTS) $(ECO_BANK)/reports
+	python3 scripts/$(ECO)_drop_limit.py --start $(ECO_START)/final.v --patched $(ECO_BANK)/synth.v \
+	  --library $(FLOW_HOME)/platforms/asap7/lib/NLDM --tcl $(ECO_BANK)/edits.tcl > $(ECO_BANK)/query.log 2>&1 \
+	  || { cat $(ECO_BANK)/query.log; exit 1; }
+	cat $(ECO_BANK)/query.log
+	cp $(ECO_START_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/sf_bank/$(ECO).tcl) RUN_LOG_NAME_STEM=eco \
+	  ECO_START_DB=$(abspath $(ECO_START))/final.odb ECO_START_SPEF=$(abspath $(ECO_START))/final.spef \
+	  ECO_SDC=$(ECO_START_RESULTS)/5_route.sdc ECO_EDITS=$(abspath $(ECO_BANK))/edits.tcl \
+	  ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb ECO_REPORTS=$(abspath $(ECO_BANK))/reports \
+	  > $(ECO_BANK)/eco.log 2>&1 || { tail -30 $(ECO_BANK)/eco.log; exit 1; }
+	grep -E "^eco |DRT-0199|Number of violations" $(ECO_BANK)/eco.log
+	$(ECO_ORFS) do-finish do-gds > $(ECO_BANK)/final.log 2>&1 || (tail -30 $(ECO_BANK)/final.log; false)
+	set -e; for file in odb def v spef gds; do cp $(ECO_RESULTS)/6_final.$$file $(ECO_BANK)/final.$$file; done
+	$(MAKE) --no-print-directory report-stage scan-check picture LEVEL=sf_bank BUILD_DIR=$(ECO_BANK) \
+	  GRADE_BUILD=$(ECO_BUILD)
