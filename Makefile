@@ -1,7 +1,7 @@
 LEVELS = sf_bank sf_discovery sf_slice
 PARTITIONS = sf_bank sf_discovery
 
-.PHONY: all lint model ci ci-bench ci-flow ci-early ci-floorplan signoff power-sources release-pins handoff pictures clean
+.PHONY: all lint model ci ci-bench ci-flow ci-early ci-floorplan signoff own-checks power-sources release-pins handoff pictures clean
 
 all: place
 
@@ -10,6 +10,7 @@ include tools/flow_top.mk
 include tools/checks.mk
 include tools/equivalence.mk
 include tools/ci.mk
+include tools/eco.mk
 include mk/model.mk
 
 # LINT
@@ -49,18 +50,27 @@ ci-floorplan: ci-flow
 
 # SIGN-OFF
 # Every level of the grade (GRADE, empty for the 943 ps release) from a clean checkout to GDS, then the
-# command and the project's own checks. Each step runs even when an earlier one failed, so one pass shows
-# every miss; the target fails at the end.
+# command and the project's own checks. With ECO (eco1), the ECO is taken on the rebuilt databases and the
+# ECO's configurations and checks judge its overlay. Each step runs even when an earlier one failed, so one
+# pass shows every miss; the target fails at the end.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?= --record
+CHECK_BUILD = $(if $(ECO),$(ECO_BUILD),$(GRADE_BUILD))
 
 signoff:
 	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level || exit 1; done
 	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views power-sources
+	$(if $(ECO),$(MAKE) eco)
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$${level}$(GRADE_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/$${level}$(GRADE_SUFFIX)$(ECO_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
+	$(MAKE) own-checks GRADE_BUILD=$(CHECK_BUILD) || status=1; \
+	exit $$status
+
+# The project's own checks on a grade's build folder or an ECO's overlay.
+own-checks:
+	status=0; \
 	$(MAKE) flat-views flat-timing || status=1; \
 	for level in $(PARTITIONS); do \
 	  $(MAKE) scan-shift LEVEL=$$level SCAN_DB=$(GRADE_BUILD)/$$level/final.odb || status=1; \
@@ -74,7 +84,7 @@ signoff:
 # POWER SOURCES
 # The bump sites follow the routed top's outline, and sign-off's power sources are rewritten from them.
 power-sources:
-	python3 flow/sf_slice/bump_sites.py $(GRADE_BUILD)/sf_slice/final.def signoff/sf_slice$(GRADE_SUFFIX).toml
+	python3 flow/sf_slice/bump_sites.py $(GRADE_BUILD)/sf_slice/final.def signoff/sf_slice$(GRADE_SUFFIX)$(ECO_SUFFIX).toml
 
 # RELEASE PIN POSITIONS
 # The 1.2 GHz grade keeps the release's partition pins, so that a partition of either grade drops into the

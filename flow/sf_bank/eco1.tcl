@@ -1,0 +1,232 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_DB)
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
+read_spef $::env(ECO_START_SPEF)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start_cells [llength [$block getInsts]]
+
+# NAMES
+# The database escapes brackets in names, the netlists do not.
+proc escaped { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst { name } {
+  set inst [$::block findInst [escaped $name]]
+  if { $inst eq "NULL" } {
+    set inst [$::block findInst $name]
+  }
+  if { $inst eq "NULL" } {
+    utl::error FLW 921 "ECO: no instance $name"
+  }
+  return $inst
+}
+
+proc find_net { name } {
+  set net [$::block findNet [escaped $name]]
+  if { $net eq "NULL" } {
+    set net [$::block findNet $name]
+  }
+  if { $net eq "NULL" } {
+    utl::error FLW 922 "ECO: no net $name"
+  }
+  return $net
+}
+
+# EDITS
+# The edits come from the query of the start netlist (scripts/eco1_drop_limit.py). Every net whose pins
+# change is kept, so that only those are routed again.
+set added {}
+set touched {}
+
+proc eco_net { name } {
+  odb::dbNet_create $::block [escaped $name]
+}
+
+proc eco_cell { name master pins } {
+  set cell [$::db findMaster $master]
+  if { $cell eq "NULL" } {
+    utl::error FLW 923 "ECO: no master $master"
+  }
+  set inst [odb::dbInst_create $::block $cell [escaped $name]]
+  lappend ::added $inst
+  foreach { pin net } $pins {
+    set net [find_net $net]
+    [$inst findITerm $pin] connect $net
+    lappend ::touched $net
+  }
+}
+
+proc eco_move { name pin net } {
+  set iterm [[find_inst $name] findITerm $pin]
+  lappend ::touched [$iterm getNet]
+  $iterm disconnect
+  set net [find_net $net]
+  $iterm connect $net
+  lappend ::touched $net
+}
+
+foreach corner {slow fast} {
+  puts [format "eco before: %s setup wns %.1f hold wns %.1f" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+source $::env(ECO_EDITS)
+
+# PLACEMENT
+# Each new cell starts at the mean of the placed cells on its nets, taken over a few passes so that cells
+# joined only to new cells follow those.
+proc center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+set placed_new {}
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  foreach inst $added {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if { $neighbour eq $inst } {
+          continue
+        }
+        if { [$neighbour getPlacementStatus] ne "NONE" && [$neighbour getPlacementStatus] ne "UNPLACED" } {
+          lassign [center $neighbour] neighbour_x neighbour_y
+          incr x $neighbour_x
+          incr y $neighbour_y
+          incr count
+        }
+      }
+    }
+    if { $count > 0 } {
+      $inst setLocation [expr { $x / $count }] [expr { $y / $count }]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Every start cell is locked, so that only the new cells move into free sites.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# SCAN AND CLOCK
+# The new flops go into the scan chain ahead of the nearest register-map flop, and take its clock leaf
+# and scan enable, so that no clock cell is added or moved.
+set flops [lmap name $eco_flops { find_inst $name }]
+set x 0
+set y 0
+foreach flop $flops {
+  lassign [center $flop] flop_x flop_y
+  incr x $flop_x
+  incr y $flop_y
+}
+set x [expr { $x / [llength $flops] }]
+set y [expr { $y / [llength $flops] }]
+set nearest ""
+set nearest_distance 0
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $added $inst] >= 0 || ![string match "u_regs.*" [$inst getName]]
+       || ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [center $inst] inst_x inst_y
+  set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
+  if { $nearest eq "" || $distance < $nearest_distance } {
+    set nearest $inst
+    set nearest_distance $distance
+  }
+}
+puts "eco scan: ahead of [$nearest getName], [format %.1f [expr { double($nearest_distance) / $dbu }]] um away"
+
+# The leaf must come from the clock port through buffers alone: a gate above it would hold the limit
+# flops' reset off while the bank is idle.
+set clock_net [[$nearest findITerm CLK] getNet]
+set net $clock_net
+while { [$net getBTerms] eq "" } {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    utl::error FLW 924 "ECO: clock leaf [$clock_net getName] is not driven through buffers alone"
+  }
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] } {
+      set net [$iterm getNet]
+    }
+  }
+}
+puts "eco clock: leaf [$clock_net getName] reaches port [[lindex [$net getBTerms] 0] getName] through buffers"
+
+set scan_in [$nearest findITerm SI]
+set chain_net [$scan_in getNet]
+$scan_in disconnect
+lappend touched $chain_net
+foreach flop $flops {
+  [$flop findITerm SI] connect $chain_net
+  [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
+  [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  set chain_net [[$flop findITerm QN] getNet]
+}
+$scan_in connect $chain_net
+lappend touched [[$nearest findITerm SE] getNet] [[$nearest findITerm CLK] getNet]
+
+# ROUTING
+set rerouted {}
+foreach net [lsort -unique $touched] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted [$net getName]
+}
+puts "eco route: [llength $rerouted] nets without wires: [lsort $rerouted]"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(ECO_OUTPUT)
+
+# AFTER
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_REPORTS)/eco_check.spef
+read_spef $::env(ECO_REPORTS)/eco_check.spef
+foreach corner {slow fast} {
+  puts [format "eco after: %s setup wns %.1f hold wns %.1f" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+set new_pins [concat {*}[lmap flop $flops { list [get_pins [$flop getName]/D] [get_pins [$flop getName]/SI] }]]
+report_checks -path_delay max -corner slow -to $new_pins -format end -digits 1
+report_checks -path_delay min -corner fast -to $new_pins -format end -digits 1
+report_checks -path_delay min -corner slow -to $new_pins -format end -digits 1
+puts "eco added: [llength $added] cells, [expr { [llength [$block getInsts]] - $start_cells }] instances net of fill"
