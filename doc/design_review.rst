@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work by working concrete cases through it and recomputing its budgets, and every fault below was shown with its failing case and fixed in the plan. Rows S1 to S5 come from the second review of the architecture after those fixes. Rows M1 and M2 come from the protocol models (protocol models document, sections Findings and Decisions taken in the models).
+The plan was reviewed against the requirements before any design work by working concrete cases through it and recomputing its budgets, and every fault below was shown with its failing case and fixed in the plan. Rows S1 to S5 come from the second review of the architecture after those fixes. Rows M1 and M2 come from the protocol models (protocol models document, sections Findings and Decisions taken in the models). Rows E1 to E10 come from the review of release 1.2's drop limit and its ECO plan (plan, section Release 1.2, the drop limit), held on the specification and the plan before the change was implemented.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +108,53 @@ The plan was reviewed against the requirements before any design work by working
      - high
      - Requirement on the mesh stop and the clusters. Snoop messages are delivered to each cluster, and answered by it, in the order the slice sent them (interface document, section Snoop messages and answers).
      - integration requirement (integration notes, section Mesh stop). The message model and the testbench's mesh stop deliver in this order.
+   * - E1
+     - The ECO hangs the limit flops on the clock leaf of the nearest flop. If that leaf lies behind a clock gate that opens only for valid lookups, the synchronous reset never loads 7 while the bank is idle, and a write of DROP_LIMIT to an idle bank is lost.
+     - high
+     - The ECO takes the leaf of the nearest register-map flop and traces it back to the clock port. A leaf that is not driven through clock buffers alone stops the ECO.
+     - ECO stage log (clock leaf traced to the port), and the bench's reset read-back of DROP_LIMIT with the bank idle on each ECO'd netlist
+   * - E2
+     - Only the counter-not-7 term is rewired. If synthesis built the saturation event's counter-is-7 term apart, SATURATIONS misses refusals at a limit below 7. A random query can also take a net that differs from the wanted one only on a rare input, such as a tag hit.
+     - medium
+     - Both terms are queried in both polarities and every copy is rewired. Patterns are drawn with a bias per block so that full sets and single holders occur. The edited netlist is simulated against the patched RTL's synthesis, register by register, before routing, and sign-off's equivalence checks prove the ECO'd netlist against the re-synthesized patched RTL and the patched RTL.
+     - self-check in the ECO stage (it fails on a patch with one load left on the old term or with two limit bits swapped), and sign-off's equiv and rtl checks on each ECO'd bank
+   * - E3
+     - The register read path at 833 ps leaves 49 ps beside the read multiplexer. An AND-OR for bits 2:0 behind the locked multiplexer adds a gate in series on this path.
+     - medium
+     - Where an inverter drives the old read value, as synthesis leaves it, the new bit is a NAND of that inverter's input and of the NAND of read select and limit, so the path swaps an inverter for a NAND. Fast cells serve the decode and the read path.
+     - sign-off's slack check on each ECO'd bank and flat, and the ECO stage's report of the new endpoints
+   * - E4
+     - The timing argument covers one endpoint of the compare and leaves out skew, OCV and the 943 ps netlist.
+     - low
+     - The plan gives the worst slack through the counter-not-7 term with propagated clocks and 5% OCV at both grades (294 ps at 943 ps, 199 ps at 833 ps).
+     - sign-off's slack check, and the ECO stage's report through the compare
+   * - E5
+     - Two new short paths end at existing flops (limit flop to ``rg_rdata`` through two gates, and the last new flop into the next scan flop's SI), and ports reach the limit flops through the new decode. Hold repair on the new flops' pins alone cannot mend the first two.
+     - medium
+     - Every register pin whose fan-in changed is checked at FF with a 10 ps margin, and a miss gets a delay buffer on the input pin nearest the register along the shortest path that keeps 45 ps of setup slack, in up to three rounds. The register port's inputs, whose minimum input delay is 0, needed 13 such buffers at 943 ps, so the plan's bound on added cells rose from 31 to 40.
+     - ECO stage log, and sign-off's slack check in both modes on each ECO'd bank and flat
+   * - E6
+     - The specification lets lookups in flight around a write use either limit without a bound, so a bank that applied writes late would pass a bench written from it.
+     - medium
+     - A lookup compares at its compare edge, three edges before its response loads. Responses loading up to three edges after ``reg_req`` rises use the old limit, those from four edges after ``reg_ack`` the new one, and the bank switches once, in response order (interface document, section Drop limit).
+     - bench run drop_limit_switch
+   * - E7
+     - States first reachable in release 1.2 are untested: at limit 0 requests and replays back-invalidate and count saturations at counter 0, and a parked lookup must do neither.
+     - medium
+     - Directed bench cases cross the lookup's source, a single-holder victim, the counter against the limit, and park.
+     - bench runs drop_limit and drop_limit_park
+   * - E8
+     - The wording said that a set above a lowered limit discovers until reinstalls count it down. A trace with counter 5 and limit 2 shows the counter settling at 1, where drops resume and misses keep discovering.
+     - low
+     - The text now says that misses discover while the counter is nonzero whatever the limit, and that lowering the limit lowers no counter.
+     - bench run drop_limit (limit lowered below standing counters)
+   * - E9
+     - A rebuilt discovery or top that differs from the release would ship without its own sign-off, and the ECO had no configuration of its own.
+     - low
+     - Every level of each grade has an ECO configuration with the grade's limits, a frozen table against its start database and the ECO's goals. The ECO stage compares the rebuilt final DEF and GDS with the released hashes and says so when one differs, and the ECO's sign-off judges every level in full.
+     - ECO stage log (start databases against the release), and the ECO configurations' runs
+   * - E10
+     - The throughput run at limit 0 has no criterion: with every victim back-invalidated the full rate needs answers within about 7 cycles.
+     - low
+     - The interface document and the plan state the condition. The bench prints the round-robin rate at limit 0 with its mesh stop's answer delay, and a slow-answer run at limit 0 checks the 9-cycle bound and the return of ``req_ready``.
+     - bench runs workload_no_drops and drop_limit_slow_answers

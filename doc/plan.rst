@@ -761,7 +761,7 @@ Releases 1.0 and 1.1 are signed off from one frozen RTL, and release 1.2 is take
 
 * Before it edits anything, the script compares the SHA-256 of the rebuilt final DEF and GDS of every level with those recorded for the release in the run records, and says plainly when one differs. It goes on in either case, because it finds every object by name or by query.
 * The nets that the patch reads are found by query on the routed netlist. Each cell's Liberty function is simulated on 16,384 patterns with the register outputs, SRAM outputs and ports as free inputs, each drawn with its own bias in every block of 64 patterns so that rare conditions (a full set, a single holder) occur. A net is taken when its patterns equal those of the wanted function. These are the three counter bits as compare uses them (read or forwarded, either polarity), the counter-not-7 term of the drop condition and the counter-is-7 term of the saturation event (both polarities, every copy), the register fabric's access term and the reset. The port nets and the old ``rg_rdata`` inputs are found by name. A query that finds no net stops the ECO.
-* The patch is 3 scan flops and at most 22 gates: the write decode of offset 0x20, the write multiplexer with the reset value, the read path into ``rg_rdata[2:0]``, and a 3-bit compare (an AND and two majority gates) whose output, and its inversion, take over every load of the counter-not-7 and counter-is-7 terms. The old terms' gates stay in place with no load. Up to 6 buffers may follow for hold, so at most 31 cells are added. No start cell is removed, moved or resized.
+* The patch is 3 scan flops and 20 gates (21 where the netlist has no inverted reset to reuse): the write decode of offset 0x20, the write multiplexer with the reset value, the read path into ``rg_rdata[2:0]`` (two NANDs a bit), and a 3-bit compare (an AND and two majority gates) whose output, and its inversion where needed, take over every load of the counter-not-7 and counter-is-7 terms. The old terms' gates stay in place with no load. The register port's inputs reach the new flops and ``rg_rdata`` with their minimum input delay of 0, so hold needs delay buffers on those short paths, up to 16 of them (13 at 943 ps and 12 at 833 ps on the released databases). So at most 40 cells are added. No start cell is removed, moved or resized.
 * The read path keeps the register fabric's timing. Where an old ``rg_rdata`` input is driven by an inverter, as synthesis leaves it, the new bit is a NAND of that inverter's input and of the NAND of read select and limit, which costs one gate in place of the inverter. Otherwise it is an AND-OR behind the old input.
 * Before routing, the ECO'd netlist is simulated against the patched RTL's synthesis on the same patterns, register by register, and a difference stops the ECO. After routing, the ECO'd netlist is proved equal to the patched RTL, and sign-off's equivalence checks prove it again against the re-synthesized patched RTL and the patched RTL.
 * New cells are placed at the centre of the pins they connect to and legalised into free sites with every start cell locked. Fill is taken out before and put back after, and counts as no cell.

@@ -10,6 +10,7 @@ from netlist_sim import Simulation, read_functions, read_netlist
 WORDS = 256
 CONSTANTS = {'scan_en': 0, 'test_mode': 0}
 GATE_VT = '_ASAP7_75t_R'
+FAST_VT = '_ASAP7_75t_SL'
 FLOP_MASTER = 'SDFHx1_ASAP7_75t_R'
 
 
@@ -100,9 +101,10 @@ class Patch:
     def cell(self, name, master, pins):
         self.cells.append((name, master, pins))
 
-    def gate(self, name, function, pins):
+    def gate(self, name, function, pins, fast=False):
+        # A cell and its output net must not share a name in the netlist.
         output = self.net('eco1_' + name)
-        self.cell('eco1_' + name, function + GATE_VT, dict(pins, Y=output))
+        self.cell('eco1_' + name + '_cell', function + (FAST_VT if fast else GATE_VT), dict(pins, Y=output))
         return output
 
     def move(self, instance, pin, net):
@@ -125,16 +127,19 @@ def build(start, found, patched_cells):
         limit.append(patch.gate('limit_%d' % bit, 'INVx1', {'A': limit_inverted[bit]}))
 
     # WRITE AND READ DECODE OF OFFSET 0x20
+    # The access term and the address arrive with the register port's input budget, so the decode and the
+    # write multiplexer take few levels and the fast cells.
     address = {bit: start.port_copy('rg_addr[%d]' % bit) for bit in range(2, 8)}
     if not found['access']:
         sys.exit('eco1: no net carries the register access term')
     access = sorted(found['access'])[0]
+    write = start.port_copy('rg_write')
     other = patch.gate('address_other', 'OR5x1', {'A': address[7], 'B': address[6], 'C': address[4],
-                                                   'D': address[3], 'E': address[2]})
-    clear = patch.gate('address_clear', 'INVx1', {'A': other})
-    read_select = patch.gate('read_select', 'AND3x1', {'A': access, 'B': address[5], 'C': clear})
-    write_select = patch.gate('write_select', 'AND2x2', {'A': read_select, 'B': start.port_copy('rg_write')})
-    write_hold = patch.gate('write_hold', 'INVx1', {'A': write_select})
+                                                   'D': address[3], 'E': address[2]}, fast=True)
+    clear = patch.gate('address_clear', 'INVx1', {'A': other}, fast=True)
+    read_select = patch.gate('read_select', 'AND3x2', {'A': access, 'B': address[5], 'C': clear}, fast=True)
+    write_select = patch.gate('write_select', 'AND2x2', {'A': read_select, 'B': write}, fast=True)
+    write_hold = patch.gate('write_hold', 'NAND2x1', {'A': read_select, 'B': write}, fast=True)
     if found['reset']:
         reset = sorted(found['reset'])[0]
     else:
@@ -144,7 +149,7 @@ def build(start, found, patched_cells):
     for bit, flop in enumerate(flops):
         next_value = patch.gate('limit_next_%d' % bit, 'AO221x1', {
             'A1': write_select, 'A2': start.port_copy('rg_wdata[%d]' % bit),
-            'B1': write_hold, 'B2': limit[bit], 'C': reset})
+            'B1': write_hold, 'B2': limit[bit], 'C': reset}, fast=True)
         patch.cell(flop, FLOP_MASTER, {'D': next_value, 'QN': limit_inverted[bit]})
 
     # READ DATA
@@ -157,10 +162,11 @@ def build(start, found, patched_cells):
         driver = start.sim.driver.get(old)
         inverter = driver and start.cells[driver[0]][0].startswith('INV') and len(start.loads.get(old, [])) == 1
         if inverter:
-            limit_read = patch.gate('read_limit_%d' % bit, 'NAND2x1', {'A': read_select, 'B': limit[bit]})
-            data = patch.gate('read_data_%d' % bit, 'NAND2x1', {'A': start.cells[driver[0]][1]['A'], 'B': limit_read})
+            limit_read = patch.gate('read_limit_%d' % bit, 'NAND2x1', {'A': read_select, 'B': limit[bit]}, fast=True)
+            data = patch.gate('read_data_%d' % bit, 'NAND2x1', {'A': start.cells[driver[0]][1]['A'], 'B': limit_read},
+                              fast=True)
         else:
-            data = patch.gate('read_data_%d' % bit, 'AO21x1', {'A1': read_select, 'A2': limit[bit], 'B': old})
+            data = patch.gate('read_data_%d' % bit, 'AO21x1', {'A1': read_select, 'A2': limit[bit], 'B': old}, fast=True)
         patch.move(register, 'D', data)
 
     # COUNTER BELOW THE LIMIT

@@ -118,7 +118,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 3 flops, 18 gates and up to 10 buffers (plan, section Release 1.2, the drop limit)
+# 3 flops, 21 gates at most and up to 16 delay buffers (plan, section Release 1.2, the drop limit)
 [[goal]]
 figure = "cells_added"
-max = 31
+max = 40

@@ -198,9 +198,109 @@ foreach flop $flops {
 $scan_in connect $chain_net
 lappend touched [[$nearest findITerm SE] getNet] [[$nearest findITerm CLK] getNet]
 
+# HOLD
+# Every register pin whose fan-in changed is checked on placement estimates, and one that holds less than
+# the margin gets a delay buffer ahead of it. The margin covers the 5% OCV that sign-off adds.
+proc changed_endpoints { cells } {
+  set endpoints {}
+  set seen {}
+  set queue $cells
+  while { [llength $queue] } {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set next [$load getInst]
+        set master [[$next getMaster] getName]
+        if { [string match SDFH* $master] || [string match fakeram* $master] } {
+          lappend endpoints "[$next getName]/[[$load getMTerm] getName]"
+        } elseif { [lsearch -exact $seen $next] < 0 && ![string match ICG* $master] } {
+          lappend seen $next
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [lsort -unique $endpoints]
+}
+
+# The buffer goes on the input pin nearest the register, along the shortest path, that keeps enough setup
+# slack for it, so that it delays the short path alone.
+proc hold_pin { endpoint setup_floor } {
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0]
+  set pins [lreverse [lmap point [get_property $path points] { get_property $point pin }]]
+  foreach pin $pins {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    if { [get_property $pin slack_max] >= $setup_floor } {
+      return $pin
+    }
+  }
+  return [get_pins $endpoint]
+}
+
+set hold_margin 10.0
+set setup_floor 45.0
+set endpoints [changed_endpoints [concat $added [list [find_inst [lindex $eco_flops end]]]]]
+puts "eco hold: [llength $endpoints] register pins with new fan-in"
+set hold_buffers {}
+for { set round 1 } { $round <= 3 } { incr round } {
+  estimate_parasitics -placement
+  set round_buffers {}
+  foreach endpoint $endpoints {
+    set slack [get_property [get_pins $endpoint] slack_min]
+    if { $slack >= $hold_margin } {
+      continue
+    }
+    set pin [hold_pin $endpoint $setup_floor]
+    set inst [[$block findITerm [get_full_name $pin]] getInst]
+    lassign [center $inst] inst_x inst_y
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr { double($inst_x) / $dbu }] [expr { double($inst_y) / $dbu }]] \
+      -buffer_name eco1_hold -net_name eco1_hold_net]
+    set buffer [$block findInst [get_full_name $buffer]]
+    lappend added $buffer
+    lappend round_buffers $buffer
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm getNet] ne "NULL" } {
+        lappend touched [$iterm getNet]
+      }
+    }
+    puts [format "eco hold %d: %s held %.1f ps, %s at %s" $round $endpoint $slack [$buffer getName] [get_full_name $pin]]
+  }
+  if { ![llength $round_buffers] } {
+    break
+  }
+  lappend hold_buffers {*}$round_buffers
+
+  # Only the new buffers move into free sites.
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $round_buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco hold: [llength $hold_buffers] delay buffers"
+
 # ROUTING
 set rerouted {}
 foreach net [lsort -unique $touched] {
+  if { [$net getSigType] ni {SIGNAL CLOCK} } {
+    continue
+  }
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
@@ -225,8 +325,9 @@ foreach corner {slow fast} {
   puts [format "eco after: %s setup wns %.1f hold wns %.1f" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
-set new_pins [concat {*}[lmap flop $flops { list [get_pins [$flop getName]/D] [get_pins [$flop getName]/SI] }]]
-report_checks -path_delay max -corner slow -to $new_pins -format end -digits 1
-report_checks -path_delay min -corner fast -to $new_pins -format end -digits 1
-report_checks -path_delay min -corner slow -to $new_pins -format end -digits 1
+set new_pins [get_pins $endpoints]
+report_checks -path_delay max -corner slow -to $new_pins -format end -digits 1 -group_path_count 8
+report_checks -path_delay max -corner slow -to $new_pins -digits 1
+report_checks -path_delay min -corner fast -to $new_pins -format end -digits 1 -group_path_count 8
+report_checks -path_delay min -corner fast -to $new_pins -digits 1
 puts "eco added: [llength $added] cells, [expr { [llength [$block getInsts]] - $start_cells }] instances net of fill"
