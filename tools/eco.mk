@@ -95,4 +95,4 @@ run-eco-bank:
 	$(ECO_ORFS) do-finish do-gds > $(ECO_BANK)/final.log 2>&1 || (tail -30 $(ECO_BANK)/final.log; false)
 	set -e; for file in odb def v spef gds; do cp $(ECO_RESULTS)/6_final.$$file $(ECO_BANK)/final.$$file; done
 	$(MAKE) --no-print-directory report-stage scan-check picture LEVEL=sf_bank BUILD_DIR=$(ECO_BANK) \
-	  GRADE_BUILD=$(ECO_BUILD)
+	  GRADE_BUILD=$(ECO_BUILD) REPORT_STAGE=final
