@@ -34,7 +34,7 @@ eco: eco-sources eco-overlay eco-start
 # The copy is replaced only when the patched text differs, so that the stages behind it stay up to date.
 eco-sources:
 	rm -rf $(ECO_SOURCES).new && mkdir -p $(ECO_SOURCES).new
-	cp -r rtl tb $(ECO_SOURCES).new/
+	cp -r rtl tb model $(ECO_SOURCES).new/
 	set -e; for patch in eco/$(ECO)/*.patch; do patch -s -p1 -d $(ECO_SOURCES).new < $$patch; done
 	if diff -r -q $(ECO_SOURCES).new $(ECO_SOURCES) > /dev/null 2>&1; then rm -rf $(ECO_SOURCES).new; \
 	else rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES); fi
