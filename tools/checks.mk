@@ -106,3 +106,38 @@ hold-classes: grade-constraints
 	    > $(HOLD_CLASSES_BUILD)/$$corner.log 2>&1 || { tail -5 $(HOLD_CLASSES_BUILD)/$$corner.log; exit 1; }; \
 	  grep -E "^hold" $(HOLD_CLASSES_BUILD)/$$corner.log; \
 	done
+
+# HOLD GAP
+# Hold slack by path class on the global-route estimate that repair judged by and on the extracted layout,
+# per endpoint. Each corner takes two laypnr sessions, the estimate first, and the second compares.
+HOLD_GAP_BUILD = $(CURDIR)/$(CHECKS_BUILD)/hold_gap_$(LEVEL)
+HOLD_GAP_LEVEL_DIR = $(CURDIR)/$(GRADE_BUILD)/$(LEVEL)
+HOLD_GAP_ESTIMATED_DB = $(if $(filter sf_slice,$(LEVEL)),$(TOP_RESULTS)/5_1_grt.odb,$(HOLD_GAP_LEVEL_DIR)/global_route.odb)
+HOLD_GAP_GUIDES = $(if $(filter sf_slice,$(LEVEL)),$(TOP_RESULTS)/route.guide,$(FLOW_RESULTS)/route.guide)
+HOLD_GAP_ROUTED_DB = $(if $(filter sf_slice,$(LEVEL)),$(TOP_RESULTS)/6_final.odb,$(HOLD_GAP_LEVEL_DIR)/final.odb)
+HOLD_GAP_SPEF = $(if $(filter sf_slice,$(LEVEL)),$(TOP_RESULTS)/6_final.spef,$(HOLD_GAP_LEVEL_DIR)/final.spef)
+# Both sessions read the constraints that repair read at global route, with the register that the port
+# budgets count from fixed, and with the driving cell named without its slow library so that either
+# corner finds it. The grade's constraints (HOLD_GAP_SDC=$(CURDIR)/$(FLOW_SDC)) pick that register again
+# in each session.
+HOLD_GAP_SDC ?= $(if $(filter sf_slice,$(LEVEL)),$(TOP_RESULTS)/5_1_grt.sdc,$(FLOW_RESULTS)/5_1_grt.sdc)
+
+.PHONY: hold-gap
+
+hold-gap: grade-constraints
+	rm -rf $(HOLD_GAP_BUILD) && mkdir -p $(HOLD_GAP_BUILD)
+	sed 's/-library [^ ]* //' $(HOLD_GAP_SDC) > $(HOLD_GAP_BUILD)/constraints.sdc
+	for corner in slow fast; do \
+	  $(HOLD_CLASSES_RUN) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_gap.tcl RUN_LOG_NAME_STEM=hold_gap_estimated_$$corner \
+	    CORNERS=$$corner REPORT_CORNER=$$corner REPORT_DB=$(HOLD_GAP_ESTIMATED_DB) REPORT_SPEF= \
+	    REPORT_GUIDES=$(HOLD_GAP_GUIDES) REPORT_SDC=$(HOLD_GAP_BUILD)/constraints.sdc \
+	    HOLD_GAP_ENDPOINTS=$(HOLD_GAP_BUILD)/estimated_$$corner.txt HOLD_GAP_ESTIMATE= \
+	    > $(HOLD_GAP_BUILD)/estimated_$$corner.log 2>&1 || { tail -5 $(HOLD_GAP_BUILD)/estimated_$$corner.log; exit 1; }; \
+	  $(HOLD_CLASSES_RUN) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_gap.tcl RUN_LOG_NAME_STEM=hold_gap_extracted_$$corner \
+	    CORNERS=$$corner REPORT_CORNER=$$corner REPORT_DB=$(HOLD_GAP_ROUTED_DB) REPORT_SPEF=$(HOLD_GAP_SPEF) \
+	    REPORT_GUIDES= REPORT_SDC=$(HOLD_GAP_BUILD)/constraints.sdc \
+	    HOLD_GAP_ENDPOINTS=$(HOLD_GAP_BUILD)/extracted_$$corner.txt HOLD_GAP_ESTIMATE=$(HOLD_GAP_BUILD)/estimated_$$corner.txt \
+	    > $(HOLD_GAP_BUILD)/extracted_$$corner.log 2>&1 || { tail -5 $(HOLD_GAP_BUILD)/extracted_$$corner.log; exit 1; }; \
+	  grep -q "^hold gap total" $(HOLD_GAP_BUILD)/extracted_$$corner.log || { tail -5 $(HOLD_GAP_BUILD)/extracted_$$corner.log; exit 1; }; \
+	  grep -hE "^hold gap" $(HOLD_GAP_BUILD)/estimated_$$corner.log $(HOLD_GAP_BUILD)/extracted_$$corner.log; \
+	done
