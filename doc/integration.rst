@@ -948,6 +948,99 @@ at this grade.
 
 SLVT cells: bank 3.6%, discovery 10.3%, top 17.3% of each level's cells (limit 28%).
 
+Hold estimate against extraction
+--------------------------------
+
+Repair judges hold by the global-route estimate, and the top's 25 ps margin has to cover what extraction
+takes back. In run 21 (``make hold-gap GRADE=1200 LEVEL=sf_slice``) we timed the signed-off top twice at
+each corner, on its global-route database with the estimate and on its routed database with the extracted
+parasitics, under the constraints that repair read at global route. The 3,038 hold endpoints are matched by
+name and classed as in the hold-buffer report. At FF the top's worst hold falls from +23.1 ps estimated to
++13.7 ps extracted. A difference is extracted minus estimated slack, and "near" counts the endpoints that
+the estimate puts within 10 ps of its worst, where repair stopped padding.
+
+.. list-table:: Hold at FF by class, global-route estimate and extraction (run 21)
+   :header-rows: 1
+   :widths: 16 12 14 14 14 14 16
+
+   * - Class
+     - Endpoints
+     - Worst, estimate
+     - Worst, extracted
+     - Mean difference
+     - Worst difference
+     - Worst difference near
+   * - ports
+     - 194
+     - +25.1 ps
+     - +16.3 ps
+     - -3.9 ps
+     - -11.0 ps
+     - -11.0 ps
+   * - scan
+     - 1,525
+     - +23.1 ps
+     - +13.7 ps
+     - -4.4 ps
+     - -32.1 ps
+     - -14.3 ps
+   * - registers
+     - 376
+     - +24.7 ps
+     - +25.8 ps
+     - +1.0 ps
+     - -6.7 ps
+     - -2.7 ps
+   * - ``dq_*``
+     - 79
+     - +25.5 ps
+     - +29.1 ps
+     - +5.6 ps
+     - -7.2 ps
+     - +2.4 ps
+   * - ``rs_*``
+     - 130
+     - +25.1 ps
+     - +26.8 ps
+     - +4.4 ps
+     - -7.7 ps
+     - +1.0 ps
+   * - ``snoop_*``
+     - 87
+     - +25.6 ps
+     - +25.7 ps
+     - +0.5 ps
+     - -8.0 ps
+     - -5.2 ps
+
+The paths that start at the slice's input pins set the gap. In the scan class these are the ``scan_in`` and
+``scan_en`` paths. ``u_response_merge.rsp_data[9]``'s scan input, fed from ``scan_in[27]``, falls from
++28.0 to +13.7 ps and is the top's worst hold endpoint after extraction, and near the margin ``scan_en``
+loses up to 10.6 ps at the scan-enable pins. In the ports class the register port and request inputs lose
+up to 11.0 ps (``reg_addr[2]`` into ``u_register_port.word_q[0]``). The stitched scan paths, which make up
+most of the class, lose 0.1 ps on average near the margin and 7.6 ps at most. Run 17's path from
+``u_register_port.reg_rdata[9]`` into ``req_q``'s scan input loses 5.8 ps here. Of that, 3.3 ps is in the
+clock (its launching flop's gated branch reads 11.2 ps earlier after extraction, the capturing flop's
+branch 7.9 ps), 2.1 ps in its cells and 0.5 ps in its wires.
+
+The estimate puts more capacitance on the long wires from the edge pins than extraction finds. The nets
+between ``scan_in[27]`` and its flop carry 22.6 fF in the estimate and 13.7 fF extracted, and those from
+``reg_addr[2]`` 10.3 fF against 8.4 fF. The data therefore arrives later in the estimate, 5 to 7 ps in
+the wires and 5 to 14 ps in the buffers that the slower edges drive, and repair stops padding these paths
+too early. The top's clock tree also reads 8 to 10 ps earlier after extraction, but launch and capture move
+together, so it matters only between branches. The other candidates do not account for the gap. The wire
+into a stitched scan input differs by 0.0 ps on average and 1.1 ps at most. Pin access would add
+capacitance in extraction rather than remove it. The extraction's coupling capacitance is timed as ground,
+and extraction still reads less. Both analyses read the same partition views, and near the margin the
+``dq_*`` and ``rs_*`` classes gain 1 to 6 ps, while ``snoop_*`` loses up to 5.2 ps only on the paths from
+the slice's snoop inputs. The remaining classes, mostly the partitions' other buses (``lk_*``, ``mt_*``,
+``nt_*``, ``rg_*``, ``sm_*``), lose up to 36 ps on their channel wires but stay 45 ps or more over hold at
+FF, and at SS no class comes within 41 ps of hold in either analysis.
+
+Note that the target reads the constraints that the flow wrote at global route, which fix the register
+that the port budgets count from. Under the grade's own constraints each analysis picks that register
+again, and the output ports then lose up to 26 ps, 23 ps of it in reconvergence pessimism.
+
 Power
 -----
 
