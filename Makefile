@@ -1,7 +1,7 @@
 LEVELS = sf_bank sf_discovery sf_slice
 PARTITIONS = sf_bank sf_discovery
 
-.PHONY: all lint model ci ci-bench ci-flow ci-early ci-floorplan signoff own-checks power-sources release-pins handoff pictures clean
+.PHONY: all lint model ci ci-bench ci-eco ci-flow ci-early ci-floorplan signoff own-checks power-sources release-pins handoff pictures clean
 
 all: place
 
@@ -24,7 +24,7 @@ lint:
 # Sign-off's source checks at every level, the bank placed and proved equal to its RTL, the early
 # constraint checks at every level and the floorplan check on the placed bank. The levels' source checks
 # and the bank's flow run side by side (make -j 4 ci), four threads each.
-ci: ci-bench ci-early ci-floorplan
+ci: ci-bench ci-eco ci-early ci-floorplan
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_THREADS ?= 4
@@ -33,6 +33,18 @@ ci-bench: $(addprefix ci-bench-,$(LEVELS))
 
 ci-bench-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$*.ci
+
+# The ECO's patches apply to copies of the sources, and its configurations of both grades run their source
+# checks on the patched RTL and bench.
+ECO_CONFIGS = $(addsuffix _eco1,$(LEVELS) $(addsuffix _1200,$(LEVELS)))
+ECO_CI_CHECKS ?= lock,design,bench
+
+ci-eco:
+	$(MAKE) eco-sources ECO=eco1
+	$(MAKE) $(addprefix ci-eco-,$(ECO_CONFIGS))
+
+ci-eco-%:
+	signoff run signoff/$*.toml --only $(ECO_CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$*.ci
 
 ci-flow:
 	$(MAKE) place LEVEL=sf_bank
