@@ -330,4 +330,28 @@ report_checks -path_delay max -corner slow -to $new_pins -format end -digits 1 -
 report_checks -path_delay max -corner slow -to $new_pins -digits 1
 report_checks -path_delay min -corner fast -to $new_pins -format end -digits 1 -group_path_count 8
 report_checks -path_delay min -corner fast -to $new_pins -digits 1
+# Each new cell against the mean of the other cells on its nets
+foreach inst $added {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other getInst] ne $inst } {
+        lassign [center [$other getInst]] other_x other_y
+        incr x $other_x
+        incr y $other_y
+        incr count
+      }
+    }
+  }
+  lassign [center $inst] inst_x inst_y
+  set distance [expr { $count ? (abs($inst_x - $x / $count) + abs($inst_y - $y / $count)) / double($dbu) : 0.0 }]
+  puts [format "eco place: %s %s at (%.2f, %.2f), %.1f um from the mean of its nets' other cells" [$inst getName] \
+    [[$inst getMaster] getName] [expr { double($inst_x) / $dbu }] [expr { double($inst_y) / $dbu }] $distance]
+}
 puts "eco added: [llength $added] cells, [expr { [llength [$block getInsts]] - $start_cells }] instances net of fill"
