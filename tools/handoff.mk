@@ -13,19 +13,22 @@ SLICE_VIEWS = $(HANDOFF_SOURCE)/sf_slice/views
 # A hand-off SDC must not read the sign-off installation.
 HANDOFF_SDC_FORBIDDEN = (^|[;[{[:space:]])source[[:space:]]|/opt/signoff
 
-.PHONY: handoff handoff-build handoff-slice-views handoff-sdc handoff-gather handoff-sdc-broken
+.PHONY: handoff handoff-build handoff-reports handoff-slice-views handoff-sdc handoff-gather handoff-sdc-broken
 
-# Every level to its routed views, then the flat run and the shares, then the slice's own views and the
-# stand-alone constraints. Flat timing and the shares are reported, not enforced, so that a hand-off
-# from the best routed database still goes out while sign-off items stay open. A report that is missing
-# or holds no verdict fails the gather.
+# Every level to its routed views (with ECO, then the ECO's overlay), then the flat run and the shares,
+# then the slice's own views and the stand-alone constraints. Flat timing and the shares are reported, not
+# enforced, so that a hand-off from the best routed database still goes out while sign-off items stay
+# open. A report that is missing or holds no verdict fails the gather.
 handoff:
 	$(MAKE) handoff-build
-	$(MAKE) handoff-slice-views handoff-sdc handoff-gather
+	$(if $(ECO),$(MAKE) eco)
+	$(MAKE) handoff-reports handoff-slice-views handoff-sdc handoff-gather GRADE_BUILD=$(CHECK_BUILD)
 
 handoff-build:
 	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level || exit 1; done
 	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views
+
+handoff-reports:
 	$(MAKE) flat-views
 	$(MAKE) flat-timing || echo "flat timing reported failures, see $(HANDOFF_DIR)/reports"
 	for level in $(PARTITIONS) sf_slice; do \
