@@ -126,3 +126,54 @@ F4, lookup four cycles behind the eviction of its line (pipeline variant with ba
 The 8-cycle bank window covers this. Testbench case: read_unique to a shared victim 3, 4 and 5 cycles after the request that evicts it, with snoop_ready low.
 
 F5, read_unique overtaking a discovery's tracker creation (pipeline variant with discover notices kept only 2 cycles). The variant did not fail. A lookup that misses the new tracker and becomes a second discovery sends a discover notice, and discovery parks it on the open tracker of its line. The case is covered twice, and we keep the window for it because it saves a needless discover notice. Testbench case: read_unique to a line 3, 4 and 5 cycles after a read_shared of it that becomes a discovery.
+
+Release 1.2, the drop limit
+---------------------------
+
+Release 1.2 adds the bank register DROP_LIMIT (interface document, section Drop limit). The release's models stay as they are. The ECO's model patch (``eco/eco1/model.patch``) changes both, and ``make model ECO=eco1`` applies it to a copy in ``build/eco1/model`` and runs the same four checks there, with the same threads and time limit.
+
+In both models the limit is a state variable ``limit`` over the counter's range, and it starts at ``COUNTER_MAX`` as the register starts at its reset value. A victim held by exactly one cluster is dropped silently only while the counter is below ``limit``, and every other victim is back-invalidated. Discovery and the count-down on reinstall are unchanged, so a limit below the counter leaves the counter standing. The rule ``limit written`` sets the limit to any value, unordered against requests:
+
+- In the message model a write can land between any two lookups. The rule is enabled only while a lookup is queued, because only a lookup reads the limit. A write that is always enabled would also hide a stuck state from the deadlock check.
+- In the pipeline model a write can land before any edge that has a lookup at compare, so each lookup in flight sees the old or the new value according to its compare edge. The model holds a written value for that one compare, and the limit returns to ``COUNTER_MAX`` after the edge. A write ahead of every compare still gives every sequence of values that the compares can see, so no behaviour is lost, and the state count stays lower. With the limit held until the next write, the pipeline run found no error in 2,925,608 states but took 380 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, release 1.2
+     - states
+     - rules fired
+     - time
+     - result
+   * - messages
+     - 5,404,102
+     - 14,349,696
+     - 211 s
+     - no error, liveness proved
+   * - pipeline
+     - 1,900,046
+     - 3,964,022
+     - 146 s
+     - no error
+   * - messages, tracker stops matching after its reinstall
+     - 1,973,057
+     - 5,612,597
+     - 26 s
+     - fails as expected (replay order)
+   * - pipeline, back-invalidate notices kept 2 cycles only
+     - 12,329
+     - 17,339
+     - under 1 s
+     - fails as expected (ownership)
+
+The message run is the long one. It took between 211 s and 242 s in our runs, depending on the machine's load. The variants run at the sizes given above. A failing run stops at the first error that one of its 4 threads meets, so its figures change from run to run. The replay-order trace has no limit write. It is the fault of F1 with two clusters, where an evict takes the line out of the set.
+
+The limit ranges over 0 and 1 in the models, as the counter does. SATURATIONS and the register's read-back are not modelled. The write's timing against ``reg_req`` and ``reg_ack`` is not modelled either, since any compare may see either value.
+
+F6, victim held by one cluster (pipeline variant with back-invalidate notices kept only 2 cycles). With the limit at 0, the case of F4 needs no shared line:
+
+#. c1 read_shared X allocates X, held by c1 alone.
+#. c1 read_shared Y misses with the counter at 0. The limit is 0 at its compare, so victim X is back-invalidated where release 1.1 would drop it.
+#. c0 read_unique X, steered four cycles behind Y, samples the match before discovery has the back-invalidation's tracker and reads the row after Y's write. It misses with the counter at 0, takes Y as its victim, allocates X owned by c0 and lists no holders, while c1 still holds X.
+
+The 8-cycle bank window covers this as it covers F4. Testbench case: DROP_LIMIT = 0, read_unique to a line held by one cluster 3, 4 and 5 cycles after the request that evicts it, with snoop_ready low.

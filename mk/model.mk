@@ -1,6 +1,7 @@
 # PROTOCOL MODELS
 
-MODEL_BUILD := build/model
+MODEL_SOURCE := $(if $(ECO),build/$(ECO)/model,model)
+MODEL_BUILD := $(if $(ECO),build/$(ECO)/model_build,build/model)
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
@@ -9,18 +10,29 @@ model: $(MODEL_BUILD)/messages.pass $(MODEL_BUILD)/pipeline.pass \
        $(MODEL_BUILD)/messages_match.fail $(MODEL_BUILD)/pipeline_window.fail
 
 # variants that switch one rule off and must fail
-$(MODEL_BUILD)/messages_match.m: model/messages.m
+$(MODEL_BUILD)/messages_match.m: $(MODEL_SOURCE)/messages.m
 	mkdir -p $(MODEL_BUILD)
 	sed 's/^  MATCH_UNTIL_CLOSE: true;/  MATCH_UNTIL_CLOSE: false;/' $< > $@
 
-$(MODEL_BUILD)/pipeline_window.m: model/pipeline.m
+$(MODEL_BUILD)/pipeline_window.m: $(MODEL_SOURCE)/pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed 's/^  BACK_INVALIDATE_WINDOW: true;/  BACK_INVALIDATE_WINDOW: false;/' $< > $@
+
+# an ECO's models, patched in a copy
+ifneq ($(ECO),)
+MODEL_FILES := $(notdir $(wildcard model/*.m))
+
+$(addprefix $(MODEL_SOURCE)/,$(MODEL_FILES)) &: $(addprefix model/,$(MODEL_FILES)) eco/$(ECO)/model.patch
+	rm -rf $(MODEL_SOURCE)
+	mkdir -p $(dir $(MODEL_SOURCE))
+	cp -r model $(MODEL_SOURCE)
+	patch -s -p1 -d $(dir $(MODEL_SOURCE)) < eco/$(ECO)/model.patch
+endif
 
 $(MODEL_BUILD)/messages_match.expect := held requests replayed out of arrival order
 $(MODEL_BUILD)/pipeline_window.expect := invariant "owner is the only holder" failed
 
-$(MODEL_BUILD)/%.c: model/%.m
+$(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 	mkdir -p $(MODEL_BUILD)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
