@@ -112,7 +112,7 @@ The plan was reviewed against the requirements before any design work by working
      - The ECO hangs the limit flops on the clock leaf of the nearest flop. If that leaf lies behind a clock gate that opens only for valid lookups, the synchronous reset never loads 7 while the bank is idle, and a write of DROP_LIMIT to an idle bank is lost.
      - high
      - The ECO takes the leaf of the nearest register-map flop and traces it back to the clock port. A leaf that is not driven through clock buffers alone stops the ECO.
-     - ECO stage log (clock leaf traced to the port), and the bench's reset read-back of DROP_LIMIT with the bank idle on each ECO'd netlist
+     - ECO stage log (clock leaf traced to the port), and bench run drop_limit (case limit_reset, the read-back with the banks idle) on each ECO'd netlist
    * - E2
      - Only the counter-not-7 term is rewired. If synthesis built the saturation event's counter-is-7 term apart, SATURATIONS misses refusals at a limit below 7. A random query can also take a net that differs from the wanted one only on a rare input, such as a tag hit.
      - medium
@@ -137,17 +137,17 @@ The plan was reviewed against the requirements before any design work by working
      - The specification lets lookups in flight around a write use either limit without a bound, so a bank that applied writes late would pass a bench written from it.
      - medium
      - A lookup compares at its compare edge, three edges before its response loads. Responses loading up to three edges after ``reg_req`` rises use the old limit, those from four edges after ``reg_ack`` the new one, and the bank switches once, in response order (interface document, section Drop limit).
-     - bench run drop_limit_switch
+     - bench run drop_limit (case limit_switch)
    * - E7
      - States first reachable in release 1.2 are untested: at limit 0 requests and replays back-invalidate and count saturations at counter 0, and a parked lookup must do neither.
      - medium
-     - Directed bench cases cross the lookup's source, a single-holder victim, the counter against the limit, and park.
-     - bench runs drop_limit and drop_limit_park
+     - Directed bench cases cross the lookup's source, a single-holder victim, the counter against the limit, and park. The protocol models of release 1.2 let a write change the limit before any compare (protocol models document, section Release 1.2, the drop limit).
+     - bench run drop_limit (cases limit_banks and limit_parked), and ``make model ECO=eco1``
    * - E8
      - The wording said that a set above a lowered limit discovers until reinstalls count it down. A trace with counter 5 and limit 2 shows the counter settling at 1, where drops resume and misses keep discovering.
      - low
      - The text now says that misses discover while the counter is nonzero whatever the limit, and that lowering the limit lowers no counter.
-     - bench run drop_limit (limit lowered below standing counters)
+     - bench run drop_limit (case limit_lowered)
    * - E9
      - A rebuilt discovery or top that differs from the release would ship without its own sign-off, and the ECO had no configuration of its own.
      - low
@@ -157,4 +157,4 @@ The plan was reviewed against the requirements before any design work by working
      - The throughput run at limit 0 has no criterion: with every victim back-invalidated the full rate needs answers within about 7 cycles.
      - low
      - The interface document and the plan state the condition. The bench prints the round-robin rate at limit 0 with its mesh stop's answer delay, and a slow-answer run at limit 0 checks the 9-cycle bound and the return of ``req_ready``.
-     - bench runs workload_no_drops and drop_limit_slow_answers
+     - bench run drop_limit (cases no_drops and slow_answers)
