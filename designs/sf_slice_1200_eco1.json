@@ -66,7 +66,8 @@
       "+test=credits",
       "+test=random +seed=1",
       "+test=random_stalls +seed=2",
-      "+test=workload"
+      "+test=workload",
+      "+test=drop_limit"
     ]
   },
   "spec": "doc/plan.rst",

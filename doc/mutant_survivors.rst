@@ -37,3 +37,41 @@ Sign-off draws 30 mutants at each level and 20 more in control logic, and ``sf_s
    * - ``sf_slice``
      - ``sf_bank_sweep.sv:12``, bit 7 of bank 1's sweep row inverted
      - The sweep then writes the same 256 rows at the same times, in another order. The interface specifies only that every row is zeroed before ``req_ready`` rises.
+
+Release 1.2
+-----------
+
+Release 1.2 adds DROP_LIMIT to every bank. Its ECO configurations draw the mutants from the patched RTL and run the patched bench, which adds the drop_limit run (interface document, section Drop limit). The figures below are from the three 943 ps configurations' source checks. The 1.2 GHz grade's configurations read the same RTL and bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - Level
+     - All (at least 26 of 30)
+     - Control (at least 14 of 20)
+     - Survivors
+   * - ``sf_bank``
+     - 28 of 30, one more proved equivalent
+     - 19 of 20
+     - window pointer reset, LOST_SETS bit 25, ``served`` never set
+   * - ``sf_discovery``
+     - 26 of 30
+     - 20 of 20
+     - matched tracker bit 0, ``after_last[15]``, tracker 18's state compare, tracker 21's op bit 2
+   * - ``sf_slice``
+     - 28 of 30
+     - 20 of 20
+     - clock gate test enable, bank 1's sweep row bit 7
+
+These are the release's survivors, for the reasons in the table above. The patch moves only ``served``, which is now at ``sf_bank_regs.sv:74``.
+
+No mutant of these draws falls in the drop-limit logic, because the draw follows each expression's text and the patch adds only a few expressions. We therefore also put faults into that logic by hand, in a scratch copy of the patched RTL run with the simulator (not by the sign-off command), and the drop_limit run catches each of them:
+
+* the release's compare with 7 in the drop condition
+* ``<=`` in the drop condition, and ``>`` or the release's ``== 7`` in the saturation event
+* a reset value of 3, bit 2 missing from the read, the write taking bits 3:1, and the register at offset 0x24
+* a read that writes the register
+* a saturation counted for a victim with several holders
+* a parked request that may allocate
+* the drop condition or the saturation event taking the counter as read instead of as forwarded
