@@ -1049,6 +1049,21 @@ the workload at 833 ps, 36.2 mW of it in its SRAMs, and discovery 3.5 mW (run 17
 configuration counts these for its instances. The bumps and the power grid are the release's.
 
 
+Release 1.2, the drop limit
+===========================
+
+Release 1.2 adds DROP_LIMIT at offset 0x20 of each bank (units 1 to 4), RW in bits 2:0 with reset value 7 (interface document, sections Register port and Drop limit). At the reset value the slice behaves as releases 1.0 and 1.1. No port, pin, budget or clock changes, and discovery and the top keep their signed-off layouts in both grades. Software that lowers the limit trades discovery broadcasts for back-invalidations on the ``snoop_*`` ports. With DROP_LIMIT = 0 in every bank and the round-robin workload, the slice still accepts one request a cycle while the mesh stop answers back-invalidations within about 7 cycles (bench run drop_limit: 999 requests in 1000 cycles with answers 2 to 12 cycles late), and acceptance slows as answers slow, through the tracker credit.
+
+The change is an ECO on each grade's signed-off bank (plan, section Release 1.2, the drop limit). ``make signoff ECO=eco1`` and ``make signoff GRADE=1200 ECO=eco1`` rebuild the release, take the ECO and judge the ECO's configurations (``signoff/LEVEL_eco1.toml``, ``signoff/LEVEL_1200_eco1.toml``). The ECO'd levels stand in an overlay of the grade's build folder, ``build/eco1/`` and ``build/1200/eco1/``, where discovery and the top are copies of the release's. ``make handoff ECO=eco1`` (with ``GRADE=1200`` for the grade) writes the hand-off set of the ECO'd slice under ``build/eco1/handoff/`` or ``build/1200/eco1/handoff/``, and lays out nothing but the ECO.
+
+What changes in the bank's views:
+
+* The LEF keeps the release's outline and pins. Its obstructions differ in about 40 small V2 shapes near the register logic, because the abstract is written from the routed database.
+* The Liberty views change in the register port's input arcs. ``rg_addr[7:2]``, ``rg_write``, ``rg_req`` and ``rg_wdata[2:0]`` now also reach the DROP_LIMIT flops and ``rg_rdata[2:0]`` through the new decode and its delay buffers, and their setup and hold constraints move by up to 67 ps at SS (``rg_addr[5]``) and 38 ps at FF (943 ps build). Every other pin's tables move by 2.1 ps or less, and input capacitances by under 0.02 fF.
+* The netlist gains 3 flops, 20 gates and 13 delay buffers at 943 ps (12 at 833 ps). The flops join one scan chain ahead of the nearest register-map flop: chain 3 grows from 565 to 568 flops at 943 ps (ahead of ``u_regs.u_lost_sets.count[0]``), chain 2 from 566 to 569 at 833 ps (ahead of ``u_regs.u_uncorrectable.count[5]``).
+* The GDS and SPEF change inside the bank only. The top's routing over the bank is on M7 and is not touched.
+
+
 Hand-off views
 ==============
 
