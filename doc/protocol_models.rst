@@ -176,4 +176,4 @@ F6, victim held by one cluster (pipeline variant with back-invalidate notices ke
 #. c1 read_shared Y misses with the counter at 0. The limit is 0 at its compare, so victim X is back-invalidated where release 1.1 would drop it.
 #. c0 read_unique X, steered four cycles behind Y, samples the match before discovery has the back-invalidation's tracker and reads the row after Y's write. It misses with the counter at 0, takes Y as its victim, allocates X owned by c0 and lists no holders, while c1 still holds X.
 
-The 8-cycle bank window covers this as it covers F4. Testbench case: DROP_LIMIT = 0, read_unique to a line held by one cluster 3, 4 and 5 cycles after the request that evicts it, with snoop_ready low.
+The 8-cycle bank window covers this as it covers F4. Testbench case: bench run drop_limit, case limit_evicted. With DROP_LIMIT = 0 in bank 1 and ``snoop_ready`` held low, a read_unique from cluster 0 follows, 1 to 8 cycles behind, the read_shared that evicts a line held by cluster 1 alone, and its response must name cluster 1. On a copy of the patched RTL whose window keeps its lines 2 cycles instead of 8 the case fails at distances 5 and 6 (the response names no holder), and on the patched RTL it passes at every distance.

@@ -251,7 +251,7 @@
  
      // next request
      if (idle_left > 0)
-@@ -1754,6 +1773,497 @@
+@@ -1754,6 +1773,545 @@
      check_counts();
    endtask
  
@@ -364,6 +364,8 @@
 +    run_no_drops();
 +    restart();
 +    run_slow_answers();
++    restart();
++    run_limit_evicted();
 +  endtask
 +
 +  task automatic run_limit_reset();
@@ -746,10 +748,56 @@
 +      fail($sformatf("req_ready low with at most %0d trackers busy", busy_peak));
 +  endtask
 +
++  // At DROP_LIMIT 0 a victim held by one cluster is back-invalidated. With snoop_ready low, a read_unique
++  // of that line 1 to 8 cycles later misses in a set whose counter is 0, and must still name the holder
++  // (protocol models document, finding F6).
++  task automatic run_limit_evicted();
++    int id;
++    int victim_id;
++    int late_id;
++    int refused;
++    logic [34:0] victim;
++    logic [15:0] old_holders;
++    logic [39:0] line;
++    set_drop_limit(1, 0);
++    refused = 0;
++    for (int distance = 1; distance <= 8; distance++) begin
++      int set;
++      set = 30 + distance;
++      fill_set(1, set, 60, 8, 1);
++      victim = model.victim_line(1, set);
++      old_holders = clusters.holders(victim);
++      if (old_holders != 16'h0002)
++        fail($sformatf("limit evicted %0d: victim held by %h, not by cluster 1 alone", distance, old_holders));
++      snoop_stall_mode = 2;
++      victim_id = send(OP_READ_SHARED, 5, make_line(1, set, 80));
++      if (distance > 1)
++        gap(distance - 1);
++      line = {victim, 5'd0};
++      late_id = send(OP_READ_UNIQUE, 0, line);
++      wait_cycles(40);
++      snoop_stall_mode = 0;
++      wait_quiet();
++      refused += 2;
++      expect_response(victim_id, 0, $sformatf("limit evicted %0d: the evicting request", distance));
++      expect_response(late_id, 0, $sformatf("limit evicted %0d: the request of the victim", distance));
++      $display("limit evicted %0d: accepted %0d apart, the victim's request names %h, its holder %h", distance,
++               accepted_at(late_id) - accepted_at(victim_id), holders_of(late_id), old_holders);
++      if (answered(late_id) && answered(victim_id)) begin
++        if (accepted_at(late_id) - accepted_at(victim_id) != distance)
++          fail($sformatf("limit evicted %0d: accepted %0d apart", distance, accepted_at(late_id) - accepted_at(victim_id)));
++        if ((holders_of(late_id) & old_holders) != old_holders)
++          fail($sformatf("limit evicted %0d: the victim's request names %h, its holder %h", distance,
++                         holders_of(late_id), old_holders));
++      end
++      expect_reg(saturations_address(1), refused, $sformatf("limit evicted %0d: SATURATIONS", distance));
++    end
++  endtask
++
    // COUNTERS AGAINST THE BENCH
    task automatic check_counts();
      logic [31:0] value;
-@@ -1835,6 +2345,7 @@
+@@ -1835,6 +2393,7 @@
      pool_sets = 4;
      pool_tags = 12;
      reserved_percent = 0;
@@ -757,7 +805,7 @@
      snoop_stall_mode = 0;
      slice_id = 0;
      keep_late_answers = 0;
-@@ -1843,6 +2354,10 @@
+@@ -1843,6 +2402,10 @@
      window_end = 0;
      window_accepted = 0;
      last_response = 0;
@@ -768,7 +816,7 @@
      stale_delivered = 0;
      dropped_count = 0;
      discovered_count = 0;
-@@ -1884,6 +2399,16 @@
+@@ -1884,6 +2447,17 @@
        "random": run_random(0);
        "random_stalls": run_random(1);
        "workload": run_workload();
@@ -782,6 +830,7 @@
 +      "limit_switch": run_limit_switch();
 +      "no_drops": run_no_drops();
 +      "slow_answers": run_slow_answers();
++      "limit_evicted": run_limit_evicted();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      check_counts();
