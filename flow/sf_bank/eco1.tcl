@@ -77,6 +77,13 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
+# CONTEXT
+# The top's wires that run inside the bank's outline (scripts/eco_context.py) stand as obstructions while
+# the touched nets are routed, so that the new wires keep clear of the frozen top; they go before writing.
+set tech [$db getTech]
+source $::env(ECO_CONTEXT)
+puts "eco context: [llength $context_obstructions] obstructions from the top"
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -310,6 +317,10 @@ puts "eco route: [llength $rerouted] nets without wires: [lsort $rerouted]"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+foreach obstruction $context_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "eco context: [llength [$block getObstructions]] obstructions left"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
