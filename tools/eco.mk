@@ -20,8 +20,10 @@ ECO_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_RESULTS = $(abspath $(ECO_BANK))/orfs/results/asap7/sf_bank/base
 ECO_START = $(BASE_BUILD)/sf_bank
 ECO_START_RESULTS = $(abspath $(ECO_START))/orfs/results/asap7/sf_bank/base
+ECO_TOP_GDS = $(BASE_BUILD)/sf_slice/final.gds
+ECO_TOP_LAYER = $(shell sed -n "s/^export MAX_ROUTING_LAYER = //p" flow/sf_bank/config.mk)
 ECO_STAGE_INPUTS = $(ECO_START)/final.odb $(ECO_START)/final.v $(ECO_BANK)/synth.v scripts/$(ECO)_drop_limit.py \
-  scripts/netlist_sim.py flow/sf_bank/$(ECO).tcl $(FLOW_CONFIG)
+  scripts/netlist_sim.py scripts/eco_context.py $(ECO_TOP_GDS) flow/sf_bank/$(ECO).tcl $(FLOW_CONFIG)
 
 .PHONY: eco eco-sources eco-overlay eco-synth eco-start eco-bank run-eco-synth run-eco-bank
 
@@ -85,10 +87,13 @@ run-eco-bank:
 	  --library $(FLOW_HOME)/platforms/asap7/lib/NLDM --tcl $(ECO_BANK)/edits.tcl > $(ECO_BANK)/query.log 2>&1 \
 	  || { cat $(ECO_BANK)/query.log; exit 1; }
 	cat $(ECO_BANK)/query.log
+	python3 scripts/eco_context.py --gds $(ECO_TOP_GDS) --cell sf_bank --def $(ECO_START)/final.def \
+	  --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --top-layer $(ECO_TOP_LAYER) --tcl $(ECO_BANK)/context.tcl
 	cp $(ECO_START_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/sf_bank/$(ECO).tcl) RUN_LOG_NAME_STEM=eco \
 	  ECO_START_DB=$(abspath $(ECO_START))/final.odb ECO_START_SPEF=$(abspath $(ECO_START))/final.spef \
 	  ECO_SDC=$(ECO_START_RESULTS)/5_route.sdc ECO_EDITS=$(abspath $(ECO_BANK))/edits.tcl \
+	  ECO_CONTEXT=$(abspath $(ECO_BANK))/context.tcl \
 	  ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb ECO_REPORTS=$(abspath $(ECO_BANK))/reports \
 	  > $(ECO_BANK)/eco.log 2>&1 || { tail -30 $(ECO_BANK)/eco.log; exit 1; }
 	grep -E "^eco |DRT-0199|Number of violations" $(ECO_BANK)/eco.log
