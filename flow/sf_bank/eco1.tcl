@@ -314,11 +314,107 @@ foreach net [lsort -unique $touched] {
   lappend rerouted [$net getName]
 }
 puts "eco route: [llength $rerouted] nets without wires: [lsort $rerouted]"
+# The router may move sound wires to make way for new ones, and global routing reroutes nets that cross
+# crowded edges. The top's wires meet the port nets' wires where the release left them, and the clock
+# tree is frozen, so every port net and clock net is taken out of the router's view while the touched
+# nets are routed: its wire is
+# detached and stands as obstructions, and the net is marked special, so that the router neither routes
+# nor moves it. The same wires go back afterwards. Other nets may still be moved aside; sign-off's
+# nets_rerouted counts them with the touched nets. A held wire's shapes on the first layer and over its
+# own pins (less the spacing) are left out, since they meet the net's own pins.
+proc wire_boxes { wire } {
+  set boxes {}
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $itr begin $wire
+  while { [$itr next $shape] } {
+    if { [$shape isVia] } {
+      set via [$shape getTechVia]
+      if { $via eq "NULL" } {
+        error "eco: a block via in [[$wire getNet] getName]"
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+          [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]]
+      }
+    } else {
+      lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+# The parts of a box outside every pin box on its layer
+proc outside_pins { shape pins } {
+  set pieces [list $shape]
+  foreach pin $pins {
+    lassign $pin pin_layer px1 py1 px2 py2
+    set next {}
+    foreach piece $pieces {
+      lassign $piece layer x1 y1 x2 y2
+      if { $layer ne $pin_layer || $x2 <= $px1 || $x1 >= $px2 || $y2 <= $py1 || $y1 >= $py2 } {
+        lappend next $piece
+        continue
+      }
+      if { $y1 < $py1 } { lappend next [list $layer $x1 $y1 $x2 $py1] }
+      if { $y2 > $py2 } { lappend next [list $layer $x1 $py2 $x2 $y2] }
+      set cy1 [expr { max($y1, $py1) }]
+      set cy2 [expr { min($y2, $py2) }]
+      if { $x1 < $px1 } { lappend next [list $layer $x1 $cy1 $px1 $cy2] }
+      if { $x2 > $px2 } { lappend next [list $layer $px2 $cy1 $x2 $cy2] }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
 global_route -end_incremental
+
+set held {}
+set held_obstructions {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net getSigType] ni {SIGNAL CLOCK} || [$net getName] in $rerouted || $wire eq "NULL" || [$net isSpecial] } {
+    continue
+  }
+  if { [llength [$net getBTerms]] == 0 && [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set own_pins {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin [$bpin getBoxes] {
+        set layer [$pin getTechLayer]
+        set space [$layer getSpacing]
+        lappend own_pins [list $layer [expr { [$pin xMin] - $space }] [expr { [$pin yMin] - $space }] \
+          [expr { [$pin xMax] + $space }] [expr { [$pin yMax] + $space }]]
+      }
+    }
+  }
+  foreach shape [wire_boxes $wire] {
+    if { [[lindex $shape 0] getName] eq "M1" } {
+      continue
+    }
+    foreach piece [outside_pins $shape $own_pins] {
+      lappend held_obstructions [odb::dbObstruction_create $block {*}$piece]
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire]
+}
+puts "eco route: [llength $held] port and clock nets held out of the router's view, as [llength $held_obstructions] obstructions"
+
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-foreach obstruction $context_obstructions {
+foreach obstruction [concat $context_obstructions $held_obstructions] {
   odb::dbObstruction_destroy $obstruction
+}
+foreach pair $held {
+  lassign $pair net wire
+  $wire attach $net
+  $net clearSpecial
 }
 puts "eco context: [llength [$block getObstructions]] obstructions left"
 
