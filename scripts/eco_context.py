@@ -6,7 +6,7 @@ so the top's wires may run through free space inside the partition's outline (do
 that reroutes nets inside the partition must keep clear of them. This script reads the routed top's GDS,
 takes the top's own shapes and its via cells (never a cell's or a partition's contents) inside every
 instance of the partition, brings them into the partition's coordinates, merges the instances, leaves out
-the partition's own pin shapes (the top's wire meets them on the same net), and writes one
+what lies within PIN_NM of a pin on its layer or within EDGE_NM of the outline, and writes one
 odb::dbObstruction_create call a rectangle for the layout script.
 
 Only the layers that the partition routes on (up to --top-layer) and the cuts between them are written.
@@ -99,17 +99,6 @@ def main():
              "set context_obstructions {}"]
     layer_names = [name for name in routing_layers(args.top_layer)
                    if name in layers and layout.find_layer(*layers[name]) is not None]
-    layer_below = {}
-    layer_above = {}
-    for name in layer_names:
-        if name.startswith("V"):
-            n = int(name[1:])
-            layer_below[name] = f"M{n}"
-            layer_above[name] = f"M{n + 1}"
-        else:
-            n = int(name[1:])
-            layer_below[name] = f"V{n - 1}"
-            layer_above[name] = f"V{n}"
     # The partition's outline as its DEF gives it: the GDS cell's box may reach past it
     x1, y1, x2, y2 = die_area
     outline = db.Box(round(x1 / dbu), round(y1 / dbu), round(x2 / dbu), round(y2 / dbu))
@@ -121,36 +110,14 @@ def main():
         shapes.select_cells([top.cell_index()] + vias)
         own[name] = db.Region(shapes)
 
-    # Each instance alone: the top's wires that reach the partition's pins are on the pins' nets, as are
-    # the partition's own wires beside them, so they are left out, traced from each pin through the cuts.
-    # The instances' other shapes then add up, since the partition's layout serves every instance.
+    # Every instance's shapes add up, since the partition's layout serves every instance. The top's wires
+    # that meet the partition's pins stay in: the layout script holds the port nets' own wires out of the
+    # router's view while the context stands.
     context = {name: db.Region() for name in layer_names}
-    left_out = {name: 0 for name in layer_names}
     for inst in instances:
         window = db.Region(outline.transformed(inst.trans))
-        inside = {name: (own[name] & window).transformed(inst.trans.inverted()).merged() for name in layer_names}
-        connected = {name: db.Region() for name in layer_names}
-        for name, boxes in pins.items():
-            if name in connected:
-                for box in boxes:
-                    connected[name].insert(db.Box(round(box[0] / dbu), round(box[1] / dbu),
-                                                  round(box[2] / dbu), round(box[3] / dbu)))
-        changed = True
-        while changed:
-            changed = False
-            for name in layer_names:
-                touch = connected[name].dup()
-                for other in (layer_below.get(name), layer_above.get(name)):
-                    if other in connected:
-                        touch += connected[other]
-                grown = inside[name].interacting(touch)
-                if not (grown - connected[name]).is_empty():
-                    connected[name] = (connected[name] + grown).merged()
-                    changed = True
         for name in layer_names:
-            kept = inside[name] - connected[name]
-            left_out[name] += inside[name].count() - kept.count()
-            context[name] += kept
+            context[name] += (own[name] & window).transformed(inst.trans.inverted())
     # A wire that ends within EDGE_NM of the outline lies outside it: the partition's pins meet such ends
     # in every release, and as obstructions they would make the router tear up the pins' own wires.
     band = db.Region(outline) - db.Region(outline.enlarged(-round(EDGE_NM / 1000 / dbu), -round(EDGE_NM / 1000 / dbu)))
@@ -181,9 +148,8 @@ def main():
                 lines.append(f"lappend context_obstructions [odb::dbObstruction_create $block "
                              f"[$tech findLayer {name}] {x1} {y1} {x2} {y2}]")
                 count += 1
-        if count or left_out[name]:
-            print(f"context {name}: {count} rectangles, {inside.area() * dbu * dbu:.2f} um2; "
-                  f"{left_out[name]} shapes on the pins' nets left out")
+        if count:
+            print(f"context {name}: {count} rectangles, {inside.area() * dbu * dbu:.2f} um2")
         total += count
     lines.append(f"# {total} rectangles")
     with open(args.tcl, "w") as out:

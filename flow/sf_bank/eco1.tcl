@@ -77,13 +77,6 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
-# CONTEXT
-# The top's wires that run inside the bank's outline (scripts/eco_context.py) stand as obstructions while
-# the touched nets are routed, so that the new wires keep clear of the frozen top; they go before writing.
-set tech [$db getTech]
-source $::env(ECO_CONTEXT)
-puts "eco context: [llength $context_obstructions] obstructions from the top"
-
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -320,8 +313,8 @@ puts "eco route: [llength $rerouted] nets without wires: [lsort $rerouted]"
 # nets are routed: its wire is
 # detached and stands as obstructions, and the net is marked special, so that the router neither routes
 # nor moves it. The same wires go back afterwards. Other nets may still be moved aside; sign-off's
-# nets_rerouted counts them with the touched nets. A held wire's shapes on the first layer and over its
-# own pins (less the spacing) are left out, since they meet the net's own pins.
+# nets_rerouted counts them with the touched nets. A held wire's shapes on the first layer are left out,
+# since they meet the cells' pins.
 proc wire_boxes { wire } {
   set boxes {}
   set itr [odb::dbWireShapeItr]
@@ -371,32 +364,92 @@ proc outside_pins { shape pins } {
 
 global_route -end_incremental
 
+# Near the pins, which lie on the die's edges, a held wire stands only PIN_ZONE away from every pin: the
+# router judges a pin's end against an obstruction more strictly than against a wire, and such marks
+# would keep it from closing on the marks that matter.
+set pin_zone [expr { round(0.15 * $dbu) }]
+set edge [expr { $dbu }]
+set die [$block getDieArea]
+set die_x1 [$die xMin]
+set die_y1 [$die yMin]
+set die_x2 [$die xMax]
+set die_y2 [$die yMax]
+set pin_zones {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach pin [$bpin getBoxes] {
+      lappend pin_zones [list [$pin getTechLayer] [expr { [$pin xMin] - $pin_zone }] [expr { [$pin yMin] - $pin_zone }] \
+        [expr { [$pin xMax] + $pin_zone }] [expr { [$pin yMax] + $pin_zone }]]
+    }
+  }
+}
+
+# CONTEXT
+# The top's wires that run inside the bank's outline (scripts/eco_context.py) stand as obstructions while
+# the touched nets are routed in detail, so that the new wires keep clear of the frozen top. They come
+# after global routing, which would otherwise reroute every net whose edges they fill.
+set tech [$db getTech]
+source $::env(ECO_CONTEXT)
+puts "eco context: [llength $context_obstructions] obstructions from the top"
+
+# Other nets may make way. In the second try (ECO_HOLD_BAND = 1, after a first that left marks) they may
+# not move into the band along the die's edges where the top's wires come in: a net whose wire reaches
+# into that band is held too, unless the touched nets' global routes run beside it (the bins of 2 um that
+# their guides, grown by one bin, cover).
+set hold_band [expr { [info exists ::env(ECO_HOLD_BAND)] && $::env(ECO_HOLD_BAND) }]
+set band [expr { round(1.5 * $dbu) }]
+puts "eco route: edge band held: $hold_band"
+set bin [expr { 2 * $dbu }]
+array set open_bins {}
+foreach name $rerouted {
+  foreach guide [[$block findNet $name] getGuides] {
+    set box [$guide getBox]
+    for { set bx [expr { [$box xMin] / $bin - 1 }] } { $bx <= [$box xMax] / $bin + 1 } { incr bx } {
+      for { set by [expr { [$box yMin] / $bin - 1 }] } { $by <= [$box yMax] / $bin + 1 } { incr by } {
+        set open_bins($bx,$by) 1
+      }
+    }
+  }
+}
+proc in_open_bins { box } {
+  upvar #0 open_bins open_bins bin bin
+  for { set bx [expr { [$box xMin] / $bin }] } { $bx <= [$box xMax] / $bin } { incr bx } {
+    for { set by [expr { [$box yMin] / $bin }] } { $by <= [$box yMax] / $bin } { incr by } {
+      if { [info exists open_bins($bx,$by)] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+puts "eco route: the touched nets' guides open [array size open_bins] bins of 2 um"
+
 set held {}
 set held_obstructions {}
+set held_ports 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if { [$net getSigType] ni {SIGNAL CLOCK} || [$net getName] in $rerouted || $wire eq "NULL" || [$net isSpecial] } {
     continue
   }
-  if { [llength [$net getBTerms]] == 0 && [$net getSigType] ne "CLOCK" } {
+  set box [$wire getBBox]
+  if { [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK" } {
+    incr held_ports
+  } elseif { !$hold_band || [in_open_bins $box] ||
+             ([$box xMin] > $die_x1 + $band && [$box xMax] < $die_x2 - $band &&
+              [$box yMin] > $die_y1 + $band && [$box yMax] < $die_y2 - $band) } {
     continue
-  }
-  set own_pins {}
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach pin [$bpin getBoxes] {
-        set layer [$pin getTechLayer]
-        set space [$layer getSpacing]
-        lappend own_pins [list $layer [expr { [$pin xMin] - $space }] [expr { [$pin yMin] - $space }] \
-          [expr { [$pin xMax] + $space }] [expr { [$pin yMax] + $space }]]
-      }
-    }
   }
   foreach shape [wire_boxes $wire] {
     if { [[lindex $shape 0] getName] eq "M1" } {
       continue
     }
-    foreach piece [outside_pins $shape $own_pins] {
+    lassign $shape layer x1 y1 x2 y2
+    if { $x1 > $die_x1 + $edge && $x2 < $die_x2 - $edge && $y1 > $die_y1 + $edge && $y2 < $die_y2 - $edge } {
+      lappend held_obstructions [odb::dbObstruction_create $block {*}$shape]
+      continue
+    }
+    foreach piece [outside_pins $shape $pin_zones] {
       lappend held_obstructions [odb::dbObstruction_create $block {*}$piece]
     }
   }
@@ -404,10 +457,18 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held [list $net $wire]
 }
-puts "eco route: [llength $held] port and clock nets held out of the router's view, as [llength $held_obstructions] obstructions"
+puts "eco route: [llength $held] nets held out of the router's view ($held_ports port and clock nets), as [llength $held_obstructions] obstructions"
 
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# The router's marks against the obstructions count too: each would stand against the top or a held net.
+set report [open $::env(ECO_REPORTS)/eco_route_drc.rpt]
+set marks [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "eco route: $marks marks left"
+if { $marks > 0 } {
+  error "eco route: the router left $marks marks"
+}
 foreach obstruction [concat $context_obstructions $held_obstructions] {
   odb::dbObstruction_destroy $obstruction
 }
