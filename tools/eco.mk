@@ -90,12 +90,17 @@ run-eco-bank:
 	python3 scripts/eco_context.py --gds $(ECO_TOP_GDS) --cell sf_bank --def $(ECO_START)/final.def \
 	  --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --top-layer $(ECO_TOP_LAYER) --tcl $(ECO_BANK)/context.tcl
 	cp $(ECO_START_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/sf_bank/$(ECO).tcl) RUN_LOG_NAME_STEM=eco \
-	  ECO_START_DB=$(abspath $(ECO_START))/final.odb ECO_START_SPEF=$(abspath $(ECO_START))/final.spef \
-	  ECO_SDC=$(ECO_START_RESULTS)/5_route.sdc ECO_EDITS=$(abspath $(ECO_BANK))/edits.tcl \
-	  ECO_CONTEXT=$(abspath $(ECO_BANK))/context.tcl \
-	  ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb ECO_REPORTS=$(abspath $(ECO_BANK))/reports \
-	  > $(ECO_BANK)/eco.log 2>&1 || { tail -30 $(ECO_BANK)/eco.log; exit 1; }
+	rm -f $(ECO_BANK)/eco_try*.log
+	set -e; for band in 0 1; do \
+	  if $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/sf_bank/$(ECO).tcl) RUN_LOG_NAME_STEM=eco ECO_HOLD_BAND=$$band \
+	    ECO_START_DB=$(abspath $(ECO_START))/final.odb ECO_START_SPEF=$(abspath $(ECO_START))/final.spef \
+	    ECO_SDC=$(ECO_START_RESULTS)/5_route.sdc ECO_EDITS=$(abspath $(ECO_BANK))/edits.tcl \
+	    ECO_CONTEXT=$(abspath $(ECO_BANK))/context.tcl \
+	    ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb ECO_REPORTS=$(abspath $(ECO_BANK))/reports \
+	    > $(ECO_BANK)/eco_try$$band.log 2>&1; then cp $(ECO_BANK)/eco_try$$band.log $(ECO_BANK)/eco.log; break; fi; \
+	  grep -E "^eco route: [0-9]+ marks|Error" $(ECO_BANK)/eco_try$$band.log | tail -2; \
+	  if [ $$band = 1 ]; then tail -30 $(ECO_BANK)/eco_try$$band.log; exit 1; fi; \
+	done
 	grep -E "^eco |DRT-0199|Number of violations" $(ECO_BANK)/eco.log
 	$(ECO_ORFS) do-finish do-gds > $(ECO_BANK)/final.log 2>&1 || (tail -30 $(ECO_BANK)/final.log; false)
 	set -e; for file in odb def v spef gds; do cp $(ECO_RESULTS)/6_final.$$file $(ECO_BANK)/final.$$file; done
