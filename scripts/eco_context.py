@@ -44,7 +44,7 @@ def layer_map(path):
 
 
 def partition_pins(path):
-    """The partition's pin rectangles by layer, in microns, from its DEF."""
+    """The partition's signal and supply pin rectangles by layer, in microns, from its DEF."""
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
@@ -52,22 +52,24 @@ def partition_pins(path):
         sys.exit(f"eco_context: no units or PINS section in {path}")
     scale = float(units.group(1))
     pins = {}
+    supplies = {}
     for entry in section.group(1).split(";"):
         layers = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
         if not layers:
             continue
+        kind = supplies if re.search(r"\+ USE (POWER|GROUND)", entry) else pins
         if not placed or placed.group(3) != "N":
             sys.exit(f"eco_context: pin without a placement in N: {entry.strip()[:80]}")
         x, y = int(placed.group(1)), int(placed.group(2))
         for name, x1, y1, x2, y2 in layers:
             box = [(x + int(x1)) / scale, (y + int(y1)) / scale, (x + int(x2)) / scale, (y + int(y2)) / scale]
-            pins.setdefault(name, []).append(box)
+            kind.setdefault(name, []).append(box)
     area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     if not area:
         sys.exit(f"eco_context: no rectangular DIEAREA in {path}")
     die_area = [int(v) / scale for v in area.groups()]
-    return pins, scale, die_area
+    return pins, supplies, scale, die_area
 
 
 def main():
@@ -81,7 +83,7 @@ def main():
     args = parser.parse_args()
 
     layers = layer_map(args.layer_map)
-    pins, def_scale, die_area = partition_pins(args.def_file)
+    pins, supplies, def_scale, die_area = partition_pins(args.def_file)
     layout = db.Layout()
     layout.read(args.gds)
     top = layout.top_cell()
@@ -131,7 +133,11 @@ def main():
         for box in pins.get(name, []):
             near.insert(db.Box(round(box[0] / dbu), round(box[1] / dbu), round(box[2] / dbu), round(box[3] / dbu)))
         near = near.sized(round(PIN_NM / 1000 / dbu))
-        context[name] = merged - merged.interacting(near)
+        # The top's supply shapes that meet the partition's supply pins are on the same nets.
+        supply = db.Region()
+        for box in supplies.get(name, []):
+            supply.insert(db.Box(round(box[0] / dbu), round(box[1] / dbu), round(box[2] / dbu), round(box[3] / dbu)))
+        context[name] = merged - merged.interacting(near) - merged.interacting(supply)
 
     total = 0
     for name in layer_names:

@@ -376,6 +376,9 @@ set die_x2 [$die xMax]
 set die_y2 [$die yMax]
 set pin_zones {}
 foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach pin [$bpin getBoxes] {
       lappend pin_zones [list [$pin getTechLayer] [expr { [$pin xMin] - $pin_zone }] [expr { [$pin yMin] - $pin_zone }] \
@@ -424,6 +427,40 @@ proc in_open_bins { box } {
 }
 puts "eco route: the touched nets' guides open [array size open_bins] bins of 2 um"
 
+# A net whose wire on the first two layers crosses a new cell must make way for that cell's shapes.
+set new_boxes {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc crosses_new_cells { wire } {
+  upvar #0 new_boxes new_boxes
+  set box [$wire getBBox]
+  set near {}
+  foreach cell $new_boxes {
+    lassign $cell x1 y1 x2 y2
+    if { [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2 } {
+      lappend near $cell
+    }
+  }
+  if { $near eq {} } {
+    return 0
+  }
+  foreach shape [wire_boxes $wire] {
+    lassign $shape layer sx1 sy1 sx2 sy2
+    if { [$layer getName] ni {M1 M2} } {
+      continue
+    }
+    foreach cell $near {
+      lassign $cell x1 y1 x2 y2
+      if { $sx2 > $x1 && $sx1 < $x2 && $sy2 > $y1 && $sy1 < $y2 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set held {}
 set held_obstructions {}
 set held_ports 0
@@ -433,7 +470,9 @@ foreach net [$block getNets] {
     continue
   }
   set box [$wire getBBox]
-  if { [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK" } {
+  if { [crosses_new_cells $wire] } {
+    continue
+  } elseif { [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK" } {
     incr held_ports
   } elseif { !$hold_band || [in_open_bins $box] ||
              ([$box xMin] > $die_x1 + $band && [$box xMax] < $die_x2 - $band &&
