@@ -44,6 +44,8 @@ proc find_net { name } {
 # change is kept, so that only those are routed again.
 set added {}
 set touched {}
+# nets that lose a pin; the others only gain pins
+set lost {}
 
 proc eco_net { name } {
   odb::dbNet_create $::block [escaped $name]
@@ -58,14 +60,61 @@ proc eco_cell { name master pins } {
   lappend ::added $inst
   foreach { pin net } $pins {
     set net [find_net $net]
-    [$inst findITerm $pin] connect $net
+    set iterm [$inst findITerm $pin]
+    $iterm connect $net
+    if { [$iterm isInputSignal] } {
+      set net [past_edge_buffers $iterm]
+    }
     lappend ::touched $net
   }
+}
+
+# Beside the pins the top's wires fill the tracks, so a new input taken from a net there moves past the
+# buffers that lead from the pin inwards (a port's hold and input buffers), to the net of the first
+# buffer whose output lies more than EDGE um inside the die. A buffer passes its input unchanged, so the
+# function is the same, and sign-off's equivalence checks prove it.
+proc near_edge { inst } {
+  set box [$inst getBBox]
+  set die [$::block getDieArea]
+  set edge [expr { 3 * $::dbu }]
+  return [expr { [$box xMin] < [$die xMin] + $edge || [$box xMax] > [$die xMax] - $edge ||
+                 [$box yMin] < [$die yMin] + $edge || [$box yMax] > [$die yMax] - $edge }]
+}
+
+proc past_edge_buffers { iterm } {
+  for { set step 0 } { $step < 4 } { incr step } {
+    set net [$iterm getNet]
+    set loads {}
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if { $other eq $iterm } {
+        continue
+      }
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      } else {
+        lappend loads $other
+      }
+    }
+    if { $driver eq "NULL" || ![near_edge $driver] || [llength $loads] != 1 } {
+      return $net
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if { ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]] } {
+      return $net
+    }
+    set out [[$buffer findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $out
+    puts "eco edit: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [$net getName] past [$buffer getName] to [$out getName]"
+  }
+  return [$iterm getNet]
 }
 
 proc eco_move { name pin net } {
   set iterm [[find_inst $name] findITerm $pin]
   lappend ::touched [$iterm getNet]
+  lappend ::lost [$iterm getNet]
   $iterm disconnect
   set net [find_net $net]
   $iterm connect $net
@@ -189,6 +238,7 @@ set scan_in [$nearest findITerm SI]
 set chain_net [$scan_in getNet]
 $scan_in disconnect
 lappend touched $chain_net
+lappend lost $chain_net
 foreach flop $flops {
   [$flop findITerm SI] connect $chain_net
   [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
@@ -268,6 +318,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     set buffer [$block findInst [get_full_name $buffer]]
     lappend added $buffer
     lappend round_buffers $buffer
+    lappend lost [[$buffer findITerm A] getNet]
     foreach iterm [$buffer getITerms] {
       if { [$iterm getNet] ne "NULL" } {
         lappend touched [$iterm getNet]
@@ -297,16 +348,25 @@ puts "eco hold: [llength $hold_buffers] delay buffers"
 
 # ROUTING
 set rerouted {}
+# A net that only gains pins keeps its wire, and the router adds the branches to its new pins; a net that
+# loses a pin is routed anew.
+set kept {}
 foreach net [lsort -unique $touched] {
   if { [$net getSigType] ni {SIGNAL CLOCK} } {
     continue
   }
   if { [$net getWire] ne "NULL" } {
+    if { $net ni $lost } {
+      lappend kept [$net getName]
+      lappend rerouted [$net getName]
+      continue
+    }
     odb::dbWire_destroy [$net getWire]
   }
   lappend rerouted [$net getName]
 }
-puts "eco route: [llength $rerouted] nets without wires: [lsort $rerouted]"
+puts "eco route: [llength $rerouted] touched nets; [llength $kept] keep their wires and gain branches: [lsort $kept]"
+puts "eco route: [expr { [llength $rerouted] - [llength $kept] }] nets without wires: [lsort [lmap name $rerouted { if { $name in $kept } continue; set name }]]"
 # The router may move sound wires to make way for new ones, and global routing reroutes nets that cross
 # crowded edges. The top's wires meet the port nets' wires where the release left them, and the clock
 # tree is frozen, so every port net and clock net is taken out of the router's view while the touched
@@ -497,6 +557,40 @@ foreach net [$block getNets] {
   lappend held [list $net $wire]
 }
 puts "eco route: [llength $held] nets held out of the router's view ($held_ports port and clock nets), as [llength $held_obstructions] obstructions"
+
+# A wire that the release left beside a top's wire may stand closer to it than the router allows against an
+# obstruction, which sign-off's check of the slice passed. The router would tear such a net up to mend a
+# mark that is not there, so the marks found before routing name nets that are held too.
+detailed_route -check_only -output_drc $::env(ECO_REPORTS)/eco_route_before.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+set report [open $::env(ECO_REPORTS)/eco_route_before.rpt]
+set before [regexp -all -inline {srcs: net:(\S+) obstruction:\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $report]]
+close $report
+set marked {}
+set margin [expr { 1.5 + 0.0 }]
+set die_um [lmap v [list $die_x1 $die_y1 $die_x2 $die_y2] { expr { double($v) / $dbu } }]
+foreach { match name x1 y1 x2 y2 } $before {
+  # only the marks in the band along the edges, where the top's wires come in
+  lassign $die_um dx1 dy1 dx2 dy2
+  if { $x1 > $dx1 + $margin && $x2 < $dx2 - $margin && $y1 > $dy1 + $margin && $y2 < $dy2 - $margin } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { $net eq "NULL" || $name in $rerouted || [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  lappend marked $name
+  set wire [$net getWire]
+  foreach shape [wire_boxes $wire] {
+    if { [[lindex $shape 0] getName] ne "M1" } {
+      lappend held_obstructions [odb::dbObstruction_create $block {*}$shape]
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire]
+}
+puts "eco route: [expr { [llength $before] / 6 }] marks before routing; held too, for marks along the edges: [lsort -unique $marked]"
 
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
