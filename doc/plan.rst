@@ -766,14 +766,16 @@ Releases 1.0 and 1.1 are signed off from one frozen RTL, and release 1.2 is take
 * Before routing, the ECO'd netlist is simulated against the patched RTL's synthesis on the same patterns, register by register, and a difference stops the ECO. After routing, the ECO'd netlist is proved equal to the patched RTL, and sign-off's equivalence checks prove it again against the re-synthesized patched RTL and the patched RTL.
 * New cells are placed at the centre of the pins they connect to and legalised into free sites with every start cell locked. Fill is taken out before and put back after, and counts as no cell.
 * The three new flops join the scan chain ahead of the nearest register-map flop, which makes that chain 569 flops long. They hang on that flop's clock leaf net, which must be driven from the root through clock buffers alone, so that no clock gate stands above the limit flops and their reset always loads. No clock cell is added or moved, and the leaf's load grows by three flop pins.
-* Global routing runs incrementally and detailed routing reroutes only the nets whose pins changed or that were created (``nets_rerouted`` counts these, plus any net that the router rips up to clear a violation).
+* The bank is routed in the context of the frozen top. The top was routed against the released bank's abstract, whose obstructions follow the bank's own shapes, so the top's wires run inside the bank's outline along its edges, down to the pins. The top's shapes inside every bank instance stand as obstructions while the touched nets are routed, except beside the bank's signal pins and on its supply pins, where they meet the bank's own nets.
+* Global routing runs incrementally. A net that only gains pins keeps its wire and gets the new branches; a net that loses a pin, and every new net, is routed anew. Every port net and clock net is held out of the router's view (its wire detached, standing as obstructions, and attached again afterwards), so that the bank's pins and the wires that the top's vias meet stay as released; so is any net that the release left beside the top's wires along the edges. Other nets may be moved aside by the router, and ``nets_rerouted`` counts them with the touched ones. The stage fails if the router leaves any mark.
+* A new input that the query takes from a net beside the pins (a port's hold or input buffer output) moves past those buffers to the first net whose driver lies more than 3 um inside the die, since the top's wires fill the tracks beside the pins.
 * Hold is checked at FF on every endpoint whose fan-in changed (the new flops, the ``rg_rdata`` bits, the next flop of the scan chain and the compare's loads) in both modes, and a miss is mended by delay buffers on the new nets alone.
 
 The counter-not-7 term sits on compare paths into ``upd_notice_tag``, ``upd_targets`` and ``upd_counter``. With propagated clocks and 5% OCV at SS the worst path through it has 294 ps of slack at 943 ps and 199 ps at 833 ps, and the OR3 that forms the term takes 92 ps at 833 ps. The 3-bit compare that replaces it is an AND and two majority gates on the same counter bits, so those paths keep well over 100 ps. The ``rg_rdata`` inputs are tighter, at 28.9 ps (943 ps) and 25.5 ps (833 ps) for bits 2:0, from ``rg_addr`` through the read multiplexer. The NAND in place of the last inverter adds a few picoseconds there, and the new read select is shorter than the multiplexer. The limit flops change only on register writes.
 
 If a rebuilt start database differs from the release, the ECO still applies and the ECO's sign-off judges every level of the rebuild in full, so the difference is recorded in its run record.
 
-Discovery and the top keep their signed-off layouts byte for byte. The bank's pins and outline do not change, so its LEF abstract is the release's, and only its Liberty views and netlist change. The slice's sign-off reads the ECO'd bank of its grade.
+Discovery and the top keep their signed-off layouts byte for byte. The bank's pins and outline do not change, and its LEF abstract keeps every pin shape; its obstructions change where the ECO's cells and wires lie, and its Liberty views and netlist change. The slice's sign-off reads the ECO'd bank of its grade.
 
 Each ECO'd bank is proved equal to the re-synthesized patched RTL and to the patched RTL. The patched bench runs on the patched RTL and on each ECO'd netlist, and mutants and coverage run on the patched RTL. Every target of each grade is held at every level and flat as in its release, and any figure that moves beyond its release's record is named with its cause.
 
