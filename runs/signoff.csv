@@ -39,6 +39,20 @@ sf_bank_1200_eco1,setup_slack_ns,0.010122
 sf_bank_1200_eco1,synth_cells,11004
 sf_bank_1200_eco1,timed_endpoints,10296
 sf_bank_1200_eco1,wire_length_um,109155
+sf_bank_eco1,bench_requests_per_1000_cycles,1000
+sf_bank_eco1,bench_requests_per_1000_cycles_no_drops,999
+sf_bank_eco1,cell_area_um2,1988.77
+sf_bank_eco1,core_area_um2,12615.8
+sf_bank_eco1,die_area_um2,12615.8
+sf_bank_eco1,excepted_endpoints,0
+sf_bank_eco1,exceptions,4
+sf_bank_eco1,hold_slack_ns,0.009509
+sf_bank_eco1,period_ns,0.943
+sf_bank_eco1,power_mw,34.4473
+sf_bank_eco1,setup_slack_ns,0.012259
+sf_bank_eco1,synth_cells,11008
+sf_bank_eco1,timed_endpoints,10296
+sf_bank_eco1,wire_length_um,104697
 sf_discovery,bench_requests_per_1000_cycles,1000
 sf_discovery,cell_area_um2,3201.18
 sf_discovery,core_area_um2,5453.07
@@ -79,6 +93,20 @@ sf_discovery_1200_eco1,setup_slack_ns,0.013895
 sf_discovery_1200_eco1,synth_cells,16686
 sf_discovery_1200_eco1,timed_endpoints,17956
 sf_discovery_1200_eco1,wire_length_um,124357
+sf_discovery_eco1,bench_requests_per_1000_cycles,1000
+sf_discovery_eco1,bench_requests_per_1000_cycles_no_drops,999
+sf_discovery_eco1,cell_area_um2,3201.18
+sf_discovery_eco1,core_area_um2,5453.07
+sf_discovery_eco1,die_area_um2,5453.07
+sf_discovery_eco1,excepted_endpoints,0
+sf_discovery_eco1,exceptions,4
+sf_discovery_eco1,hold_slack_ns,0.013308
+sf_discovery_eco1,period_ns,0.943
+sf_discovery_eco1,power_mw,3.02326
+sf_discovery_eco1,setup_slack_ns,0.029604
+sf_discovery_eco1,synth_cells,16423
+sf_discovery_eco1,timed_endpoints,17956
+sf_discovery_eco1,wire_length_um,118911
 sf_slice,bench_requests_per_1000_cycles,1000
 sf_slice,cell_area_um2,850.86
 sf_slice,core_area_um2,126829
@@ -122,3 +150,18 @@ sf_slice_1200_eco1,setup_slack_ns,0.036992
 sf_slice_1200_eco1,synth_cells,2344
 sf_slice_1200_eco1,timed_endpoints,4536
 sf_slice_1200_eco1,wire_length_um,218533
+sf_slice_eco1,bench_requests_per_1000_cycles,1000
+sf_slice_eco1,bench_requests_per_1000_cycles_no_drops,999
+sf_slice_eco1,cell_area_um2,850.86
+sf_slice_eco1,core_area_um2,126829
+sf_slice_eco1,die_area_um2,126829
+sf_slice_eco1,excepted_endpoints,176
+sf_slice_eco1,exceptions,11
+sf_slice_eco1,hold_slack_ns,0.010277
+sf_slice_eco1,max_delays_ns,1.3202
+sf_slice_eco1,period_ns,0.943
+sf_slice_eco1,power_mw,142.867
+sf_slice_eco1,setup_slack_ns,0.041092
+sf_slice_eco1,synth_cells,2345
+sf_slice_eco1,timed_endpoints,4536
+sf_slice_eco1,wire_length_um,214510
