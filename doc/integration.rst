@@ -1056,12 +1056,30 @@ Release 1.2 adds DROP_LIMIT at offset 0x20 of each bank (units 1 to 4), RW in bi
 
 The change is an ECO on each grade's signed-off bank (plan, section Release 1.2, the drop limit). ``make signoff ECO=eco1`` and ``make signoff GRADE=1200 ECO=eco1`` rebuild the release, take the ECO and judge the ECO's configurations (``signoff/LEVEL_eco1.toml``, ``signoff/LEVEL_1200_eco1.toml``). The ECO'd levels stand in an overlay of the grade's build folder, ``build/eco1/`` and ``build/1200/eco1/``, where discovery and the top are copies of the release's. ``make handoff ECO=eco1`` (with ``GRADE=1200`` for the grade) writes the hand-off set of the ECO'd slice under ``build/eco1/handoff/`` or ``build/1200/eco1/handoff/``, and lays out nothing but the ECO.
 
-What changes in the bank's views:
+What changes in the bank's views (run 22, the ECO'd banks against the rebuilt releases):
 
-* The LEF keeps the release's outline and pins. Its obstructions differ in about 40 small V2 shapes near the register logic, because the abstract is written from the routed database.
-* The Liberty views change in the register port's input arcs. ``rg_addr[7:2]``, ``rg_write``, ``rg_req`` and ``rg_wdata[2:0]`` now also reach the DROP_LIMIT flops and ``rg_rdata[2:0]`` through the new decode and its delay buffers, and their setup and hold constraints move by up to 67 ps at SS (``rg_addr[5]``) and 38 ps at FF (943 ps build). Every other pin's tables move by 2.1 ps or less, and input capacitances by under 0.02 fF.
-* The netlist gains 3 flops, 20 gates and 13 delay buffers at 943 ps (12 at 833 ps). The flops join one scan chain ahead of the nearest register-map flop: chain 3 grows from 565 to 568 flops at 943 ps (ahead of ``u_regs.u_lost_sets.count[0]``), chain 2 from 566 to 569 at 833 ps (ahead of ``u_regs.u_uncorrectable.count[5]``).
-* The GDS and SPEF change inside the bank only. The top's routing over the bank is on M7 and is not touched.
+* The LEF keeps the release's outline and every pin shape, line for line. Its obstructions differ where
+  the ECO's cells and wires lie (53 lines of the 943 ps LEF, 32 of the 833 ps LEF).
+* The Liberty views change in the register port's input arcs. ``rg_addr[7:2]``, ``rg_write``,
+  ``rg_req`` and ``rg_wdata[2:0]`` now also reach the DROP_LIMIT flops and ``rg_rdata[2:0]`` through
+  the new decode and its delay buffers. Their setup and hold constraints move by up to 87 ps at SS and
+  48 ps at FF (``rg_addr[5]``, 943 ps), and by up to 39 ps at SS and 25 ps at FF (``rg_write``, 833 ps).
+  The router moved some of the bank's internal nets aside (none of them a port or clock net), and a few
+  other pins' tables follow: at 943 ps ``rs_rsp[30]`` and ``rs_respond`` are written with other table
+  sizes at SS, and ``rst_n`` moves by 2.0 ps; at 833 ps ``rs_tracker[3]`` moves by up to 38 ps at SS,
+  ``rst_n`` by 30 ps (SS) and 16 ps (FF), and ``scan_out[3]`` is written with other table sizes. Every
+  other pin moves by 2 ps or less. Input capacitances change by under 0.01 fF at 943 ps; at 833 ps
+  ``rg_rdata[30]`` gains 0.12 fF, and ``rg_rdata[2]``, ``rg_rdata[28]`` and ``rs_targets[1]`` 0.02 to
+  0.03 fF. The slice's sign-off and flat timing read these views and the ECO'd layout (run 23).
+* The netlist gains 3 flops, 20 gates and 10 delay buffers at 943 ps (9 at 833 ps). The flops join one
+  scan chain ahead of the nearest register-map flop: chain 3 grows from 565 to 568 flops at 943 ps
+  (ahead of ``u_regs.u_lost_sets.count[0]``), chain 2 from 566 to 569 at 833 ps (ahead of
+  ``u_regs.u_uncorrectable.count[5]``). Each new flop has only an inverted output, so those chains change
+  polarity: chain 3 at 943 ps now shifts its data straight, and chain 2 at 833 ps inverted. Test
+  patterns of release 1.0 or 1.1 do not apply to these chains unchanged.
+* The GDS and SPEF change inside the bank only. The top's wires that run inside the bank's outline, on
+  M2 to M6 along its edges, were obstructions to the ECO's router, and the slice's routing check passes
+  against the ECO'd abstract in both grades.
 
 
 Hand-off views
