@@ -106,3 +106,13 @@ run-eco-bank:
 	set -e; for file in odb def v spef gds; do cp $(ECO_RESULTS)/6_final.$$file $(ECO_BANK)/final.$$file; done
 	$(MAKE) --no-print-directory report-stage scan-check picture LEVEL=sf_bank BUILD_DIR=$(ECO_BANK) \
 	  GRADE_BUILD=$(ECO_BUILD) REPORT_STAGE=final
+
+# ECO PICTURE
+# The ECO's corner of the bank, with the new cells and the top's shapes that stood as obstructions.
+ECO_PICTURE = doc/images/sf_bank$(GRADE_SUFFIX)_$(ECO).png
+
+eco-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BANK)/final.def PICTURE_GDS=$(ECO_BANK)/final.gds \
+	  PICTURE_LEFS="$(filter %_1x_220121a.lef,$(PICTURE_LEFS))" PICTURE_CONTEXT=$(ECO_BANK)/context.tcl \
+	  PICTURE_TITLE="sf_bank, $(if $(GRADE),833,943) ps" PICTURE=$(ECO_PICTURE) PICTURE_WIDTH=800 \
+	  klayout -z -nc -rx -r scripts/eco_picture.py
