@@ -30,6 +30,7 @@ ECO_STAGE_INPUTS = $(ECO_START)/final.odb $(ECO_START)/final.v $(ECO_BANK)/synth
 eco: eco-sources eco-overlay eco-start
 	$(MAKE) --no-print-directory grade-constraints GRADE_BUILD=$(ECO_BUILD)
 	$(MAKE) --no-print-directory eco-bank
+	$(MAKE) --no-print-directory eco-top-gds GRADE_BUILD=$(ECO_BUILD)
 	$(MAKE) --no-print-directory top-typical-views GRADE_BUILD=$(ECO_BUILD)
 
 # PATCHED SOURCES
@@ -106,6 +107,23 @@ run-eco-bank:
 	set -e; for file in odb def v spef gds; do cp $(ECO_RESULTS)/6_final.$$file $(ECO_BANK)/final.$$file; done
 	$(MAKE) --no-print-directory report-stage scan-check picture LEVEL=sf_bank BUILD_DIR=$(ECO_BANK) \
 	  GRADE_BUILD=$(ECO_BUILD) REPORT_STAGE=final
+
+# SLICE GDS
+# The top keeps its layout. Its GDS is streamed again from the same final DEF with the ECO'd bank's GDS
+# merged in, so that the slice's GDS holds the bank that its views describe; the top cell's shapes and
+# instances and discovery are then compared with the release's GDS.
+eco-top-gds:
+	$(MAKE) --no-print-directory run-eco-stage STAGE_STAMP=$(ECO_BUILD)/sf_slice/eco_gds.stamp \
+	  STAGE_INPUTS="$(ECO_BANK)/final.gds $(ECO_BUILD)/sf_discovery/final.gds $(ECO_BUILD)/sf_slice/final.def scripts/top_gds_unchanged.py" \
+	  STAGE_TARGET=run-eco-top-gds LEVEL=sf_slice BUILD_DIR=$(ECO_BUILD)/sf_slice
+
+run-eco-top-gds:
+	rm -f $(TOP_RESULTS)/6_final.gds
+	$(TOP_FLOW) do-gds > $(TOP_WORK)/eco_gds.log 2>&1 || (tail -30 $(TOP_WORK)/eco_gds.log; false)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	python3 scripts/top_gds_unchanged.py $(CURDIR)/$(BASE_BUILD)/sf_slice/final.gds $(TOP_WORK)/final.gds \
+	  --same sf_discovery --changed sf_bank > $(TOP_WORK)/eco_gds_check.log 2>&1 || { cat $(TOP_WORK)/eco_gds_check.log; exit 1; }
+	tail -1 $(TOP_WORK)/eco_gds_check.log
 
 # ECO PICTURE
 # The ECO's corner of the bank, with the new cells and the top's shapes that stood as obstructions.
