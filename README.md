@@ -2,7 +2,8 @@
 
 Kinloss-SF is one slice of the snoop filter of a 64-core server processor, built in ASAP7 in two clock
 grades from one RTL: 943 ps (1.06 GHz, release 1.0) and 833 ps (1.2 GHz, the grade that release 1.1
-adds), in the same outline and with the same pins. It sits beside one LLC slice and tracks, for every line that the clusters hold, a 25-bit
+adds), in the same outline and with the same pins. Release 1.2 adds a per-bank DROP_LIMIT register to
+both grades, taken as an ECO on each grade's signed-off bank. It sits beside one LLC slice and tracks, for every line that the clusters hold, a 25-bit
 tag, an owned bit and a 16-bit presence vector with one bit per four-core cluster. It answers each LLC
 lookup within 9 cycles with the clusters that must be snooped, drops single-holder entries silently, finds
 them again by discovery broadcasts, and removes shared victims by back-invalidation. The slice is four bank
@@ -13,15 +14,19 @@ partitions (`sf_bank`, each 8 ways by 256 sets in four SRAMs), one discovery par
 
 ## Status
 
-Both grades are **signed off**: SIGNOFF PASS at `sf_bank`, `sf_discovery` and `sf_slice`, and every own
-check passing, each from a clean checkout with an empty build folder. The RTL is the same for both and
-unchanged since the freeze at `87e368e`, and the bench is the locked one. Every run is recorded in
-[runs/](runs/README.rst), and [signoff/pending](signoff/pending) is empty.
+Releases 1.0 and 1.1 are **signed off**: SIGNOFF PASS at `sf_bank`, `sf_discovery` and `sf_slice`, and
+every own check passing, each from a clean checkout with an empty build folder. Their RTL is the same and
+unchanged since the freeze at `87e368e`, and their bench is the locked one. Release 1.2, the drop-limit
+ECO of both grades, is **not yet signed off**: it is judged in run 23, whose state is in the section
+Release 1.2 below, with two 'tool:' rows pending in `signoff/pending` for the ECO's discovery and top. Every run is
+recorded in [runs/](runs/README.rst).
 
-| grade | period | built and judged | release runs | verdicts |
-|---|---|---|---|---|
-| 1.0 | 943 ps | run 14 (commit `960451c`); again in run 18 from commit `d461ef1`, and its layouts rebuilt identically at `68fa611` | run 15; run 18's runs were release runs against run 14's record | PASS, PASS, PASS |
-| 1.1, 1.2 GHz | 833 ps | run 19 (commit `6d48399` built, `68fa611` judged: a quoting fix in the Makefile only) | run 20 (commit `9220fef`, which adds the record): PASS, PASS, PASS | PASS, PASS, PASS (run 19) |
+| release | grade | period | built and judged | release runs | verdicts |
+|---|---|---|---|---|---|
+| 1.0 | 943 ps | 943 ps | run 14 (commit `960451c`); again in run 18 from commit `d461ef1`, and its layouts rebuilt identically at `68fa611` and again at `325874e` (run 22) | run 15; run 18's runs were release runs against run 14's record | PASS, PASS, PASS |
+| 1.1 | 1.2 GHz | 833 ps | run 19 (commit `6d48399` built, `68fa611` judged: a quoting fix in the Makefile only); layouts rebuilt identically at `325874e` (run 22) | run 20 (commit `9220fef`, which adds the record): PASS, PASS, PASS | PASS, PASS, PASS (run 19) |
+| 1.2 | 943 ps | 943 ps | runs 22 and 23 (commits `325874e` built, ECO stage at `d2c782e`) | run 23 | run 23 in progress from commit `e187800` (started 15:06 UTC); the bank passed 10 of 10 checks it ran in run 22, the slice's routing check passed |
+| 1.2 | 1.2 GHz | 833 ps | runs 22 and 23 (commits `325874e` built, ECO stage at `d2c782e`) | run 23 | bank PASS (run 23, release bars); discovery open on the two 'tool:' pending rows only; slice to be judged again after its GDS is streamed with the ECO'd bank (run 23) |
 
 ### The 943 ps release (1.0)
 
@@ -78,6 +83,37 @@ left after routing, so no ECO stage ran and sign-off judged the routed layouts a
 | coverage | 90% of lines and branches | passes at every level | sign-off coverage |
 | DRC, LVS | no marker beyond a stock block's | no judged marker at any level, LVS clean (run 19; the deck runs on a sample of windows) | sign-off drc, lvs |
 
+### Release 1.2: the drop limit (both grades)
+
+DROP_LIMIT at offset 0x20 of each bank: RW, bits 2:0, reset 7; a single-holder victim is dropped silently
+only while its set's counter is below the limit, and SATURATIONS counts every one refused (interface
+document, sections Register port and Drop limit). `rtl/`, `tb/` and the release flows are unchanged; the
+change is the patches in `eco/eco1/` and an ECO on each grade's rebuilt, signed-off bank
+(`make signoff ECO=eco1`, `make signoff GRADE=1200 ECO=eco1`; plan, section Release 1.2, the drop
+limit; release note [doc/release_1_2.rst](doc/release_1_2.rst)). Discovery and the top keep their
+signed-off layouts byte for byte. The ECO routes the bank inside the frozen top's context (run 22).
+
+![The 943 ps bank's ECO corner: the 33 new cells and the top's wires that stood as obstructions (make eco-picture ECO=eco1, run 22)](doc/images/sf_bank_eco1.png)
+
+| target (specification) | limit | 943 ps | 833 ps | check |
+|---|---|---|---|---|
+| sign-off command, ECO configurations | SIGNOFF PASS at every level, release runs | run 23 in progress | bank PASS (29 passed, release run); discovery 26 passed, open on `frozen` and its `goals` (pending, 'tool:'); slice not yet judged whole | `signoff run --release` (run 23) |
+| start databases | the released ones | every level's final DEF and GDS equal the release's (SHA-256) | the same | ECO stage, `runs/release_hashes.csv` |
+| function: patched bench on the patched RTL and every ECO'd netlist | passes | run 22: bench 15 of 15 at the bank; the rest in run 23 | bank: bench 15 of 15, gatesim 24 of 24 (synthesized and final netlist, 4 starts each) | sign-off bench, gatesim |
+| 9-cycle bound, one request a cycle at the reset value | 1000 per 1000 cycles | 1000 | 1000 | bench run workload |
+| throughput with DROP_LIMIT = 0 in every bank | measured | 999 per 1000 cycles: the tracker credit, with the mesh stop's answers 2 to 12 cycles late | 999 | bench run drop_limit, case no_drops |
+| mutants on the patched RTL | 85% of 30, 70% of 20 in control | run 23 in progress (run 22's source checks: bank 28 of 30 and 19 of 20, discovery 26 of 30 and 20 of 20, slice 28 of 30 and 20 of 20) | bank 28 of 30, 19 of 20; discovery 26 of 30 (86.7%), 20 of 20 | sign-off mutants |
+| coverage on the patched RTL | 90% of lines and branches | run 23 in progress (passes at every level in run 21's source checks) | bank 100% lines, 98.5% branches; discovery passes | sign-off coverage |
+| equivalence of each ECO'd netlist | proved against the re-synthesized patched RTL and the patched RTL | run 23 in progress | bank: 2,266 registers, 164 outputs, 460 macro inputs, both proofs | sign-off equiv, rtl |
+| ECO: cells removed, moved, added | 0, 0, at most 40 (plan) | 0, 0, 33 (3 flops, 20 gates, 10 hold buffers) | 0, 0, 32 (9 hold buffers) | sign-off goals, frozen |
+| ECO: pins, outline, placement, clock tree of the bank | unchanged | unchanged (frozen, 7 of 7) | unchanged (frozen, 7 of 7) | sign-off frozen |
+| ECO: new flops on scan chains and clock leaves | at most 600 a chain; existing leaves | chain 3: 568 (ahead of `u_lost_sets.count[0]`), leaf `clknet_leaf_16_clk`, no clock cell added or moved | chain 2: 569, leaf `clknet_leaf_12_clk` | ECO stage log, `make scan-shift` |
+| ECO: nets rerouted | the touched nets alone | run 23 in progress; 58 touched nets, and 209 other nets moved aside (run 22) | 248: 57 touched nets and the nets that the router moved aside (open item) | sign-off `nets_rerouted` |
+| discovery and top unchanged | byte for byte | final DEF and GDS of discovery, and the top's DEF and own GDS shapes, equal the release's (ECO stage); sign-off's `frozen` stops on equal layouts: pending, 'tool:' | the same (ECO stage); `frozen` pending, 'tool:' | sign-off frozen (`cells_added` 0, `nets_rerouted` 0) |
+| setup at SS, hold at SS and FF, 5% OCV, both modes | 0 ps | bank +12.3 ps setup, +9.5 ps hold at FF (run 22, `rg_addr[5]` to `rg_rdata[1:2]`); flat in run 23 | bank +10.1 ps setup (`rg_addr[5]` to `rg_rdata[2]`), +10.2 ps hold at FF; discovery +13.9 ps setup, +14.2 ps hold at FF (the release's figures); flat not yet run | sign-off slack, flat timing |
+| the rest as in each release (insertion, skew, latencies, hold buffers, SLVT, IR, scan shift, four-state, DRC, LVS) | the release's limits | run 23 in progress | bank IR 0.58%, DRC and LVS clean; discovery IR 0.67%, DRC and LVS clean; slice not yet judged whole | sign-off, own checks |
+| CI with the ECO's source checks | 20 minutes | 791 s (commit `0e18e1e`, empty build folder and empty HOME, machine lightly loaded); 785 s and 1,291 s under sign-off load | | `.ci/run` |
+
 ### Open items and known weaknesses
 
 - Both grades: SRAM timing rests on typical-only views (derated 10% either way), and SRAM power on the
@@ -91,10 +127,42 @@ left after routing, so no ECO stage ran and sign-off judged the routed layouts a
   reference. Inside the slice that pin is driven from the top's scan chain, and flat timing holds the
   whole slice +14.8 ps at FF, over the release's +12.2 ps. The bank's repair margin was not raised, which
   would have meant building and judging the grade again.
-- The grade's discovery drops 0.67% at VDD (release 0.12%), at one of the clock root's pad buffers in the
-  top row beside the clock pin; inside the 1% limit, but the cause was not traced (run 19).
+- The grade's discovery drops 0.67% at VDD (release 0.12%), inside the 1% limit. Cause (run 21): the
+  grade's clock root has two BUFx12f pad buffers side by side in the top row under the clock pin, and
+  the M5 VDD strap under that pin stops 0.16 um short of the top row's rail to keep clear of the pin
+  shapes, so that rail is fed from the straps 5 um and 16 um away. The next base spin should keep the
+  root's pad buffers out of the top row (a placement blockage one row deep under the pin edge), or carry
+  that strap up to the rail between the pins. Release 1.2 leaves discovery untouched.
 - The grade's top spends 8.9% of its cell area on hold buffers (under the 10% limit; release 3.8%),
-  after its hold margin went from 15 to 25 ps.
+  after its hold margin went from 15 to 25 ps. The paths from the slice's input pins (`scan_in`,
+  `scan_en`, the register port and the request inputs) set the gap between the flow's estimate and
+  sign-off, since the estimate gives the long wires from the edge pins more capacitance than extraction
+  finds (integration notes, section Hold estimate against extraction). No change was made.
+- Release 1.2, tool: sign-off's `frozen` check stops with "frozen.start is the final layout itself" on
+  the ECO's discovery and top, whose final DEFs are byte for byte the release's as the ECO requires, and
+  `goals` then has no `cells_added` or `nets_rerouted` to judge. These are the 'tool:' rows in
+  `signoff/pending`. The own checks that stand in: the ECO stage's SHA-256 comparison of each level's
+  final DEF and GDS with the release's (`scripts/release_hashes.py`), and for the top's GDS, which is
+  streamed again with the ECO'd bank merged in, `scripts/top_gds_unchanged.py` (the top cell's shapes
+  and instances and discovery equal the release's; only `sf_bank` differs).
+- Release 1.2: the ECO's router moved 191 (833 ps) and 209 (943 ps) of the bank's internal nets
+  aside besides the touched nets, so the target of routing the touched nets alone is not met;
+  `nets_rerouted` counts them (248 at 833 ps). Port and clock nets are held and keep their wires, and
+  the bank's pin shapes are the release's. Attempts that held more nets left the router unable to close
+  (run 22).
+- Release 1.2: the bank's margins on the new read path are smaller than the release's: at 943 ps setup
+  +12.3 ps (release +29.7 ps) and hold at FF +9.5 ps (+14.1 ps), from `rg_addr[5]` to `rg_rdata[1:2]`;
+  at 833 ps setup +10.1 ps (+18.4 ps). Both are inside the limits.
+- Release 1.2: the new flops change the polarity of one scan chain in each grade (chain 3 at 943 ps
+  now straight, chain 2 at 833 ps inverted), and a few of the bank's Liberty arcs beyond the register
+  port move where the router moved nets (integration notes, section Release 1.2, the drop limit).
+- Release 1.2: no mutant of the sign-off command's draws falls in the drop-limit logic; hand-planted
+  faults in that logic, run with the simulator outside the command, were all caught (doc/mutant_survivors.rst).
+  The bench case limit_forwarding stops at the first request that lands one or two cycles behind the
+  reinstall, so only one of the two forwarding distances is checked in a run. Throughput with
+  DROP_LIMIT = 0 is 999 per 1000 cycles (tracker credit, answers 2 to 12 cycles late).
+- Release 1.2: CI took 791 s with the ECO's source checks on a lightly loaded machine, and 1,291 s
+  under a whole sign-off run; the 20-minute target holds only while CI does not share the machine.
 - The grade's slice counts its partitions' power as measured on their routed layouts in run 17 (39.0 and
   3.5 mW); the clean build's own partition runs measured 39.04 and 3.46 mW on the same layouts (run 19).
 - Four mutants survive at discovery and two at the bank and the slice in the release (the grade's runs:
@@ -111,7 +179,8 @@ left after routing, so no ECO stage ran and sign-off judged the routed layouts a
 Release 1.0 is the hand-off described in [doc/release.rst](doc/release.rst): the design files of commit
 `960451c`, rebuilt from a clean checkout and judged in run 14, and passed by the release runs of run 15.
 Release 1.1 ([doc/release_1_1.rst](doc/release_1_1.rst)) adds the 1.2 GHz grade and keeps the 943 ps design
-buildable and signed off beside it (run 18). `make handoff` (or `make handoff GRADE=1200`) writes each
+buildable and signed off beside it (run 18). Release 1.2 ([doc/release_1_2.rst](doc/release_1_2.rst)) adds
+the DROP_LIMIT register to both grades as an ECO on their signed-off banks. `make handoff` (or `make handoff GRADE=1200`) writes each
 grade's set (routed databases, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone
 constraints by mode and corner, flat reports) under `build/handoff/` or `build/1200/handoff/`, from the
 signed-off layouts and without laying any level out again; the files, the targets that make them and the
@@ -135,7 +204,9 @@ the bench, with their reasons, in [doc/mutant_survivors.rst](doc/mutant_survivor
 | `make top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish` | the top, with the partitions' views |
 | `make signoff` | every level of the 943 ps release from a clean checkout to GDS, the sign-off command at every level (figures recorded), flat timing and the project's own checks |
 | `make signoff GRADE=1200` | the same for the 1.2 GHz grade, into `build/1200/` (every target takes `GRADE`) |
-| `make handoff` | the hand-off set of every level under `build/handoff/` (`GRADE=1200`: `build/1200/handoff/`), from the routed layouts, laying out nothing whose inputs are unchanged |
+| `make signoff ECO=eco1` | release 1.2: the grade's release rebuilt and checked against its hashes, the drop-limit ECO taken on its bank, and the ECO's configurations and own checks run on the ECO's overlay `build[/1200]/eco1/` |
+| `make eco ECO=eco1` | the ECO alone, on a grade's built release (`make eco-picture ECO=eco1` draws its corner) |
+| `make handoff` | the hand-off set of every level under `build/handoff/` (`GRADE=1200`: `build/1200/handoff/`; `ECO=eco1`: the ECO'd set under `build[/1200]/eco1/handoff/`), from the routed layouts, laying out nothing whose inputs are unchanged |
 | `make path-classes LEVEL=... CLASSES_STAGE=...` | the worst setup path of each class (ports by class, register to register, SRAM in and out, clock-gate enables) of a saved stage |
 | `make release-pins` | the release's partition pin positions for the grade, from a 943 ps build's placed layouts |
 | `make hold-classes LEVEL=...` | a routed level's hold buffers by path class and corner |
@@ -167,6 +238,7 @@ and rumur for the protocol models.
 | `scripts/` | floorplan check, flat timing, scan shift, four-state run, shares, layout picture |
 | `signoff/` | sign-off configuration of every level and grade, the locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `doc/` | specification, interface, integration notes, review record, protocol models, release notes (1.0, 1.1) |
+| `eco/` | release 1.2's patches of the RTL, the bench and the protocol models, applied to copies under `build/eco1/src` |
+| `runs/` | the table of runs, a record of each run that decided something, the record figures and the released layouts' hashes |
+| `doc/` | specification, interface, integration notes, review record, protocol models, release notes (1.0, 1.1, 1.2) |
 | `tools/` | tool includes, synthesis script, equivalence job and tool notes |
