@@ -64,7 +64,7 @@ Release 1.2 adds DROP_LIMIT to every bank. Its ECO configurations draw the mutan
      - 20 of 20
      - clock gate test enable, bank 1's sweep row bit 7
 
-These are the release's survivors, for the reasons in the table above. The patch moves only ``served``, which is now at ``sf_bank_regs.sv:74``.
+These are the release's survivors, for the reasons in the table above. Run 23's whole runs of the 833 ps configurations drew the same mutants and gave the same figures and survivors at the bank (28 of 30, one more proved equivalent; 19 of 20) and at discovery (26 of 30; 20 of 20; hung mutants count as caught). The patch moves only ``served``, which is now at ``sf_bank_regs.sv:74``.
 
 No mutant of these draws falls in the drop-limit logic, because the draw follows each expression's text and the patch adds only a few expressions. We therefore also put faults into that logic by hand, in a scratch copy of the patched RTL run with the simulator (not by the sign-off command), and the drop_limit run catches each of them:
 
