@@ -43,4 +43,36 @@ the result with the release's GDS: the top cell's shapes on all 49 layers and it
 discovery's flattened shapes, are equal; only ``sf_bank`` differs. Given the 833 ps grade's top as the
 ECO'd stream of the 943 ps grade, the script fails (discovery differs on four layers).
 
+The 833 ps grade: own checks and hand-off on the ECO's overlay
+-------------------------------------------------------------
+
+``make own-checks ECO=eco1 GRADE=1200 GRADE_BUILD=build/1200/eco1`` (commit ``e187800``, after the ECO
+stage had streamed the slice's GDS again) passed every check:
+
+* flat timing in both modes at both corners: setup +16.2 ps at SS (``func``), +1,578.7 ps (``shift``);
+  hold +26.1 ps at SS and +14.8 ps at FF; insertion 519.3 ps (SS) and 305.5 ps (FF) over 14,167 sinks;
+  skew 87.7 ps (SS) and 56.1 ps (FF); taps and SRAM pins within 11.5 ps of their assumptions (``u_bank1``
+  SRAM pins, FF). These are run 19's
+  figures to the tenth of a ps, on the same worst paths.
+* scan shift through every chain of the bank, discovery and the routed slice; hold buffers 4.4%, 2.0%
+  and 8.9% of cell area and SLVT 3.7%, 10.3% and 17.3% of the cells at the bank, discovery and top; the
+  four-state run.
+
+``make handoff ECO=eco1 GRADE=1200`` then wrote the ECO'd hand-off set under ``build/1200/eco1/handoff``
+in 2.5 minutes, laying out nothing.
+
+Worst setup and hold paths before and after the ECO, 833 ps (``func``; before: run 19)::
+
+   level         check        before (run 19)                                     after (run 23)
+   sf_bank       setup, SS    +18.4 rg_addr[3] -> u_regs.rg_rdata[30]              +10.1 rg_addr[5] -> u_regs.rg_rdata[2]
+   sf_bank       hold, FF     +10.0 scan_in[1] -> u_check.chk_way_presence[127]    +10.2 the same path
+   sf_discovery  setup, SS    +13.9 snoop_ready -> u_snoop.count[4]                +13.9 the same path
+   sf_discovery  hold, FF     +14.2 u_hold.g_entry[1].request_q[0] ->              +14.2 the same path
+                                    u_hold.g_entry[19].request_q[9]
+   flat          setup, SS    +16.2 u_bank3/u_regs.u_lost_sets.count[0] -> [27]    +16.2 the same path
+   flat          hold, SS     +26.1 u_discovery/u_tracker.notice_line[15] ->       +26.1 the same path
+                                    g_tracker[18].line_q[15]
+   flat          hold, FF     +14.8 u_discovery/u_tracker.g_tracker[10]            +14.8 the same path
+                                    .received_q[9] -> received_q[8]
+
 RESULTS
