@@ -110,8 +110,8 @@ signed-off layouts byte for byte. The ECO routes the bank inside the frozen top'
 | ECO: new flops on scan chains and clock leaves | at most 600 a chain; existing leaves | chain 3: 568 (ahead of `u_lost_sets.count[0]`), leaf `clknet_leaf_16_clk`, no clock cell added or moved | chain 2: 569, leaf `clknet_leaf_12_clk` | ECO stage log, `make scan-shift` |
 | ECO: nets rerouted | the touched nets alone | run 23 in progress; 58 touched nets, and 209 other nets moved aside (run 22) | 248: 57 touched nets and the nets that the router moved aside (open item) | sign-off `nets_rerouted` |
 | discovery and top unchanged | byte for byte | final DEF and GDS of discovery, and the top's DEF and own GDS shapes, equal the release's (ECO stage); sign-off's `frozen` stops on equal layouts: pending, 'tool:' | the same (ECO stage); `frozen` pending, 'tool:' | sign-off frozen (`cells_added` 0, `nets_rerouted` 0) |
-| setup at SS, hold at SS and FF, 5% OCV, both modes | 0 ps | bank +12.3 ps setup, +9.5 ps hold at FF (run 22, `rg_addr[5]` to `rg_rdata[1:2]`); flat in run 23 | bank +10.1 ps setup (`rg_addr[5]` to `rg_rdata[2]`), +10.2 ps hold at FF; discovery +13.9 ps setup, +14.2 ps hold at FF (the release's figures); flat not yet run | sign-off slack, flat timing |
-| the rest as in each release (insertion, skew, latencies, hold buffers, SLVT, IR, scan shift, four-state, DRC, LVS) | the release's limits | run 23 in progress | bank IR 0.58%, DRC and LVS clean; discovery IR 0.67%, DRC and LVS clean; slice not yet judged whole | sign-off, own checks |
+| setup at SS, hold at SS and FF, 5% OCV, both modes | 0 ps | bank +12.3 ps setup, +9.5 ps hold at FF (run 22, `rg_addr[5]` to `rg_rdata[1:2]`); flat in run 23 | bank +10.1 ps setup (`rg_addr[5]` to `rg_rdata[2]`), +10.2 ps hold at FF; discovery +13.9 ps, +14.2 ps (unchanged); flat +16.2 ps setup, +26.1 ps hold at SS, +14.8 ps at FF, the release's figures on the same paths (run 23) | sign-off slack, flat timing |
+| the rest as in each release (insertion, skew, latencies, hold buffers, SLVT, IR, scan shift, four-state, DRC, LVS) | the release's limits | run 23 in progress | bank IR 0.58%, DRC and LVS clean; discovery IR 0.67%, DRC and LVS clean; flat insertion 519.3 ps, skew 87.7 ps (SS), latencies within 11.5 ps; hold buffers 4.4%, 2.0%, 8.9%; SLVT 3.7%, 10.3%, 17.3%; scan shift through all 28 chains, four-state run (run 23); slice sign-off not yet run whole | sign-off, own checks |
 | CI with the ECO's source checks | 20 minutes | 791 s (commit `0e18e1e`, empty build folder and empty HOME, machine lightly loaded); 785 s and 1,291 s under sign-off load | | `.ci/run` |
 
 ### Open items and known weaknesses
