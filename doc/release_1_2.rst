@@ -69,8 +69,9 @@ sf_discovery_1200_eco1  26 passed; ``frozen`` and its ``goals`` stop on a layout
                         (pending, 'tool:'); every other check passed
 sf_slice_1200_eco1      to be judged again: its first run found the released bank in the slice's
                         GDS, which the ECO stage now streams again with the ECO'd bank
-sf_bank_eco1            run 23 in progress; run 22 passed 10 of 10 checks it ran
-sf_discovery_eco1       run 23 in progress
+sf_bank_eco1            SIGNOFF PASS, 29 passed, release bars, record within 2% of run 22
+sf_discovery_eco1       26 passed; under the release bars the open 'tool:' rows (``frozen`` and its
+                        ``goals``) fail it; every other check passed
 sf_slice_eco1           run 23 in progress; run 22's routing check passed against the ECO'd bank
 ======================  ==========================================================================
 

@@ -75,4 +75,24 @@ Worst setup and hold paths before and after the ECO, 833 ps (``func``; before: r
    flat          hold, FF     +14.8 u_discovery/u_tracker.g_tracker[10]            +14.8 the same path
                                     .received_q[9] -> received_q[8]
 
+The 943 ps grade (commit ``e187800``)
+------------------------------------
+
+::
+
+   SIGNOFF PASS sf_bank_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL sf_discovery_eco1 (not signed off): 26 passed; failed: frozen, goals
+
+The ECO stage streamed the slice's GDS again and ``scripts/top_gds_unchanged.py`` printed TOP GDS
+UNCHANGED. The bank passed every check with the release bars (excerpt ``runs/23_excerpts/sf_bank_eco1.txt``):
+``cells_added`` 33, ``cells_removed`` and ``cells_moved`` 0, ``nets_rerouted`` 266, ``frozen`` unchanged
+placement, clock tree, ports, pins, pin order and outline; bench 15 of 15, gatesim 24 of 24, mutants 28 of
+30 and 19 of 20, coverage 100% of lines and 98.5% of branches, ``equiv`` and ``rtl`` proved; setup +12.3 ps
+and hold +9.5 ps at FF, both on ``rg_addr[5]`` to ``u_regs.rg_rdata[1:2]``; IR 0.46%; DRC and LVS clean.
+
+Discovery passed every check but the 'tool:' rows: ``frozen`` stopped on a layout equal to its start and
+``goals`` had no ``cells_added`` or ``nets_rerouted``, both listed as open, which the release bars do not
+allow. Its figures are the release's: setup +29.6 ps (``snoop_ready`` to ``u_snoop.count[3]``), hold
++13.3 ps at FF, IR 0.13%, mutants 26 of 30 and 20 of 20.
+
 RESULTS

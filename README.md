@@ -25,7 +25,7 @@ recorded in [runs/](runs/README.rst).
 |---|---|---|---|---|---|
 | 1.0 | 943 ps | 943 ps | run 14 (commit `960451c`); again in run 18 from commit `d461ef1`, and its layouts rebuilt identically at `68fa611` and again at `325874e` (run 22) | run 15; run 18's runs were release runs against run 14's record | PASS, PASS, PASS |
 | 1.1 | 1.2 GHz | 833 ps | run 19 (commit `6d48399` built, `68fa611` judged: a quoting fix in the Makefile only); layouts rebuilt identically at `325874e` (run 22) | run 20 (commit `9220fef`, which adds the record): PASS, PASS, PASS | PASS, PASS, PASS (run 19) |
-| 1.2 | 943 ps | 943 ps | runs 22 and 23 (commits `325874e` built, ECO stage at `d2c782e`) | run 23 | run 23 in progress from commit `e187800` (started 15:06 UTC); the bank passed 10 of 10 checks it ran in run 22, the slice's routing check passed |
+| 1.2 | 943 ps | 943 ps | runs 22 and 23 (commits `325874e` built, ECO stage at `d2c782e`) | run 23 | bank PASS (release bars); discovery 26 passed, failed under the release bars only on the 'tool:' rows (`frozen` and its `goals`); slice in progress (commit `e187800`) |
 | 1.2 | 1.2 GHz | 833 ps | runs 22 and 23 (commits `325874e` built, ECO stage at `d2c782e`) | run 23 | bank PASS (run 23, release bars); discovery open on the two 'tool:' pending rows only; slice to be judged again after its GDS is streamed with the ECO'd bank (run 23) |
 
 ### The 943 ps release (1.0)
@@ -97,21 +97,21 @@ signed-off layouts byte for byte. The ECO routes the bank inside the frozen top'
 
 | target (specification) | limit | 943 ps | 833 ps | check |
 |---|---|---|---|---|
-| sign-off command, ECO configurations | SIGNOFF PASS at every level, release runs | run 23 in progress | bank PASS (29 passed, release run); discovery 26 passed, open on `frozen` and its `goals` (pending, 'tool:'); slice not yet judged whole | `signoff run --release` (run 23) |
+| sign-off command, ECO configurations | SIGNOFF PASS at every level, release runs | bank PASS (29 passed, release run); discovery 26 passed, failed under the release bars on the 'tool:' rows only; slice in progress | bank PASS (29 passed, release run); discovery 26 passed, failed only on `frozen` and its `goals` (now 'tool:' rows); slice to be judged again (its first run found the released bank in its GDS) | `signoff run --release` (run 23) |
 | start databases | the released ones | every level's final DEF and GDS equal the release's (SHA-256) | the same | ECO stage, `runs/release_hashes.csv` |
-| function: patched bench on the patched RTL and every ECO'd netlist | passes | run 22: bench 15 of 15 at the bank; the rest in run 23 | bank: bench 15 of 15, gatesim 24 of 24 (synthesized and final netlist, 4 starts each) | sign-off bench, gatesim |
+| function: patched bench on the patched RTL and every ECO'd netlist | passes | bank and discovery: bench 15 of 15, gatesim 24 of 24 (run 23) | bank: bench 15 of 15, gatesim 24 of 24 (synthesized and final netlist, 4 starts each) | sign-off bench, gatesim |
 | 9-cycle bound, one request a cycle at the reset value | 1000 per 1000 cycles | 1000 | 1000 | bench run workload |
 | throughput with DROP_LIMIT = 0 in every bank | measured | 999 per 1000 cycles: the tracker credit, with the mesh stop's answers 2 to 12 cycles late | 999 | bench run drop_limit, case no_drops |
-| mutants on the patched RTL | 85% of 30, 70% of 20 in control | run 23 in progress (run 22's source checks: bank 28 of 30 and 19 of 20, discovery 26 of 30 and 20 of 20, slice 28 of 30 and 20 of 20) | bank 28 of 30, 19 of 20; discovery 26 of 30 (86.7%), 20 of 20 | sign-off mutants |
-| coverage on the patched RTL | 90% of lines and branches | run 23 in progress (passes at every level in run 21's source checks) | bank 100% lines, 98.5% branches; discovery passes | sign-off coverage |
-| equivalence of each ECO'd netlist | proved against the re-synthesized patched RTL and the patched RTL | run 23 in progress | bank: 2,266 registers, 164 outputs, 460 macro inputs, both proofs | sign-off equiv, rtl |
+| mutants on the patched RTL | 85% of 30, 70% of 20 in control | bank 28 of 30, 19 of 20; discovery 26 of 30, 20 of 20 (run 23); slice 28 of 30, 20 of 20 (run 21's source checks) | bank 28 of 30, 19 of 20; discovery 26 of 30 (86.7%), 20 of 20 | sign-off mutants |
+| coverage on the patched RTL | 90% of lines and branches | bank 100% lines, 98.5% branches; discovery passes (run 23) | bank 100% lines, 98.5% branches; discovery passes | sign-off coverage |
+| equivalence of each ECO'd netlist | proved against the re-synthesized patched RTL and the patched RTL | bank and discovery: both proofs pass (run 23) | bank: 2,266 registers, 164 outputs, 460 macro inputs, both proofs | sign-off equiv, rtl |
 | ECO: cells removed, moved, added | 0, 0, at most 40 (plan) | 0, 0, 33 (3 flops, 20 gates, 10 hold buffers) | 0, 0, 32 (9 hold buffers) | sign-off goals, frozen |
 | ECO: pins, outline, placement, clock tree of the bank | unchanged | unchanged (frozen, 7 of 7) | unchanged (frozen, 7 of 7) | sign-off frozen |
 | ECO: new flops on scan chains and clock leaves | at most 600 a chain; existing leaves | chain 3: 568 (ahead of `u_lost_sets.count[0]`), leaf `clknet_leaf_16_clk`, no clock cell added or moved | chain 2: 569, leaf `clknet_leaf_12_clk` | ECO stage log, `make scan-shift` |
-| ECO: nets rerouted | the touched nets alone | run 23 in progress; 58 touched nets, and 209 other nets moved aside (run 22) | 248: 57 touched nets and the nets that the router moved aside (open item) | sign-off `nets_rerouted` |
+| ECO: nets rerouted | the touched nets alone | 266: 58 touched nets and the nets that the router moved aside (open item) | 248: 57 touched nets and the nets that the router moved aside (open item) | sign-off `nets_rerouted` |
 | discovery and top unchanged | byte for byte | final DEF and GDS of discovery, and the top's DEF and own GDS shapes, equal the release's (ECO stage); sign-off's `frozen` stops on equal layouts: pending, 'tool:' | the same (ECO stage); `frozen` pending, 'tool:' | sign-off frozen (`cells_added` 0, `nets_rerouted` 0) |
-| setup at SS, hold at SS and FF, 5% OCV, both modes | 0 ps | bank +12.3 ps setup, +9.5 ps hold at FF (run 22, `rg_addr[5]` to `rg_rdata[1:2]`); flat in run 23 | bank +10.1 ps setup (`rg_addr[5]` to `rg_rdata[2]`), +10.2 ps hold at FF; discovery +13.9 ps, +14.2 ps (unchanged); flat +16.2 ps setup, +26.1 ps hold at SS, +14.8 ps at FF, the release's figures on the same paths (run 23) | sign-off slack, flat timing |
-| the rest as in each release (insertion, skew, latencies, hold buffers, SLVT, IR, scan shift, four-state, DRC, LVS) | the release's limits | run 23 in progress | bank IR 0.58%, DRC and LVS clean; discovery IR 0.67%, DRC and LVS clean; flat insertion 519.3 ps, skew 87.7 ps (SS), latencies within 11.5 ps; hold buffers 4.4%, 2.0%, 8.9%; SLVT 3.7%, 10.3%, 17.3%; scan shift through all 28 chains, four-state run (run 23); slice sign-off not yet run whole | sign-off, own checks |
+| setup at SS, hold at SS and FF, 5% OCV, both modes | 0 ps | bank +12.3 ps setup, +9.5 ps hold at FF (`rg_addr[5]` to `rg_rdata[1:2]`); discovery +29.6 ps, +13.3 ps (unchanged); flat in progress (run 23) | bank +10.1 ps setup (`rg_addr[5]` to `rg_rdata[2]`), +10.2 ps hold at FF; discovery +13.9 ps, +14.2 ps (unchanged); flat +16.2 ps setup, +26.1 ps hold at SS, +14.8 ps at FF, the release's figures on the same paths (run 23) | sign-off slack, flat timing |
+| the rest as in each release (insertion, skew, latencies, hold buffers, SLVT, IR, scan shift, four-state, DRC, LVS) | the release's limits | bank IR 0.46%, discovery 0.13%, DRC and LVS clean at both (run 23); slice and flat in progress | bank IR 0.58%, DRC and LVS clean; discovery IR 0.67%, DRC and LVS clean; flat insertion 519.3 ps, skew 87.7 ps (SS), latencies within 11.5 ps; hold buffers 4.4%, 2.0%, 8.9%; SLVT 3.7%, 10.3%, 17.3%; scan shift through all 28 chains, four-state run (run 23); slice sign-off not yet run whole | sign-off, own checks |
 | CI with the ECO's source checks | 20 minutes | 791 s (commit `0e18e1e`, empty build folder and empty HOME, machine lightly loaded); 785 s and 1,291 s under sign-off load | | `.ci/run` |
 
 ### Open items and known weaknesses
