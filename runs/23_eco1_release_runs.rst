@@ -95,4 +95,38 @@ Discovery passed every check but the 'tool:' rows: ``frozen`` stopped on a layou
 allow. Its figures are the release's: setup +29.6 ps (``snoop_ready`` to ``u_snoop.count[3]``), hold
 +13.3 ps at FF, IR 0.13%, mutants 26 of 30 and 20 of 20.
 
+::
+
+   SIGNOFF FAIL sf_slice_eco1 (not signed off): 27 passed; failed: frozen, levels, goals
+
+The slice passed every check but ``frozen`` and ``goals`` (the 'tool:' rows) and ``levels``, which found
+discovery's report FAIL, on those rows alone; ``levels`` is now a 'tool:' row too. With the GDS streamed
+again, LVS passed (7 of 7) and DRC passed on 260 of 1,296 windows. Setup +41.1 ps at SS and hold
++10.3 ps at FF, IR 1.58% (VDD) and 1.53% (VSS): the release's figures. The record held within 2% (17 of
+17).
+
+The own checks on the 943 ps overlay passed: flat setup +22.6 ps (SS, ``func``) and +1,585.7 ps
+(``shift``), hold +30.3 ps at SS and +9.1 ps at FF, insertion 521.5 ps (SS) and 309.8 ps (FF) over 14,167
+sinks, skew 88.3 ps and 65.2 ps, taps and SRAM pins within 10.6 ps of their assumptions; scan shift
+through all 28 chains; hold buffers 6.3%, 4.4% and 3.8% and SLVT 2.4%, 4.6% and 0%; the four-state run.
+
+Flat hold at FF moved from the release's +12.2 ps to +9.1 ps on the same path, the top's
+``u_response_merge.rsp_data[36]`` to the ``rsp_data[36]`` port. The top's layout and constraints are
+the release's; flat timing reads the ECO'd banks' netlists and parasitics, whose clock leaves each carry
+three more flops, and the difference comes through the clock's arrival at that flop. It was not traced
+further; it stays inside the limit.
+
+Worst setup and hold paths before and after the ECO, 943 ps (``func``; before: run 18)::
+
+   level         check        before (run 18)                                     after (run 23)
+   sf_bank       setup, SS    +29.7 rg_addr[5] -> u_regs.rg_rdata[1]               +12.3 the same path
+   sf_bank       hold, FF     +14.1 u_check.chk_mt_pending[12] -> in_set[7]        +9.5 rg_addr[5] -> u_regs.rg_rdata[2]
+   sf_discovery  setup, SS    +29.6 snoop_ready -> u_snoop.count[3]                +29.6 the same path
+   sf_discovery  hold, FF     +13.3 g_tracker[23].expected_q[5] -> [17]            +13.3 (the release's layout)
+   sf_slice      setup, SS    +41.1 snoop_ready -> u_discovery                     +41.1 the same path
+   sf_slice      hold, FF     +10.3 reg_wdata[28] -> u_register_port.wdata_q[28]  +10.3 the same path
+   flat          setup, SS    +22.6 snoop_ready -> u_discovery/u_snoop.count[3]    +22.6 the same path
+   flat          hold, SS     +30.3 u_discovery/u_tracker.busy[16] -> [17].line_q  +30.3 the same path
+   flat          hold, FF     +12.2 u_response_merge.rsp_data[36] -> rsp_data[36]  +9.1 the same path
+
 RESULTS
