@@ -72,7 +72,8 @@ sf_slice_1200_eco1      to be judged again: its first run found the released ban
 sf_bank_eco1            SIGNOFF PASS, 29 passed, release bars, record within 2% of run 22
 sf_discovery_eco1       26 passed; under the release bars the open 'tool:' rows (``frozen`` and its
                         ``goals``) fail it; every other check passed
-sf_slice_eco1           run 23 in progress; run 22's routing check passed against the ECO'd bank
+sf_slice_eco1           27 passed; fails under the release bars only on the 'tool:' rows (``frozen``,
+                        its ``goals``, and ``levels``, which reads discovery's run); LVS and DRC pass
 ======================  ==========================================================================
 
 The figures, with the run that gave each, are in the README (section Release 1.2) and in runs 22 and 23.
