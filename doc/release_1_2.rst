@@ -58,8 +58,8 @@ then:
 Verdicts
 --------
 
-Run 23 judges each grade's ECO'd design with ``make signoff ECO=eco1 [GRADE=1200]
-SIGNOFF_FLAGS=--release``. The state at the last landing:
+Run 23 judged each grade's ECO'd design with ``make signoff ECO=eco1 [GRADE=1200]
+SIGNOFF_FLAGS=--release``:
 
 ======================  ==========================================================================
 level                   verdict
@@ -67,8 +67,9 @@ level                   verdict
 sf_bank_1200_eco1       SIGNOFF PASS, 29 passed, release bars, record within 2% of run 22
 sf_discovery_1200_eco1  26 passed; ``frozen`` and its ``goals`` stop on a layout equal to its start
                         (pending, 'tool:'); every other check passed
-sf_slice_1200_eco1      to be judged again: its first run found the released bank in the slice's
-                        GDS, which the ECO stage now streams again with the ECO'd bank
+sf_slice_1200_eco1      27 passed; fails under the release bars only on the 'tool:' rows; its first
+                        run had found the released bank in the slice's GDS, which the ECO stage now
+                        streams again with the ECO'd bank
 sf_bank_eco1            SIGNOFF PASS, 29 passed, release bars, record within 2% of run 22
 sf_discovery_eco1       26 passed; under the release bars the open 'tool:' rows (``frozen`` and its
                         ``goals``) fail it; every other check passed

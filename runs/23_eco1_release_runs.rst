@@ -129,4 +129,25 @@ Worst setup and hold paths before and after the ECO, 943 ps (``func``; before: r
    flat          hold, SS     +30.3 u_discovery/u_tracker.busy[16] -> [17].line_q  +30.3 the same path
    flat          hold, FF     +12.2 u_response_merge.rsp_data[36] -> rsp_data[36]  +9.1 the same path
 
-RESULTS
+The 833 ps slice, again (commit ``e187800``)
+-------------------------------------------
+
+After the 943 ps grade's slice had ended, ``signoff run signoff/sf_slice_1200_eco1.toml -j 14 --release``
+judged the 833 ps slice with its GDS streamed again::
+
+   SIGNOFF FAIL sf_slice_1200_eco1 (not signed off): 27 passed; failed: frozen, levels, goals
+
+As at 943 ps, only the 'tool:' rows failed (``levels`` found discovery's first 833 ps run FAIL, on
+``frozen`` and ``goals`` alone; the run began before the ``levels`` row was written). LVS passed 7 of 7,
+DRC passed on the sampled windows; setup +37.0 ps at SS and hold +17.2 ps at FF, IR 1.80% (VDD) and 1.73%
+(VSS): the release's figures. The record held (17 of 17).
+
+What was not run
+----------------
+
+Discovery's 833 ps run was not repeated with the 'tool:' rows in place; its first run failed only on
+``frozen`` and ``goals``, and a run of those two checks with the rows shows them open. No level of either
+grade can pass with the release bars while ``frozen`` stops on an unchanged layout.
+
+``make handoff ECO=eco1`` (943 ps) and ``make handoff ECO=eco1 GRADE=1200`` wrote the ECO'd hand-off sets
+without laying anything out (every release stage up to date).

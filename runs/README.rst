@@ -55,4 +55,13 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 22   slice_eco1     routing        -         -      -         -         -      -           FAIL out of context; PASS in context
 22   slice_1200e1   routing        -         -      -         -         -      -           FAIL out of context; PASS in context
 22   all            CI             -         -      -         -         -      -           pass, 785 s and 1,291 s on a loaded machine
+23   bank_eco1      release        +12.3 ps  0      +9.5 ps   0         0      1988.8 um2  PASS (--release)
+23   disc_eco1      release        +29.6 ps  0      +13.3 ps  0         0      3201.2 um2  26 passed; FAIL only on 'tool:' rows
+23   slice_eco1     release        +41.1 ps  0      +10.3 ps  0         0      850.9 um2   27 passed; FAIL only on 'tool:' rows
+23   slice_eco1     flat timing    +22.6 ps  0      +9.1 ps   0         -      -           flat pass, skew 88.3 ps
+23   bank_1200_e1   release        +10.1 ps  0      +10.2 ps  0         0      1984.5 um2  PASS (--release)
+23   disc_1200_e1   release        +13.9 ps  0      +14.2 ps  0         0      3128.4 um2  26 passed; FAIL on frozen, goals (then no rows)
+23   slice_1200e1   release        +37.0 ps  0      +17.2 ps  0         0      870.6 um2   27 passed; FAIL only on 'tool:' rows
+23   slice_1200e1   flat timing    +16.2 ps  0      +14.8 ps  0         -      -           flat pass, skew 87.7 ps
+23   all            CI             -         -      -         -         -      -           pass, 791 s from an empty build folder
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========
