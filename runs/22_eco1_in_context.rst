@@ -1,5 +1,5 @@
 Run 22: the drop-limit ECO judged inside the frozen top
-=====================================================
+=======================================================
 
 Both grades were built from clean checkouts with empty build folders at commit ``325874e``, and the ECO's
 configurations were run for their record figures::
@@ -77,7 +77,7 @@ The stage as committed (commit ``d2c782e``):
   run; neither grade needed it at the last commit.
 
 Results at commit ``d2c782e``
----------------------------
+-----------------------------
 
 The ECO stage ran again on the same build folders, and the checks below judged its result
 (``signoff run ... --only``, each with its own output folder; the bank's runs with ``--record``, whose

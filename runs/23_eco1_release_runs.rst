@@ -44,7 +44,7 @@ discovery's flattened shapes, are equal; only ``sf_bank`` differs. Given the 833
 ECO'd stream of the 943 ps grade, the script fails (discovery differs on four layers).
 
 The 833 ps grade: own checks and hand-off on the ECO's overlay
--------------------------------------------------------------
+--------------------------------------------------------------
 
 ``make own-checks ECO=eco1 GRADE=1200 GRADE_BUILD=build/1200/eco1`` (commit ``e187800``, after the ECO
 stage had streamed the slice's GDS again) passed every check:
@@ -76,7 +76,7 @@ Worst setup and hold paths before and after the ECO, 833 ps (``func``; before: r
                                     .received_q[9] -> received_q[8]
 
 The 943 ps grade (commit ``e187800``)
-------------------------------------
+-------------------------------------
 
 ::
 
@@ -130,7 +130,7 @@ Worst setup and hold paths before and after the ECO, 943 ps (``func``; before: r
    flat          hold, FF     +12.2 u_response_merge.rsp_data[36] -> rsp_data[36]  +9.1 the same path
 
 The 833 ps slice, again (commit ``e187800``)
--------------------------------------------
+--------------------------------------------
 
 After the 943 ps grade's slice had ended, ``signoff run signoff/sf_slice_1200_eco1.toml -j 14 --release``
 judged the 833 ps slice with its GDS streamed again::
