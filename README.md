@@ -26,8 +26,8 @@ recorded in [runs/](runs/README.rst).
 |---|---|---|---|---|---|
 | 1.0 | 943 ps | 943 ps | run 14 (commit `960451c`); again in run 18 from commit `d461ef1`, and its layouts rebuilt identically at `68fa611` and again at `325874e` (run 22) | run 15; run 18's runs were release runs against run 14's record | PASS, PASS, PASS |
 | 1.1 | 1.2 GHz | 833 ps | run 19 (commit `6d48399` built, `68fa611` judged: a quoting fix in the Makefile only); layouts rebuilt identically at `325874e` (run 22) | run 20 (commit `9220fef`, which adds the record): PASS, PASS, PASS | PASS, PASS, PASS (run 19) |
-| 1.2 | 943 ps | 943 ps | runs 22 and 23 (commits `325874e` built, ECO stage at `d2c782e`) | run 23 | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on the 'tool:' rows (`frozen`, its `goals`, and the slice's `levels`, which follows discovery's) (commit `e187800`) |
-| 1.2 | 1.2 GHz | 833 ps | runs 22 and 23 (commits `325874e` built, ECO stage at `d2c782e`) | run 23 | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on what are now the 'tool:' rows (commit `e187800`) |
+| 1.2 | 943 ps | 943 ps | runs 22 and 23 (commit `325874e` built from empty; ECO stage at `e187800`) | run 23 | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on the 'tool:' rows (`frozen`, its `goals`, and the slice's `levels`, which follows discovery's) (commit `e187800`) |
+| 1.2 | 1.2 GHz | 833 ps | runs 22 and 23 (commit `325874e` built from empty; ECO stage at `e187800`) | run 23 | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on what are now the 'tool:' rows (commit `e187800`) |
 
 ### The 943 ps release (1.0)
 
@@ -100,12 +100,12 @@ signed-off layouts byte for byte. The ECO routes the bank inside the frozen top'
 |---|---|---|---|---|
 | sign-off command, ECO configurations | SIGNOFF PASS at every level, release runs | bank PASS (29 passed, release run); discovery 26 passed, slice 27 passed, each failed under the release bars only on the 'tool:' rows | bank PASS (29 passed, release run); discovery 26 passed, slice 27 passed, each failed only on what are now 'tool:' rows | `signoff run --release` (run 23) |
 | start databases | the released ones | every level's final DEF and GDS equal the release's (SHA-256) | the same | ECO stage, `runs/release_hashes.csv` |
-| function: patched bench on the patched RTL and every ECO'd netlist | passes | bank and discovery: bench 15 of 15, gatesim 24 of 24 (run 23) | bank: bench 15 of 15, gatesim 24 of 24 (synthesized and final netlist, 4 starts each) | sign-off bench, gatesim |
+| function: patched bench on the patched RTL and every ECO'd netlist | passes | bench 15 of 15 and gatesim 24 of 24 at every level (run 23) | the same (synthesized and final netlist, 4 starts each; run 23) | sign-off bench, gatesim |
 | 9-cycle bound, one request a cycle at the reset value | 1000 per 1000 cycles | 1000 | 1000 | bench run workload |
 | throughput with DROP_LIMIT = 0 in every bank | measured | 999 per 1000 cycles: the tracker credit, with the mesh stop's answers 2 to 12 cycles late | 999 | bench run drop_limit, case no_drops |
-| mutants on the patched RTL | 85% of 30, 70% of 20 in control | bank 28 of 30, 19 of 20; discovery 26 of 30, 20 of 20 (run 23); slice 28 of 30, 20 of 20 (run 21's source checks) | bank 28 of 30, 19 of 20; discovery 26 of 30 (86.7%), 20 of 20 | sign-off mutants |
-| coverage on the patched RTL | 90% of lines and branches | bank 100% lines, 98.5% branches; discovery passes (run 23) | bank 100% lines, 98.5% branches; discovery passes | sign-off coverage |
-| equivalence of each ECO'd netlist | proved against the re-synthesized patched RTL and the patched RTL | bank and discovery: both proofs pass (run 23) | bank: 2,266 registers, 164 outputs, 460 macro inputs, both proofs | sign-off equiv, rtl |
+| mutants on the patched RTL | 85% of 30, 70% of 20 in control | bank 28 of 30, 19 of 20; discovery 26 of 30, 20 of 20; slice 28 of 30, 20 of 20 (run 23) | the same at every level (run 23) | sign-off mutants |
+| coverage on the patched RTL | 90% of lines and branches | lines 100% at every level; branches 98.5%, 99.2% and 98.8% at the bank, discovery and slice (run 23) | the same (run 23) | sign-off coverage |
+| equivalence of each ECO'd netlist | proved against the re-synthesized patched RTL and the patched RTL | both proofs pass at every level (run 23) | the same; bank: 2,266 registers, 164 outputs, 460 macro inputs (run 23) | sign-off equiv, rtl |
 | ECO: cells removed, moved, added | 0, 0, at most 40 (plan) | 0, 0, 33 (3 flops, 20 gates, 10 hold buffers) | 0, 0, 32 (9 hold buffers) | sign-off goals, frozen |
 | ECO: pins, outline, placement, clock tree of the bank | unchanged | unchanged (frozen, 7 of 7) | unchanged (frozen, 7 of 7) | sign-off frozen |
 | ECO: new flops on scan chains and clock leaves | at most 600 a chain; existing leaves | chain 3: 568 (ahead of `u_lost_sets.count[0]`), leaf `clknet_leaf_16_clk`, no clock cell added or moved | chain 2: 569, leaf `clknet_leaf_12_clk` | ECO stage log, `make scan-shift` |
