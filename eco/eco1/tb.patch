@@ -251,7 +251,7 @@
  
      // next request
      if (idle_left > 0)
-@@ -1754,6 +1773,545 @@
+@@ -1754,6 +1773,552 @@
      check_counts();
    endtask
  
@@ -531,11 +531,13 @@
 +    expect_reg(saturations_address(1), refused, "SATURATIONS back at the limit");
 +  endtask
 +
-+  // A request one or two cycles behind a reinstall of its set takes the counter that the reinstall counted down
++  // A request one or two cycles behind a reinstall of its set takes the counter that the reinstall counted
++  // down; the lead steps on until a request has landed at each of the two distances
 +  task automatic run_limit_forwarding();
 +    int id;
 +    int reinstall_id;
 +    longint distance;
++    bit seen[2];
 +    logic [39:0] lines[$];
 +    set_drop_limit(0, 1);
 +    for (int lead = 0; lead < 12; lead++) begin
@@ -556,12 +558,17 @@
 +      distance = answered_at(id) - answered_at(reinstall_id);
 +      $display("lead %0d: request answered %0d cycles after the reinstall", lead, distance);
 +      if (distance == 1 || distance == 2) begin
-+        expect_response(id, 0, "request behind a reinstall that took the counter to 0");
-+        break;
++        expect_response(id, 0, $sformatf("request %0d cycles behind a reinstall that took the counter to 0",
++                                         distance));
++        seen[distance - 1] = 1;
 +      end
-+      if (lead == 11)
-+        fail("no request came one or two cycles behind the reinstall");
++      if (seen[0] && seen[1])
++        break;
 +    end
++    if (!seen[0])
++      fail("no request came one cycle behind the reinstall");
++    if (!seen[1])
++      fail("no request came two cycles behind the reinstall");
 +  endtask
 +
 +  // A miss parked behind a discovery at limit 0 neither back-invalidates nor counts
@@ -797,7 +804,7 @@
    // COUNTERS AGAINST THE BENCH
    task automatic check_counts();
      logic [31:0] value;
-@@ -1835,6 +2393,7 @@
+@@ -1835,6 +2400,7 @@
      pool_sets = 4;
      pool_tags = 12;
      reserved_percent = 0;
@@ -805,7 +812,7 @@
      snoop_stall_mode = 0;
      slice_id = 0;
      keep_late_answers = 0;
-@@ -1843,6 +2402,10 @@
+@@ -1843,6 +2409,10 @@
      window_end = 0;
      window_accepted = 0;
      last_response = 0;
@@ -816,7 +823,7 @@
      stale_delivered = 0;
      dropped_count = 0;
      discovered_count = 0;
-@@ -1884,6 +2447,17 @@
+@@ -1884,6 +2454,17 @@
        "random": run_random(0);
        "random_stalls": run_random(1);
        "workload": run_workload();
