@@ -75,3 +75,8 @@ No mutant of these draws falls in the drop-limit logic, because the draw follows
 * a saturation counted for a victim with several holders
 * a parked request that may allocate
 * the drop condition or the saturation event taking the counter as read instead of as forwarded
+
+Two more hand faults were run with the sign-off command's bench check alone (``signoff run signoff/sf_bank_eco1.toml --only bench``, each with its own output folder) on a scratch copy of the patched RTL, after the case limit_forwarding was made to check both forwarding distances (commit ``2a4eb4a``):
+
+* the drop condition taking the counter from memory for a lookup two behind (``chk_counter`` where ``cpy_counter`` is forwarded): the drop_limit run fails at lead 5, where the request lands two cycles behind the reinstall. The bench before that commit passed with this fault, since its case stopped at lead 4, one cycle behind.
+* the drop condition taking the counter of the lookup two ahead for a lookup one behind (``cpy_counter`` where ``upd_counter`` is forwarded): the drop_limit run and two random runs fail.
