@@ -149,12 +149,17 @@ signed-off layouts byte for byte. The ECO routes the bank inside the frozen top'
 - Release 1.2: the ECO's router moved 191 (833 ps) and 209 (943 ps) of the bank's internal nets
   aside besides the touched nets, so the target of routing the touched nets alone is not met;
   `nets_rerouted` counts them (248 at 833 ps). Port and clock nets are held and keep their wires, and
-  the bank's pin shapes are the release's. Attempts that held more nets left the router unable to close
-  (run 22).
+  the bank's pin shapes are the release's. Three attempts missed it: the stage as committed (port and
+  clock nets held; the best figure), holding every net near the touched nets (run 22), and holding every
+  net away from the touched nets' global routes (run 24: 124 marks left, then 42 with the edge band held
+  too); the last two left the router unable to close. What limits it
+  is that a held net stands only as an obstruction without a net, which the router marks against the
+  net's own pins and mends by moving the free nets nearest it.
 - Release 1.2: flat hold at FF at 943 ps is +9.1 ps (release +12.2 ps), on the same top path
-  (`u_response_merge.rsp_data[36]` to the `rsp_data[36]` port); the top's layout is unchanged, and the
-  difference comes through the ECO'd banks that flat timing reads (their clock leaves carry three more
-  flops each). Not traced further; inside the limit (run 23).
+  (`u_response_merge.rsp_data[36]` to the `rsp_data[36]` port). Traced in run 24: the data path is the
+  release's, delay for delay; the output budget's reference register, which flat timing picks at the
+  mean clock arrival of all 14,167 sinks, moved from one discovery register to another 3.1 ps later,
+  since the twelve new flops of the four banks moved the mean. Inside the limit.
 - Release 1.2: the bank's margins on the new read path are smaller than the release's: at 943 ps setup
   +12.3 ps (release +29.7 ps) and hold at FF +9.5 ps (+14.1 ps), from `rg_addr[5]` to `rg_rdata[1:2]`;
   at 833 ps setup +10.1 ps (+18.4 ps). Both are inside the limits.
@@ -163,8 +168,8 @@ signed-off layouts byte for byte. The ECO routes the bank inside the frozen top'
   port move where the router moved nets (integration notes, section Release 1.2, the drop limit).
 - Release 1.2: no mutant of the sign-off command's draws falls in the drop-limit logic; hand-planted
   faults in that logic, run with the simulator outside the command, were all caught (doc/mutant_survivors.rst).
-  The bench case limit_forwarding stops at the first request that lands one or two cycles behind the
-  reinstall, so only one of the two forwarding distances is checked in a run. Throughput with
+  The bench case limit_forwarding checks both forwarding distances since run 24 (it had stopped at the
+  first). Throughput with
   DROP_LIMIT = 0 is 999 per 1000 cycles (tracker credit, answers 2 to 12 cycles late).
 - Release 1.2: CI took 791 s with the ECO's source checks on a lightly loaded machine, and 1,291 s
   under a whole sign-off run; the 20-minute target holds only while CI does not share the machine.
