@@ -23,8 +23,29 @@ The whole runs
 
 Each grade's ``make signoff ECO=eco1 [GRADE=1200] SIGNOFF_FLAGS=--release SIGNOFF_THREADS=14 THREADS=8
 TOP_THREADS=8`` was started from a clean checkout at commit ``aae1336`` with an empty build folder, the
-943 ps grade first and the 833 ps grade after it, one whole sign-off at a time. Their verdicts follow
-below as each run ends.
+943 ps grade first and the 833 ps grade after it, one whole sign-off at a time. The 833 ps checkout
+took the head of the branch when its run started, commit ``0841d40``, which differs from ``aae1336`` in
+the README, the mutant notes and this record alone.
+
+The 943 ps grade (commit ``aae1336``, 17:38 to 19:09 UTC, 91 minutes)::
+
+   start: every level is the release of grade 943      (the six final DEFs and GDSs against runs/release_hashes.csv)
+   TOP GDS UNCHANGED                                    (scripts/top_gds_unchanged.py on the re-streamed slice GDS)
+   SIGNOFF PASS sf_bank_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL sf_discovery_eco1 (not signed off): 26 passed; failed: frozen, goals
+   SIGNOFF FAIL sf_slice_eco1 (not signed off): 27 passed; failed: frozen, levels, goals
+   FLAT PASS func slow / func fast / shift slow / shift fast
+   SCAN SHIFT PASS (bank 2,266 flops on 4 chains; discovery 4,340 on 8; slice 14,133 on 28)
+   FOUR STATE PASS
+
+Every figure equals run 23's (excerpts in ``runs/24_excerpts/``, the same checks and items as
+``runs/23_excerpts/``): the bank's ``frozen`` 7 of 7 and ``goals`` ``cells_removed`` 0, ``cells_moved`` 0,
+``cells_added`` 33, ``nets_rerouted`` 266; setup +12.3 ps, hold +9.5 ps at FF; discovery +29.6 ps and
++13.3 ps; the top +41.1 ps and +10.3 ps; flat +22.6 ps setup, +30.3 ps hold at SS and +9.1 ps at FF;
+mutants 28 of 30 and 19 of 20 (bank), 26 of 30 and 20 of 20 (discovery), 28 of 30 and 20 of 20 (slice);
+IR 0.46%, 0.13% and 1.58% at VDD; DRC and LVS clean at every level. Discovery and the slice fail only
+on the 'tool:' rows, which ``--release`` does not admit, and the slice's ``levels`` reads discovery's
+FAIL.
 
 Flat hold at FF, 943 ps: traced
 -------------------------------

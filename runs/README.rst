@@ -64,4 +64,9 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 23   slice_1200e1   release        +37.0 ps  0      +17.2 ps  0         0      870.6 um2   27 passed; FAIL only on 'tool:' rows
 23   slice_1200e1   flat timing    +16.2 ps  0      +14.8 ps  0         -      -           flat pass, skew 87.7 ps
 23   all            CI             -         -      -         -         -      -           pass, 791 s from an empty build folder
+24   bank_eco1      release        +12.3 ps  0      +9.5 ps   0         0      1988.8 um2  PASS (clean checkout, empty build)
+24   disc_eco1      release        +29.6 ps  0      +13.3 ps  0         0      3201.2 um2  26 passed; FAIL only on 'tool:' rows
+24   slice_eco1     release        +41.1 ps  0      +10.3 ps  0         0      850.9 um2   27 passed; FAIL only on 'tool:' rows
+24   slice_eco1     flat timing    +22.6 ps  0      +9.1 ps   0         -      -           flat pass; FF hold traced (budget ref.)
+24   all            CI             -         -      -         -         -      -           pass, 738 s beside a sign-off run
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========
