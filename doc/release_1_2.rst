@@ -58,8 +58,9 @@ then:
 Verdicts
 --------
 
-Run 23 judged each grade's ECO'd design with ``make signoff ECO=eco1 [GRADE=1200]
-SIGNOFF_FLAGS=--release``:
+Run 24 judged each grade's ECO'd design with ``make signoff ECO=eco1 [GRADE=1200]
+SIGNOFF_FLAGS=--release``, each from a clean checkout with an empty build folder (commits ``aae1336`` and
+``0841d40``), and gave run 23's verdicts and figures exactly:
 
 ======================  ==========================================================================
 level                   verdict
@@ -67,9 +68,9 @@ level                   verdict
 sf_bank_1200_eco1       SIGNOFF PASS, 29 passed, release bars, record within 2% of run 22
 sf_discovery_1200_eco1  26 passed; ``frozen`` and its ``goals`` stop on a layout equal to its start
                         (pending, 'tool:'); every other check passed
-sf_slice_1200_eco1      27 passed; fails under the release bars only on the 'tool:' rows; its first
-                        run had found the released bank in the slice's GDS, which the ECO stage now
-                        streams again with the ECO'd bank
+sf_slice_1200_eco1      27 passed; fails under the release bars only on the 'tool:' rows (run 23's
+                        first run had found the released bank in the slice's GDS, which the ECO stage
+                        now streams again with the ECO'd bank)
 sf_bank_eco1            SIGNOFF PASS, 29 passed, release bars, record within 2% of run 22
 sf_discovery_eco1       26 passed; under the release bars the open 'tool:' rows (``frozen`` and its
                         ``goals``) fail it; every other check passed
@@ -77,7 +78,7 @@ sf_slice_eco1           27 passed; fails under the release bars only on the 'too
                         its ``goals``, and ``levels``, which reads discovery's run); LVS and DRC pass
 ======================  ==========================================================================
 
-The figures, with the run that gave each, are in the README (section Release 1.2) and in runs 22 and 23.
+The figures, with the run that gave each, are in the README (section Release 1.2) and in runs 22 to 24.
 
 What stays open
 ---------------
@@ -86,7 +87,11 @@ What stays open
   requires of discovery and the top: 'tool:' rows in ``signoff/pending``, with the ECO stage's hash
   comparison and ``scripts/top_gds_unchanged.py`` standing in.
 * The router moved some of the bank's internal nets aside (209 at 943 ps, 192 at 833 ps) besides the
-  touched nets; port and clock nets were held and keep their wires.
+  touched nets; port and clock nets were held and keep their wires. Holding more nets left the router
+  unable to close (runs 22 and 24), so routing the touched nets alone stays open.
+* Flat hold at FF at 943 ps is +9.1 ps against the release's +12.2 ps on the same path; the data path is
+  the release's, and the output budget's reference register, picked at the mean clock arrival, moved
+  3.1 ps later with the twelve new flops (run 24).
 * The bank's margins on the new read path are smaller than the release's (943 ps: setup +12.3 ps,
   hold +9.5 ps at FF; 833 ps: setup +10.1 ps), inside the limits.
 * One scan chain of each grade changes polarity (integration notes, section Release 1.2, the drop limit).

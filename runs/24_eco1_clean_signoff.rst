@@ -47,6 +47,29 @@ IR 0.46%, 0.13% and 1.58% at VDD; DRC and LVS clean at every level. Discovery an
 on the 'tool:' rows, which ``--release`` does not admit, and the slice's ``levels`` reads discovery's
 FAIL.
 
+The 833 ps grade (commit ``0841d40``, 19:09 to 20:57 UTC, 108 minutes, with a hand-off run of the
+943 ps folder beside it for part of the time)::
+
+   start: every level is the release of grade 1200
+   TOP GDS UNCHANGED
+   SIGNOFF PASS sf_bank_1200_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL sf_discovery_1200_eco1 (not signed off): 26 passed; failed: frozen, goals
+   SIGNOFF FAIL sf_slice_1200_eco1 (not signed off): 27 passed; failed: frozen, levels, goals
+   FLAT PASS func slow / func fast / shift slow / shift fast (setup +16.2 ps, hold +26.1 ps at SS and
+             +14.8 ps at FF; insertion 519.3 ps, skew 87.7 ps at SS)
+   SCAN SHIFT PASS at the bank, discovery and the slice; FOUR STATE PASS
+
+The bank's and the slice's figures equal run 23's (``cells_added`` 32, ``nets_rerouted`` 248, setup
++10.1 ps and hold +10.2 ps at FF at the bank; +37.0 ps and +17.2 ps at the top; IR 0.58%, 0.67% and
+1.80% at VDD). This is also the run of the 833 ps discovery with the 'tool:' rows in place, which run 23
+had not repeated: 26 passed, and ``frozen`` and ``goals`` fail only on those rows.
+
+Hand-off
+--------
+
+``make handoff ECO=eco1`` on the 943 ps folder of this run wrote the ECO'd views of every level; every
+layout stage reported itself up to date (36 stages), and only reports, pictures and views were written.
+
 Flat hold at FF, 943 ps: traced
 -------------------------------
 

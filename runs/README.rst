@@ -69,4 +69,8 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 24   slice_eco1     release        +41.1 ps  0      +10.3 ps  0         0      850.9 um2   27 passed; FAIL only on 'tool:' rows
 24   slice_eco1     flat timing    +22.6 ps  0      +9.1 ps   0         -      -           flat pass; FF hold traced (budget ref.)
 24   all            CI             -         -      -         -         -      -           pass, 738 s beside a sign-off run
+24   bank_1200_e1   release        +10.1 ps  0      +10.2 ps  0         0      1984.5 um2  PASS (clean checkout, empty build)
+24   disc_1200_e1   release        +13.9 ps  0      +14.2 ps  0         0      3128.4 um2  26 passed; FAIL only on 'tool:' rows
+24   slice_1200e1   release        +37.0 ps  0      +17.2 ps  0         0      870.6 um2   27 passed; FAIL only on 'tool:' rows
+24   slice_1200e1   flat timing    +16.2 ps  0      +14.8 ps  0         -      -           flat pass, skew 87.7 ps
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========

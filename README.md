@@ -17,17 +17,20 @@ partitions (`sf_bank`, each 8 ways by 256 sets in four SRAMs), one discovery par
 Releases 1.0 and 1.1 are **signed off**: SIGNOFF PASS at `sf_bank`, `sf_discovery` and `sf_slice`, and
 every own check passing, each from a clean checkout with an empty build folder. Their RTL is the same and
 unchanged since the freeze at `87e368e`, and their bench is the locked one. Release 1.2, the drop-limit
-ECO of both grades, is **not signed off**: in run 23 both banks pass with the release bars, and discovery
-and the top pass every check but `frozen`, its `goals` and the top's `levels`, which stop because those
-layouts are byte for byte the release's; these are 'tool:' rows in `signoff/pending` (section Release 1.2). Every run is
-recorded in [runs/](runs/README.rst).
+ECO of both grades, is **not signed off**: in run 24, one `make signoff ECO=eco1 [GRADE=1200]
+SIGNOFF_FLAGS=--release` per grade from a clean checkout with an empty build folder, both banks pass with
+the release bars, and discovery and the top pass every check but `frozen`, its `goals` and the top's
+`levels`, which stop because those layouts are byte for byte the release's, as the ECO requires; these
+are 'tool:' rows in `signoff/pending` (section Release 1.2), and the sign-off command at 1.6d still
+stops on them. Run 24 gave run 23's verdicts and figures exactly. Every run is recorded in
+[runs/](runs/README.rst).
 
 | release | grade | period | built and judged | release runs | verdicts |
 |---|---|---|---|---|---|
 | 1.0 | 943 ps | 943 ps | run 14 (commit `960451c`); again in run 18 from commit `d461ef1`, and its layouts rebuilt identically at `68fa611` and again at `325874e` (run 22) | run 15; run 18's runs were release runs against run 14's record | PASS, PASS, PASS |
 | 1.1 | 1.2 GHz | 833 ps | run 19 (commit `6d48399` built, `68fa611` judged: a quoting fix in the Makefile only); layouts rebuilt identically at `325874e` (run 22) | run 20 (commit `9220fef`, which adds the record): PASS, PASS, PASS | PASS, PASS, PASS (run 19) |
-| 1.2 | 943 ps | 943 ps | runs 22 and 23 (commit `325874e` built from empty; ECO stage at `e187800`) | run 23 | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on the 'tool:' rows (`frozen`, its `goals`, and the slice's `levels`, which follows discovery's) (commit `e187800`) |
-| 1.2 | 1.2 GHz | 833 ps | runs 22 and 23 (commit `325874e` built from empty; ECO stage at `e187800`) | run 23 | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on what are now the 'tool:' rows (commit `e187800`) |
+| 1.2 | 943 ps | 943 ps | run 24 (clean checkout and empty build folder at `aae1336`); before it runs 22 and 23 | runs 23 and 24 (`--release`) | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on the 'tool:' rows (`frozen`, its `goals`, and the slice's `levels`, which follows discovery's) (run 24, commit `aae1336`) |
+| 1.2 | 1.2 GHz | 833 ps | run 24 (clean checkout and empty build folder at `0841d40`, which differs from `aae1336` in documents alone); before it runs 22 and 23 | runs 23 and 24 (`--release`) | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on the 'tool:' rows (run 24, commit `0841d40`) |
 
 ### The 943 ps release (1.0)
 
@@ -98,22 +101,22 @@ signed-off layouts byte for byte. The ECO routes the bank inside the frozen top'
 
 | target (specification) | limit | 943 ps | 833 ps | check |
 |---|---|---|---|---|
-| sign-off command, ECO configurations | SIGNOFF PASS at every level, release runs | bank PASS (29 passed, release run); discovery 26 passed, slice 27 passed, each failed under the release bars only on the 'tool:' rows | bank PASS (29 passed, release run); discovery 26 passed, slice 27 passed, each failed only on what are now 'tool:' rows | `signoff run --release` (run 23) |
+| sign-off command, ECO configurations | SIGNOFF PASS at every level, release runs | bank PASS (29 passed, release run); discovery 26 passed, slice 27 passed, each failed under the release bars only on the 'tool:' rows | bank PASS (29 passed, release run); discovery 26 passed, slice 27 passed, each failed under the release bars only on the 'tool:' rows | `signoff run --release` (runs 23 and 24) |
 | start databases | the released ones | every level's final DEF and GDS equal the release's (SHA-256) | the same | ECO stage, `runs/release_hashes.csv` |
-| function: patched bench on the patched RTL and every ECO'd netlist | passes | bench 15 of 15 and gatesim 24 of 24 at every level (run 23) | the same (synthesized and final netlist, 4 starts each; run 23) | sign-off bench, gatesim |
+| function: patched bench on the patched RTL and every ECO'd netlist | passes | bench 15 of 15 and gatesim 24 of 24 at every level (runs 23 and 24) | the same (synthesized and final netlist, 4 starts each; runs 23 and 24) | sign-off bench, gatesim |
 | 9-cycle bound, one request a cycle at the reset value | 1000 per 1000 cycles | 1000 | 1000 | bench run workload |
 | throughput with DROP_LIMIT = 0 in every bank | measured | 999 per 1000 cycles: the tracker credit, with the mesh stop's answers 2 to 12 cycles late | 999 | bench run drop_limit, case no_drops |
-| mutants on the patched RTL | 85% of 30, 70% of 20 in control | bank 28 of 30, 19 of 20; discovery 26 of 30, 20 of 20; slice 28 of 30, 20 of 20 (run 23) | the same at every level (run 23) | sign-off mutants |
-| coverage on the patched RTL | 90% of lines and branches | lines 100% at every level; branches 98.5%, 99.2% and 98.8% at the bank, discovery and slice (run 23) | the same (run 23) | sign-off coverage |
-| equivalence of each ECO'd netlist | proved against the re-synthesized patched RTL and the patched RTL | both proofs pass at every level (run 23) | the same; bank: 2,266 registers, 164 outputs, 460 macro inputs (run 23) | sign-off equiv, rtl |
+| mutants on the patched RTL | 85% of 30, 70% of 20 in control | bank 28 of 30, 19 of 20; discovery 26 of 30, 20 of 20; slice 28 of 30, 20 of 20 (runs 23 and 24) | the same at every level (runs 23 and 24) | sign-off mutants |
+| coverage on the patched RTL | 90% of lines and branches | lines 100% at every level; branches 98.5%, 99.2% and 98.8% at the bank, discovery and slice (runs 23 and 24) | the same (runs 23 and 24) | sign-off coverage |
+| equivalence of each ECO'd netlist | proved against the re-synthesized patched RTL and the patched RTL | both proofs pass at every level (runs 23 and 24) | the same; bank: 2,266 registers, 164 outputs, 460 macro inputs (runs 23 and 24) | sign-off equiv, rtl |
 | ECO: cells removed, moved, added | 0, 0, at most 40 (plan) | 0, 0, 33 (3 flops, 20 gates, 10 hold buffers) | 0, 0, 32 (9 hold buffers) | sign-off goals, frozen |
 | ECO: pins, outline, placement, clock tree of the bank | unchanged | unchanged (frozen, 7 of 7) | unchanged (frozen, 7 of 7) | sign-off frozen |
 | ECO: new flops on scan chains and clock leaves | at most 600 a chain; existing leaves | chain 3: 568 (ahead of `u_lost_sets.count[0]`), leaf `clknet_leaf_16_clk`, no clock cell added or moved | chain 2: 569, leaf `clknet_leaf_12_clk` | ECO stage log, `make scan-shift` |
 | ECO: nets rerouted | the touched nets alone | 266: 58 touched nets and the nets that the router moved aside (open item) | 248: 57 touched nets and the nets that the router moved aside (open item) | sign-off `nets_rerouted` |
 | discovery and top unchanged | byte for byte | final DEF and GDS of discovery, and the top's DEF and own GDS shapes, equal the release's (ECO stage); sign-off's `frozen` stops on equal layouts: pending, 'tool:' | the same (ECO stage); `frozen` pending, 'tool:' | sign-off frozen (`cells_added` 0, `nets_rerouted` 0) |
-| setup at SS, hold at SS and FF, 5% OCV, both modes | 0 ps | bank +12.3 ps setup, +9.5 ps hold at FF (`rg_addr[5]` to `rg_rdata[1:2]`); discovery +29.6 ps, +13.3 ps and top +41.1 ps, +10.3 ps (unchanged); flat +22.6 ps setup, +30.3 ps hold at SS, +9.1 ps at FF (release +12.2 ps, the same top path: open item) | bank +10.1 ps setup (`rg_addr[5]` to `rg_rdata[2]`), +10.2 ps hold at FF; discovery +13.9 ps, +14.2 ps and top +37.0 ps, +17.2 ps (unchanged); flat +16.2 ps setup, +26.1 ps hold at SS, +14.8 ps at FF, the release's figures on the same paths (run 23) | sign-off slack, flat timing |
-| the rest as in each release (insertion, skew, latencies, hold buffers, SLVT, IR, scan shift, four-state, DRC, LVS) | the release's limits | IR 0.46%, 0.13%, 1.58% (VDD); DRC and LVS clean at every level; flat insertion 521.5 ps, skew 88.3 ps (SS), latencies within 10.6 ps; hold buffers 6.3%, 4.4%, 3.8%; SLVT 2.4%, 4.6%, 0%; scan shift through all 28 chains, four-state run (run 23) | bank IR 0.58%, DRC and LVS clean; IR 0.58%, 0.67%, 1.80% (VDD); DRC and LVS clean at every level; flat insertion 519.3 ps, skew 87.7 ps (SS), latencies within 11.5 ps; hold buffers 4.4%, 2.0%, 8.9%; SLVT 3.7%, 10.3%, 17.3%; scan shift through all 28 chains, four-state run (run 23) | sign-off, own checks |
-| CI with the ECO's source checks | 20 minutes | 791 s (commit `0e18e1e`, empty build folder and empty HOME, machine lightly loaded); 785 s and 1,291 s under sign-off load | | `.ci/run` |
+| setup at SS, hold at SS and FF, 5% OCV, both modes | 0 ps | bank +12.3 ps setup, +9.5 ps hold at FF (`rg_addr[5]` to `rg_rdata[1:2]`); discovery +29.6 ps, +13.3 ps and top +41.1 ps, +10.3 ps (unchanged); flat +22.6 ps setup, +30.3 ps hold at SS, +9.1 ps at FF (release +12.2 ps on the same path, whose delays are the release's: the output budget's reference register moved 3.1 ps later, run 24) | bank +10.1 ps setup (`rg_addr[5]` to `rg_rdata[2]`), +10.2 ps hold at FF; discovery +13.9 ps, +14.2 ps and top +37.0 ps, +17.2 ps (unchanged); flat +16.2 ps setup, +26.1 ps hold at SS, +14.8 ps at FF, the release's figures on the same paths (runs 23 and 24) | sign-off slack, flat timing |
+| the rest as in each release (insertion, skew, latencies, hold buffers, SLVT, IR, scan shift, four-state, DRC, LVS) | the release's limits | IR 0.46%, 0.13%, 1.58% (VDD); DRC and LVS clean at every level; flat insertion 521.5 ps, skew 88.3 ps (SS), latencies within 10.6 ps; hold buffers 6.3%, 4.4%, 3.8%; SLVT 2.4%, 4.6%, 0%; scan shift through all 28 chains, four-state run (runs 23 and 24) | bank IR 0.58%, DRC and LVS clean; IR 0.58%, 0.67%, 1.80% (VDD); DRC and LVS clean at every level; flat insertion 519.3 ps, skew 87.7 ps (SS), latencies within 11.5 ps; hold buffers 4.4%, 2.0%, 8.9%; SLVT 3.7%, 10.3%, 17.3%; scan shift through all 28 chains, four-state run (runs 23 and 24) | sign-off, own checks |
+| CI with the ECO's source checks | 20 minutes | 791 s (commit `0e18e1e`, empty build folder and empty HOME, machine lightly loaded); 785 s and 1,291 s under sign-off load; 738 s at `f21bea8` beside a sign-off run (run 24) | | `.ci/run` |
 
 ### Open items and known weaknesses
 
