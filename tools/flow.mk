@@ -22,6 +22,7 @@ RTL_FILES.sf_slice = rtl/sf_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/ba
   $(wildcard rtl/discovery/*.sv) $(wildcard rtl/top/*.sv)
 RTL_FILES ?= $(RTL_FILES.$(LEVEL))
 
+DESIGN_CONFIG_FILE ?= flow/$(LEVEL)/config.mk
 FLOW_CONFIG = flow/$(LEVEL)/config.mk $(if $(GRADE),flow/$(LEVEL)/grade_$(GRADE).mk)
 FLOW_SDC = $(GRADE_CONSTRAINTS)/$(LEVEL)/func.sdc
 FLOW_RESULTS = $(abspath $(BUILD_DIR))/orfs/results/asap7/$(LEVEL)/base
@@ -33,7 +34,7 @@ STAGE_HOOKS.place = flow/$(LEVEL)/pins.tcl flow/common/scan_stitch.tcl flow/comm
 
 # The flow's steps run one after another even under make -j: each reads the database of the one before.
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+  DESIGN_CONFIG=$(abspath $(DESIGN_CONFIG_FILE)) \
   SDC_FILE=$(abspath $(FLOW_SDC)) \
   BUILD_DIR=$(abspath $(BUILD_DIR)) \
   WORK_HOME=$(abspath $(BUILD_DIR))/orfs \
