@@ -1,7 +1,7 @@
 LEVELS = sf_bank sf_discovery sf_slice
 PARTITIONS = sf_bank sf_discovery
 
-.PHONY: all lint model ci ci-bench ci-eco ci-flow ci-early ci-floorplan signoff own-checks power-sources release-pins handoff pictures clean
+.PHONY: all lint model ci ci-bench ci-eco ci-base2 ci-flow ci-early ci-floorplan signoff own-checks power-sources release-pins handoff pictures clean
 
 all: place
 
@@ -12,6 +12,7 @@ include tools/equivalence.mk
 include tools/ci.mk
 include tools/eco.mk
 include mk/model.mk
+include tools/base2.mk
 
 # LINT
 SLICE_RTL = $(RTL_FILES.sf_slice)
@@ -24,7 +25,7 @@ lint:
 # Sign-off's source checks at every level, the bank placed and proved equal to its RTL, the early
 # constraint checks at every level and the floorplan check on the placed bank. The levels' source checks
 # and the bank's flow run side by side (make -j 4 ci), four threads each.
-ci: ci-bench ci-eco ci-early ci-floorplan
+ci: ci-bench ci-eco ci-base2 ci-early ci-floorplan
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_THREADS ?= 4
@@ -45,6 +46,17 @@ ci-eco:
 
 ci-eco-%:
 	signoff run signoff/$*.toml --only $(ECO_CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$*.ci
+
+# The second base's configurations read the same patched sources, so CI runs their checks that need no
+# layout once the ECO's have written them.
+BASE2_CONFIGS = $(addsuffix _base2,$(LEVELS) $(addsuffix _1200,$(LEVELS)))
+BASE2_CI_CHECKS ?= lock,design
+
+ci-base2: ci-eco
+	$(MAKE) $(addprefix ci-base2-,$(BASE2_CONFIGS))
+
+ci-base2-%:
+	signoff run signoff/$*.toml --only $(BASE2_CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$*.ci
 
 ci-flow:
 	$(MAKE) place LEVEL=sf_bank
@@ -70,12 +82,13 @@ SIGNOFF_FLAGS ?= --record
 CHECK_BUILD = $(if $(ECO),$(ECO_BUILD),$(GRADE_BUILD))
 
 signoff:
+	$(if $(SPIN_SUFFIX),$(MAKE) eco-sources ECO=eco1)
 	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level || exit 1; done
 	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views power-sources
 	$(if $(ECO),$(MAKE) eco)
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$${level}$(GRADE_SUFFIX)$(ECO_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/$${level}$(GRADE_SUFFIX)$(ECO_SUFFIX)$(SPIN_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) own-checks GRADE_BUILD=$(CHECK_BUILD) || status=1; \
 	exit $$status
@@ -96,7 +109,7 @@ own-checks:
 # POWER SOURCES
 # The bump sites follow the routed top's outline, and sign-off's power sources are rewritten from them.
 power-sources:
-	python3 flow/sf_slice/bump_sites.py $(GRADE_BUILD)/sf_slice/final.def signoff/sf_slice$(GRADE_SUFFIX)$(ECO_SUFFIX).toml
+	python3 flow/sf_slice/bump_sites.py $(GRADE_BUILD)/sf_slice/final.def signoff/sf_slice$(GRADE_SUFFIX)$(ECO_SUFFIX)$(SPIN_SUFFIX).toml
 
 # RELEASE PIN POSITIONS
 # The 1.2 GHz grade keeps the release's partition pins, so that a partition of either grade drops into the

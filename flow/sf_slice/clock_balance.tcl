@@ -172,6 +172,13 @@ set_output_delay {*}$outside -min [expr { -$::env(OUTPUT_HOLD_MARGIN_PS) }] [all
 # keep the flow's own, since each extra ps there costs a hold buffer on every bit.
 set_input_delay {*}$outside -min [expr { -$::env(SCAN_INPUT_HOLD_MARGIN_PS) }] [get_ports scan_in*]
 
+# Where a flow sets INPUT_HOLD_MARGIN_PS (the second base at 833 ps), the slice's data inputs and scan_en
+# get that much extra, as the class that extraction reads worse than the estimate at the edge pins.
+if { [info exists ::env(INPUT_HOLD_MARGIN_PS)] } {
+  set_input_delay {*}$outside -min [expr { -$::env(INPUT_HOLD_MARGIN_PS) }] [get_ports {req_valid req_data*
+    snoop_ready snoop_rsp_valid snoop_rsp_data* reg_req reg_write reg_addr* reg_wdata* scan_en}]
+}
+
 source [file join [file dirname [info script]] .. common repair_args.tcl]
 repair_timing_helper
 detailed_placement

@@ -1,0 +1,13 @@
+# SECOND BASE (release 2.0)
+# The flow reads this file in place of config.mk when the second base is built (make BASE=2): the bank's
+# settings and its grade's, then those of the second base.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+include $(FLOW_DIR)/common/base2.mk
+
+# OUTLINE AND PINS
+# The releases' outline and pins, in both grades, so that the second base drops into the same slice.
+export FLOORPLAN_OUTLINE = 112.32 112.32
+export FOOTPRINT_TCL = $(FLOW_DIR)/sf_bank/pins_release.tcl
+
+# SPARE CELLS
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spares.tcl

@@ -1,0 +1,25 @@
+# SECOND BASE (release 2.0)
+# The flow reads this file in place of config.mk when the second base is built (make BASE=2): the top's
+# settings and its grade's, then those of the second base.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+FLOW_DIR := $(SLICE_ROOT)/flow
+include $(FLOW_DIR)/common/base2.mk
+
+# SPARE CELLS
+# After the placement report of global placement.
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/base2_place.tcl
+
+# HOLD MARGIN BY PATH CLASS (833 ps)
+# The 833 ps release repaired hold with 25 ps in hand everywhere, since extraction read the paths from the
+# slice's input pins up to 11 ps worse at FF than the global-route estimate that repair judged by, and
+# 14.3 ps worse on scan_in's near the margin (integration notes, section Hold estimate against
+# extraction). The other classes lost 7.6 ps at most near the margin, and the top's hold buffers took 8.9%
+# of its cell area. Here the blanket margin is the 943 ps grade's 15 ps, and the classes that the gap
+# hits keep what they had: the data and scan-enable inputs 15 + 12 ps, scan_in 15 + 20 ps (25 + 10 in
+# the release) and the outputs 15 + 40 ps (25 + 30).
+ifeq ($(SF_GRADE),1200)
+export HOLD_SLACK_MARGIN = 15
+export INPUT_HOLD_MARGIN_PS = 12
+export SCAN_INPUT_HOLD_MARGIN_PS = 20
+export OUTPUT_HOLD_MARGIN_PS = 40
+endif
