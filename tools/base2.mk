@@ -30,16 +30,21 @@ TOP_STAGE_COMMON += $(CURDIR)/flow/sf_slice/config.mk $(CURDIR)/flow/common/base
   $(CURDIR)/flow/sf_slice/base2_place.tcl $(CURDIR)/flow/common/spares.tcl
 
 SLICE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sf_slice_base2.json'))['files']))")
+
+include flow/common/base2.mk
 endif
 
 # SPARE CELLS
 # Clusters, cells by type, shares and the farthest register from a cluster on a level's routed DEF, with
-# the spare list (instance, cell, location) that the hand-off carries. A DEF without spares must fail.
+# the spare list (instance, cell, location) that the hand-off carries. Two bad layouts must fail: the
+# release's, which has no spares, and a copy of the second base's with one tie cell moved 40 um away from
+# its cluster.
 SPARE_DEF ?= $(GRADE_BUILD)/$(LEVEL)/final.def
 SPARE_BUILD = $(CHECKS_BUILD)/spares_$(LEVEL)
 SPARE_LIST ?= $(GRADE_BUILD)/$(LEVEL)/spares.csv
+RELEASE_DEF = build$(if $(GRADE),/$(GRADE))/$(LEVEL)/final.def
 
-.PHONY: spare-report spare-report-bare
+.PHONY: spare-report spare-report-bare spare-report-moved
 
 spare-report:
 	mkdir -p $(SPARE_BUILD)
@@ -48,5 +53,28 @@ spare-report:
 	status=$$?; grep -E "^(level|share|spread|reach|FAIL|pass)|ERROR|Error" $(SPARE_BUILD)/spares.log; exit $$status
 
 spare-report-bare:
+	test -s $(RELEASE_DEF)
 	if $(MAKE) --no-print-directory spare-report SPARE_DEF=$(RELEASE_DEF) SPARE_LIST=$(SPARE_BUILD)/bare.csv; then \
 	  echo "spare report passed a layout without spares"; false; else echo "spare report fails on a layout without spares, as it must"; fi
+
+spare-report-moved:
+	mkdir -p $(SPARE_BUILD)
+	awk '$$1 == "-" && $$2 == "spare_c00_tie" { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 40000; break } } { print }' \
+	  $(SPARE_DEF) > $(SPARE_BUILD)/moved.def
+	! cmp -s $(SPARE_DEF) $(SPARE_BUILD)/moved.def
+	if $(MAKE) --no-print-directory spare-report SPARE_DEF=$(SPARE_BUILD)/moved.def SPARE_LIST=$(SPARE_BUILD)/moved.csv; then \
+	  echo "spare report passed a cluster pulled apart"; false; else echo "spare report fails on a cluster pulled apart, as it must"; fi
+
+# HAND-OFF SPARE LISTS
+# Each level's spare list (instance, cell, location) stands beside its views, with the report that checked it.
+.PHONY: handoff-spares
+
+handoff-spares:
+	mkdir -p $(HANDOFF_DIR)/reports
+	set -e; for level in $(LEVELS); do \
+	  list=$(HANDOFF_DIR)/$$level/$${level}_spares.csv; \
+	  $(MAKE) --no-print-directory spare-report LEVEL=$$level SPARE_DEF=$(HANDOFF_SOURCE)/$$level/final.def SPARE_LIST=$$list; \
+	  cp $(CHECKS_BUILD)/spares_$$level/spares.log $(HANDOFF_DIR)/reports/spares_$$level.log; \
+	  test $$(grep -c '^spare_' $$list) -gt 0 || { echo "$$list: no spare cell"; exit 1; }; \
+	  echo "$$list: $$(grep -c '^spare_' $$list) spare cells"; \
+	done

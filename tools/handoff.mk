@@ -22,7 +22,7 @@ HANDOFF_SDC_FORBIDDEN = (^|[;[{[:space:]])source[[:space:]]|/opt/signoff
 handoff:
 	$(MAKE) handoff-build
 	$(if $(ECO),$(MAKE) eco)
-	$(MAKE) handoff-reports handoff-slice-views handoff-sdc handoff-gather GRADE_BUILD=$(CHECK_BUILD)
+	$(MAKE) handoff-reports handoff-slice-views handoff-sdc handoff-gather $(if $(SPIN_SUFFIX),handoff-spares) GRADE_BUILD=$(CHECK_BUILD)
 
 handoff-build:
 	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level || exit 1; done
