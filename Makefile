@@ -93,7 +93,8 @@ signoff:
 	$(MAKE) own-checks GRADE_BUILD=$(CHECK_BUILD) || status=1; \
 	exit $$status
 
-# The project's own checks on a grade's build folder or an ECO's overlay.
+# The project's own checks on a grade's build folder or an ECO's overlay, and on the second base the spare
+# clusters of every level.
 own-checks:
 	status=0; \
 	$(MAKE) flat-views flat-timing || status=1; \
@@ -104,6 +105,7 @@ own-checks:
 	$(MAKE) scan-shift LEVEL=sf_slice SCAN_NETLIST=$(GRADE_BUILD)/sf_slice/final.v SCAN_BLOCK_STAGE=final || status=1; \
 	$(MAKE) shares LEVEL=sf_slice SHARES_DEF=$(GRADE_BUILD)/sf_slice/final.def || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(if $(SPIN_SUFFIX),for level in $(LEVELS); do $(MAKE) spare-report LEVEL=$$level || status=1; done;) \
 	exit $$status
 
 # POWER SOURCES
@@ -150,3 +152,16 @@ doc/images/kinloss_sf_slice$(GRADE_SUFFIX).png: $(GRADE_BUILD)/sf_slice/final.de
 doc/images/%$(GRADE_SUFFIX).png: $(GRADE_BUILD)/%/final.def $(GRADE_BUILD)/%/final.gds scripts/layout_picture.py $(PICTURE_LEFS)
 	mkdir -p doc/images
 	PICTURE_DEF=$(GRADE_BUILD)/$*/final.def PICTURE_GDS=$(GRADE_BUILD)/$*/final.gds PICTURE=$@ $(DRAW_PICTURE)
+
+# SPARE PICTURES
+# Each level's spare clusters with their 30 um reach, drawn from the second base's routed DEF (BASE=2).
+.PHONY: spare-pictures
+
+spare-pictures: $(foreach level,$(LEVELS),doc/images/$(level)$(GRADE_SUFFIX)_spares.png)
+
+doc/images/%$(GRADE_SUFFIX)_spares.png: $(GRADE_BUILD)/%/final.def scripts/spare_picture.py
+	test -n "$(SPIN_SUFFIX)"
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen SPARE_DEF=$< PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  SPARE_PARTITION_LEFS="$(GRADE_BUILD)/sf_bank/views/sf_bank.lef $(GRADE_BUILD)/sf_discovery/views/sf_discovery.lef" \
+	  PICTURE=$@ PICTURE_TITLE="$*, $(if $(GRADE),833,943) ps" PICTURE_WIDTH=800 klayout -z -nc -rx -r scripts/spare_picture.py

@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work by working concrete cases through it and recomputing its budgets, and every fault below was shown with its failing case and fixed in the plan. Rows S1 to S5 come from the second review of the architecture after those fixes. Rows M1 and M2 come from the protocol models (protocol models document, sections Findings and Decisions taken in the models). Rows E1 to E10 come from the review of release 1.2's drop limit and its ECO plan (plan, section Release 1.2, the drop limit), held on the specification and the plan before the change was implemented.
+The plan was reviewed against the requirements before any design work by working concrete cases through it and recomputing its budgets, and every fault below was shown with its failing case and fixed in the plan. Rows S1 to S5 come from the second review of the architecture after those fixes. Rows M1 and M2 come from the protocol models (protocol models document, sections Findings and Decisions taken in the models). Rows E1 to E10 come from the review of release 1.2's drop limit and its ECO plan (plan, section Release 1.2, the drop limit), held on the specification and the plan before the change was implemented. Rows B1 to B10 come from the review of release 2.0, the second base (plan, section Release 2.0, the second base), held on the specification, the plan and the integration notes alone before the second base was built for sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +158,53 @@ The plan was reviewed against the requirements before any design work by working
      - low
      - The interface document and the plan state the condition. The bench prints the round-robin rate at limit 0 with its mesh stop's answer delay, and a slow-answer run at limit 0 checks the 9-cycle bound and the return of ``req_ready``.
      - bench run drop_limit (cases no_drops and slow_answers)
+   * - B1
+     - Release 1.2's change in the spare types needs about 27 cells: 5 AO22 (three AO221 and two majority gates), 2 XOR2, 18 NAND2 or NOR2 and up to 4 inverters, with 10 to 13 delay buffers. The first mix (one flop, two inverters, two NAND2, two NOR2, one AO22, one XOR2, three buffers) gave four clusters only 4 AO22 and 16 two-input gates, while 8 inverters stayed unused.
+     - medium
+     - The cluster now holds one flop, one inverter, three NAND2, three NOR2, two AO22, one XOR2 and three buffers. Four clusters hold 8 AO22, 4 XOR2, 24 two-input gates, 4 inverters and 12 buffers, which covers the change at 943 ps; the 13 buffers of the ECO plan's upper estimate take a fifth. The spare check reports how far every register's fourth-nearest cluster lies.
+     - spare check on every level's routed layout (reach of four clusters)
+   * - B2
+     - Discovery's control logic is replicated in 24 trackers and 32 hold entries. A new state bit in every tracker needs 24 or more spare flops, against about one cluster per 25 um.
+     - medium
+     - None in the spares. A change replicated in every tracker or hold entry is a base-layer change, and the plan says so. The spares serve changes to logic that exists once or a few times (the register map, the match and snoop control, the top's steering and merge).
+     - plan, section Release 2.0, spare cells
+   * - B3
+     - The 30 um bar was recorded, not enforced, and measured to a cluster's mean centre, which a cluster split by legalization across the notch would put where no cell stands. The plan also placed bank clusters in channels between the SRAM pairs, which do not exist.
+     - medium
+     - The spare check fails when a register lies more than 30 um from its nearest cluster, when a cell lies more than 6 um from its cluster's centre, or when a cluster does not hold exactly the inserted mix. The bank text now names the logic band and the channels inside each SRAM pair.
+     - spare check in the own checks of every level and grade; its negative runs on the release's layout and on a cluster pulled apart
+   * - B4
+     - Nothing checked that every spare input stays on its tie net and every output open after repair, the clock tree and routing, and the checks of the sign-off command had not been seen on spare flops that have no counterpart in the RTL.
+     - medium
+     - The spare check reads every spare pin on the routed layout: each input on its cluster's tie net, each output open, the tie cell driving that net. The sign-off command's equivalence, structure, LVS and design checks judge the second base's netlists with no entry for spares.
+     - spare check; the sign-off runs of every level and grade
+   * - B5
+     - A flop without a scan input, once used by a metal-only ECO, stands outside every chain and breaks full scan, while release 1.2's three flops were stitched into a chain.
+     - medium
+     - The spare flop is the block's own scan flop (``SDFHx1``) with its data, scan input, scan enable and clock on the tie net, so an ECO can stitch it into the nearest chain in metal. Chains are stitched before the spares exist, and the chain traces and scan-shift check leave out instances named ``spare_``.
+     - chain traces of every level, and scan shift through all 28 chains of the routed slice
+   * - B6
+     - The flat run counted every register clock pin as a sink, tied spare flops included, and the hold-buffer share could take in the spares' buffers.
+     - low
+     - Flat timing, the tree's own latency measure and the stage reports leave out instances named ``spare_``, so the sink count is the release's plus the drop limit's 12 flops. The hold-buffer share counts the buffers that hold repair names, and spares are named otherwise.
+     - flat timing at both grades (sink count), shares
+   * - B7
+     - At 833 ps a 15 ps margin for every class but the edge pins leaves the paths inside the top that extraction reads up to 7.6 ps worse, mostly stitched scan paths between flops behind different clock gates, near 7 to 8 ps at FF. The first build of the second base read +9.1 ps flat on the register port's read data into ``req_q``'s scan input.
+     - medium
+     - The top's stitched scan inputs get a class of their own: each one under 22 ps of hold slack after repair gets a delay buffer ahead of it. The snoop inputs join the data inputs' class. Discovery's own margin at 833 ps goes from 15 to 17 ps, since its routed hold at FF, 13.2 ps in the first build, sets the slice's flat figure below the release's +14.8 ps.
+     - flat timing at FF in both modes at 833 ps, and the hold-buffer share of the top
+   * - B8
+     - The second base changes files that the release flows also read, and a rebuild compared with the recorded release hashes is only a proof if the flows are deterministic.
+     - medium
+     - Every shared file that changes is guarded: a variable that only the second base sets, or a filter on the ``spare_`` prefix, which matches nothing in a release. Run 24 rebuilt every release layout from a clean checkout to the recorded hashes, so the flows are deterministic, and the release layouts of both grades are rebuilt once more from a clean checkout of the final commit and compared with them.
+     - release rebuild against the recorded hashes (run record of release 2.0)
+   * - B9
+     - If discovery's top-row keep-out were soft, a spare cluster or a hold buffer could still land under the pin edge.
+     - low
+     - The keep-out is made of hard placement blockages between the row's end caps and tap cells, which are fixed by then, and the spare grid leaves out every blockage. Fill may still go there, which draws no current.
+     - sign-off's IR and DRC checks on discovery at both grades
+   * - B10
+     - The spare grid left out hard blockages only, so a bank cluster could land in the 6 um strips beside the SRAM pin edges that are kept for hold buffers and the SRAM clock drivers.
+     - low
+     - The grid leaves out soft blockages too. In the first build at 833 ps, one SRAM clock branch landed 33 ps after its aim, which this change was meant to remove.
+     - bank stage report (SRAM latencies) and flat timing (SRAM latency against the assumption)

@@ -790,30 +790,32 @@ The next base-layer spin folds release 1.2's change into the base and prepares e
 
 * Function: release 1.2's, exactly. The sources are ``rtl/`` with the drop-limit RTL patch, ``tb/`` with its bench patch and the protocol models with theirs, applied to copies in the build folder as for release 1.2. ``rtl/``, ``tb/`` and the patches stay as they are. The unread logic that the mutant notes list (tracker number bit 0 on park notices, stored operation bits 1-2, the bank's ``served``) stays for a later RTL revision.
 * Outlines, pins (positions, layers and order), port budgets, the partitions' clock-tap assumptions and the 600-flop chain limit are the releases'. Both grades place the partitions' pins from the release pin file with the floorplan and use the release outlines (bank 112.32 um square, discovery 73.98 x 73.71 um), so an integrator swaps views and nothing else. Each grade keeps its constraints.
-* Releases 1.0, 1.1 and 1.2 stay buildable from the same checkout with their commands unchanged. The second base is built with ``make ... BASE=2`` into a build folder of its own (``build/base2``, ``build/1200/base2``). Its flow settings are files of their own (``flow/LEVEL/base2.mk``, read in place of the level's ``config.mk``, which they include, and ``flow/common/base2.mk``), and its new steps are hooks that only those files name. The one shared script that changes, the top's clock-balance hook, gains a step that runs only where the second base sets its variable. The releases' flows therefore give the same layouts, which a rebuild of every release layout from a clean checkout, compared with the recorded release hashes, shows.
+* Releases 1.0, 1.1 and 1.2 stay buildable from the same checkout with their commands unchanged. The second base is built with ``make ... BASE=2`` into a build folder of its own (``build/base2``, ``build/1200/base2``). Its flow settings are files of their own (``flow/LEVEL/base2.mk``, read in place of the level's ``config.mk``, which they include, and ``flow/common/base2.mk``), and its new steps are hooks that only those files name. Shared scripts change only where guarded: the top's clock-balance and repair hooks gain steps that run only where the second base sets their variables, and the tree's latency measure, the stage and chain reports and the own checks leave out instances named ``spare_``, which no release holds. The releases' flows therefore give the same layouts. Run 24 rebuilt every release layout from a clean checkout to the recorded hashes, so the flows are deterministic, and a rebuild from a clean checkout of the second base's final commit is compared with the same hashes.
 
 Spare cells
 -----------
 
-*Mix.* Release 1.2's change is a sample of what this block needs after tape-out: at 943 ps it added 3 flops, 20 gates (7 NAND2, 4 inverters, 3 AO221, 2 majority gates, 2 AND2, an AND3 and an OR5) and 10 delay buffers on hold paths. In a metal-only ECO the cell types are fixed, so the wider gates are built from two-input ones: the same logic takes about 26 gates of the types below. A change to a partition's control logic, such as a new condition in a discovery tracker's state machine or in the top's merge, is of the same kind on a smaller scale: one or two state bits, a compare, some two-input logic and a mux, and hold buffers where a new path is short. Each cluster therefore holds
+*Mix.* Release 1.2's change is a sample of what this block needs after tape-out: at 943 ps it added 3 flops, 20 gates (7 NAND2, 4 inverters, 3 AO221, 2 majority gates, 2 AND2, an AND3 and an OR5) and 10 delay buffers on hold paths. In a metal-only ECO the cell types are fixed, so the wider gates are built from the spare types: an AO221 is an AO22 and a two-input gate, a majority gate an AO22 and an XOR2, the AND3 two gates and the OR5 four. The change then takes about 27 cells, 5 AO22, 2 XOR2, 18 NAND2 or NOR2 and up to 4 inverters, with 10 to 13 delay buffers. A change to control logic that exists once or a few times in a partition (the register map, discovery's match and snoop control, the top's steering and merge) is of the same kind on a smaller scale: a state bit or two, a compare, some two-input logic, a mux, and hold buffers where a new path is short. Each cluster therefore holds
 
-* one flop (``DFFHQNx1``), two inverters, two NAND2, two NOR2, one AO22 (an AND-OR, and with an inverter a mux), one XOR2 for a compare, and three buffers (``BUFx2``, the cell that hold repair uses) that serve as delay cells,
-* and one tie-low cell of its own, which ties every input of the cluster, the flop's D and clock among them.
+* one scan flop (``SDFHx1``, the block's own register cell), one inverter, three NAND2, three NOR2, two AO22 (an AND-OR, and with an inverter a mux), one XOR2 for a compare, and three buffers (``BUFx2``, the cell that hold repair uses) that serve as delay cells,
+* and one tie-low cell of its own, which ties every input of the cluster, the flop's data, scan input, scan enable and clock among them.
 
-That is 12 spare cells and a tie cell, 4.7 um of row and 1.3 um2. Four clusters within reach of a change hold 4 flops, 32 gates and 12 buffers, which covers release 1.2's change. All cells are RVT, the threshold voltage of the block's registers and hold buffers; none is SLVT.
+That is 14 spare cells and a tie cell, 5.8 um of row and 1.6 um2. Four clusters hold 4 flops, 8 AO22, 4 XOR2, 24 two-input gates, 4 inverters and 12 buffers, which covers release 1.2's change at 943 ps; the 13 buffers of the ECO plan's upper estimate take a fifth. The spare check reports how far every register's fourth-nearest cluster lies. All cells are RVT, the threshold voltage of the block's registers and hold buffers; none is SLVT.
 
-*Placement.* The clusters are inserted by a stage of the flow right after global placement, before legalization, repair, the clock tree and routing, so that the legalizer places them with the rest and every later step sees them. Every register of the level (bank, discovery, or the top's own) must lie within 30 um (Manhattan, cell centre to cluster centre) of a cluster. The stage picks cluster centres greedily from a 3 um grid over the rows, outside macros and hard blockages, each time where a centre reaches the most registers that no cluster reaches yet, with a planning radius of 24 um. The 6 um left of the bar covers legalization and the cluster's own spread of about 2.5 um around its centre. In the bank the grid excludes the SRAMs, so clusters stand in the logic band below and in the channels between the SRAM pairs; in the slice they stand in the top's own rows of the L, beside its registers.
+A change replicated in every one of discovery's 24 trackers or 32 hold entries needs 24 or more flops and is a base-layer change, not a spare-cell ECO.
 
-*Connection.* Inputs are tied low through the cluster's tie cell; outputs are open. Gates, buffers and tie cells are dont_touch. The flops are left free of dont_touch, since the tree builder stops on a dont_touch flop; their clock pins are tied, so they are not clock sinks, leave skew and insertion as they are, and are on no scan chain (chains are stitched before the spares exist, and the spare flop has no scan input). Every spare is named ``spare_cNN_KIND_I`` (the tie cell ``spare_cNN_tie``, its net ``spare_cNN_tie_lo``), so that an ECO script finds them by the prefix ``spare_``.
+*Placement.* The clusters are inserted by a stage of the flow right after global placement, before legalization, repair, the clock tree and routing, so that the legalizer places them with the rest and every later step sees them. Every register of the level (bank, discovery, or the top's own) must lie within 30 um (Manhattan, cell centre to cluster centre) of a cluster. The stage picks cluster centres greedily from a 3 um grid over the rows, outside macros and every placement blockage, each time where a centre reaches the most registers that no cluster reaches yet, with a planning radius of 24 um. The 6 um left of the bar covers legalization and the cluster's own spread of about 3 um around its centre. In the bank the grid leaves out the SRAMs and the soft strips kept for hold buffers beside their pin edges, so clusters stand in the logic band below the SRAMs and in the channel inside each SRAM pair. In the slice they stand in the top's own rows of the L, beside its registers.
 
-*Measurement.* Per level and grade the run records the clusters, spare cells by type, their share of the level's standard-cell area and count, the largest distance from a register to its nearest cluster on the routed layout (the cluster's centre being the mean of its cells' centres), and the utilization with them. A picture of each level's spares is drawn from the routed DEF, and the hand-off views carry a spare list per level (instance, cell, location).
+*Connection.* Inputs are tied low through the cluster's tie cell; outputs are open. Gates, buffers and tie cells are dont_touch. The flops are left free of dont_touch, since the tree builder stops on a dont_touch flop. Their clock pins are tied, so they are not clock sinks and leave skew and insertion as they are. They are on no scan chain, because the chains are stitched before the spares exist, and an ECO that uses one can stitch it into the nearest chain in metal. Every spare is named ``spare_cNN_KIND_I`` (the tie cell ``spare_cNN_tie``, its net ``spare_cNN_tie_lo``), so that an ECO script finds them by the prefix ``spare_``. The chain traces, the scan-shift check, flat timing's sinks and the tree's own latency measure leave out instances of that prefix. The hold-buffer share counts only the buffers that hold repair names.
+
+*Check and measurement.* The spare check reads each level's routed layout. It fails when a register lies more than 30 um from its nearest cluster's centre (the mean of its cells' centres), when a cell lies more than 6 um from its cluster's centre, when a cluster does not hold exactly the inserted mix, when a spare input is off its cluster's tie net or a spare output is connected. It reports the clusters, the spare cells by type, their share of the level's standard-cell area and count, the largest distance from a register to its nearest cluster and to its fourth-nearest, and writes the spare list (instance, cell, location), which the hand-off views carry. The utilization with the spares comes from the shares check. A picture of each level's spares is drawn from the routed DEF.
 
 Layout fixes
 ------------
 
 *Discovery, both grades.* The 833 ps release put two of the clock root's BUFx12f pad buffers side by side in the top row under the clock pin, and the M5 VDD strap under that pin stops 0.16 um short of the top row's rail, to keep clear of the pin shapes, so that rail is fed from straps 5 um and 16 um away (0.67% drop at VDD against 0.12% at 943 ps). The second base keeps the top row under the pin edge free of cells: placement blockages fill that row between its end caps and tap cells, which are fixed by then. The clock root's pad buffers and the port buffers stand one row further in, on rails that the straps reach. The pins stand on the die edge above the row, so the keep-out does not touch their access.
 
-*Top, 833 ps.* The release repaired hold with 25 ps in hand everywhere, because extraction read the paths from the slice's input pins up to 11 ps worse at FF than the global-route estimate that repair judged by (14.3 ps on scan_in near the margin; integration notes, section Hold estimate against extraction). The other classes lost 7.6 ps at most near the margin, yet paid the same 10 ps, and hold buffers took 8.9% of the top's cell area. The second base sets the margin by class: 15 ps for every path (the 943 ps grade's margin), and for the classes that the gap hits the release's effective margins: the data and scan-enable inputs 15 + 12 ps, ``scan_in`` 15 + 20 ps (25 + 10 in the release) and the outputs 15 + 40 ps (25 + 30). The hold-buffer share is reported before and after, and flat hold at FF must stay at or above release 1.1's +14.8 ps.
+*Top, 833 ps.* The release repaired hold with 25 ps in hand everywhere, because extraction read the paths from the slice's input pins up to 11 ps worse at FF than the global-route estimate that repair judged by (14.3 ps on scan_in near the margin; integration notes, section Hold estimate against extraction), and hold buffers took 8.9% of the top's cell area. The second base sets the margin by class. Every path keeps the 943 ps grade's 15 ps. The classes that lose most at extraction keep the release's effective margins: the data, snoop and scan-enable inputs 15 + 12 ps, ``scan_in`` 15 + 20 ps (25 + 10 in the release) and the outputs 15 + 40 ps (25 + 30). The stitched scan inputs of the top's own flops, which often join flops behind different clock gates and lose up to 7.6 ps near the margin, are held to 22 ps by a delay buffer ahead of each scan input that repair leaves under it. The hold-buffer share is reported before and after, and flat hold at FF must stay at or above release 1.1's +14.8 ps. Discovery's own hold margin at 833 ps goes from 15 to 17 ps, since its routed hold at FF sets the slice's flat figure there.
 
 *Bank, both grades.* The drop limit's register read path is synthesized with the rest, no longer patched in. Its margins are reported against releases 1.0 and 1.1 (setup +29.7 and +18.4 ps, hold at FF +14.1 and +10.0 ps) and 1.2 (setup +12.3 and +10.1 ps).
 

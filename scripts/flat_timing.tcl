@@ -87,7 +87,13 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 # CLOCK SINKS
 # Every flop and SRAM clock pin, inside the partitions too, counts for insertion and skew. Arrivals are
 # of the rising edge: the plain property takes the later of both edges, half a period late.
-set sinks [all_registers -clock_pins]
+# Spare flops (spare_*) have their clock pins tied and are no sinks.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {(^|/)spare_} [get_full_name $pin]]} {
+    lappend sinks $pin
+  }
+}
 set sram_clocks [lmap sram [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   get_pins [get_full_name $sram]/clk
 }]

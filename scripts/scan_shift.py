@@ -171,7 +171,7 @@ class Design:
     def scan_flops(self, chain_masters, prefix=""):
         flops = set()
         for instance, (master, _) in self.instances.items():
-            if master in chain_masters:
+            if master in chain_masters and not instance.startswith("spare_"):
                 flops.add(prefix + instance)
             elif master in self.blocks:
                 flops |= self.blocks[master].scan_flops(chain_masters, f"{prefix}{instance}/")

@@ -1,6 +1,8 @@
 set level $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
 set bar_um 30.0
+set spread_um 6.0
+set mix [lsort [concat $::env(SPARE_MIX) [list $::env(SPARE_TIE)]]]
 
 # LAYOUT
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -67,9 +69,30 @@ if {$spares == 0} {
 
 # CLUSTERS
 # A cluster's centre is the mean of its cells' centres. Its spread is its farthest cell from that centre.
+# Each cluster must hold the inserted mix, every input on its own tie net and every output open.
 set centres {}
 set widest 0.0
+set faults {}
 dict for {cluster insts} $clusters {
+  set cells_found [lsort [lmap inst $insts {[$inst getMaster] getName}]]
+  if {$cells_found ne $mix} {
+    lappend faults "$cluster holds $cells_found"
+  }
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isSignal]} continue
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      set is_tie [string match TIE* [[$inst getMaster] getName]]
+      if {[$iterm isInputSignal] && $net_name ne "spare_${cluster}_tie_lo"} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] on '$net_name'"
+      } elseif {[$iterm isOutputSignal] && !$is_tie && $net_name ne ""} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives $net_name"
+      } elseif {[$iterm isOutputSignal] && $is_tie && $net_name ne "spare_${cluster}_tie_lo"} {
+        lappend faults "[$inst getName] drives '$net_name'"
+      }
+    }
+  }
   set sum_x 0.0
   set sum_y 0.0
   foreach inst $insts {
@@ -88,21 +111,25 @@ dict for {cluster insts} $clusters {
 }
 
 # REACH
+# The fourth-nearest cluster tells how far a change of release 1.2's size reaches for its cells.
 set farthest 0.0
 set farthest_register ""
+set fourth 0.0
 foreach inst $registers {
   lassign [centre $inst] x y
-  set nearest -1
+  set distances {}
   foreach entry $centres {
     lassign $entry cluster cx cy
-    set distance [expr {(abs($x - $cx) + abs($y - $cy)) / $dbu}]
-    if {$nearest < 0 || $distance < $nearest} {
-      set nearest $distance
-    }
+    lappend distances [expr {(abs($x - $cx) + abs($y - $cy)) / $dbu}]
   }
+  set distances [lsort -real $distances]
+  set nearest [lindex $distances 0]
   if {$nearest > $farthest} {
     set farthest $nearest
     set farthest_register [$inst getName]
+  }
+  if {[llength $distances] >= 4} {
+    set fourth [expr {max($fourth, [lindex $distances 3])}]
   }
 }
 
@@ -114,11 +141,15 @@ dict for {type count} $types {
 puts [format "level %s: %d clusters, %d spare cells (%s)" $level [dict size $clusters] $spares [join $summary ", "]]
 puts [format "share %.2f%% of %d standard cells, %.2f%% of %.1f um2 standard-cell area (%.1f um2)" \
   [expr {100.0 * $spares / $cells}] $cells [expr {100.0 * $spare_area / $cell_area}] $cell_area $spare_area]
-puts [format "spread %.1f um at most from a cluster's centre" $widest]
+puts [format "spread %.1f um at most from a cluster's centre, limit %.0f um" $widest $spread_um]
 puts [format "reach %.1f um from register %s to its nearest cluster, bar %.0f um, %d registers" \
   $farthest $farthest_register $bar_um [llength $registers]]
-if {[llength $registers] == 0 || $farthest > $bar_um} {
-  puts "FAIL: spare reach"
+puts [format "reach of four clusters %.1f um at most" $fourth]
+foreach fault $faults {
+  puts "FAIL: $fault"
+}
+if {[llength $registers] == 0 || $farthest > $bar_um || $widest > $spread_um || [llength $faults] > 0} {
+  puts "FAIL: spare clusters"
   exit 1
 }
-puts "pass: every register within $bar_um um of a spare cluster"
+puts "pass: every cluster as inserted, every register within $bar_um um of one"

@@ -54,7 +54,8 @@ while {[llength $nets] > 0} {
 }
 
 set_clock_latency -source 0 [all_clocks]
-set flop_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+# Spare flops (spare_*) have their clock pins tied and are no sinks.
+set flop_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* && name !~ spare_*"] -filter "name == CLK"]
 estimate_parasitics -placement
 set flop_latency [middle_latency $flop_clocks]
 
@@ -69,7 +70,8 @@ if {[info exists ::sram_clock_pins]} {
     set pin_x [[$pin getBBox] xCenter]
     set pin_y [[$pin getBBox] yCenter]
 
-    # The 16 tree buffers nearest the pin, of every level, are the places a tap may take.
+    # The 16 tree buffers nearest the pin, of every level, are the places a tap may take, or as many as
+    # SRAM_TAP_CANDIDATES names.
     set ranked {}
     foreach tree_buffer $tree_buffers {
       lassign [$tree_buffer getLocation] x y
@@ -78,7 +80,8 @@ if {[info exists ::sram_clock_pins]} {
     if {[llength $ranked] == 0} {
       utl::error FLW 911 "Clock: no tree buffer found for [$sram getName]"
     }
-    set candidates [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 15] {lindex $entry 1}]
+    set choices [expr {[info exists ::env(SRAM_TAP_CANDIDATES)] ? $::env(SRAM_TAP_CANDIDATES) : 16}]
+    set candidates [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$choices - 1}]] {lindex $entry 1}]
 
     set name "clock_sram_[string map {. _} [$sram getName]]"
     set box [$sram getBBox]

@@ -38,9 +38,10 @@ proc reached {net} {
   return $found
 }
 
+# Spare flops (spare_*) stand on no chain until an ECO stitches them in.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

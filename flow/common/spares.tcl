@@ -6,8 +6,8 @@
 # radius planned here leaves room for legalization and for the cluster's own spread.
 #
 # Each cluster holds the cells of SPARE_MIX and one tie cell (SPARE_TIE) of its own, which ties every
-# input low, the flop's clock pin among them, so that the flop is no clock sink and stands on no scan
-# chain. Outputs stay open. Gates, buffers and the tie cell are dont_touch; the flop is left free, since
+# input low. The flop is a scan flop with its clock, data, scan input and scan enable tied, so that it is
+# no clock sink and stands on no chain until an ECO stitches it in. Outputs stay open. Gates, buffers and the tie cell are dont_touch; the flop is left free, since
 # the tree builder stops on a dont_touch flop. Every instance is named spare_cNN_KIND_I, so that an ECO
 # finds them by the prefix spare_.
 set block [ord::get_db_block]
@@ -29,7 +29,8 @@ if {[llength $registers] == 0} {
 }
 
 # CANDIDATE CENTRES
-# A grid point counts where a row lies under it and no hard placement blockage or macro covers it.
+# A grid point counts where a row lies under it and no macro or placement blockage covers it. Soft
+# blockages count too: they keep room for hold buffers beside the SRAM pins.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -37,10 +38,8 @@ foreach row [$block getRows] {
 }
 set blocked {}
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -47,7 +47,7 @@ proc summary {label pins corner} {
   return [list $low $high]
 }
 
-set flop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF*"] -filter "name == CLK"]
+set flop_pins [get_pins -of_objects [get_cells -filter "(ref_name =~ SDF* || ref_name =~ DFF*) && name !~ spare_*"] -filter "name == CLK"]
 set sram_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 set flops [summary flops $flop_pins $corner]
 set all $flops

@@ -11,3 +11,9 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/sf_bank/pins_release.tcl
 
 # SPARE CELLS
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spares.tcl
+
+# SRAM CLOCK BRANCHES
+# At 833 ps none of the 16 tree buffers nearest the meta SRAM's clock pin, at the die's top right corner,
+# brought it within 30 ps of its aim (216.5 ps against 189 at placement). A tap may take any of the 64
+# nearest.
+export SRAM_TAP_CANDIDATES = 64

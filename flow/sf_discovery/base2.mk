@@ -17,3 +17,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/sf_discovery/pin_edge_keepout.tcl
 
 # SPARE CELLS
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spares.tcl
+
+# HOLD (833 ps)
+# Repaired at the release's 15 ps, the second base's discovery read +13.2 ps at FF after extraction, under
+# the 833 ps release's +14.8 ps, which set the slice's flat hold. Two more ps in hand bring it back.
+ifeq ($(SF_GRADE),1200)
+export HOLD_SLACK_MARGIN = 17
+endif

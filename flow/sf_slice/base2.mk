@@ -11,15 +11,16 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/base2_place.tcl
 
 # HOLD MARGIN BY PATH CLASS (833 ps)
 # The 833 ps release repaired hold with 25 ps in hand everywhere, since extraction read the paths from the
-# slice's input pins up to 11 ps worse at FF than the global-route estimate that repair judged by, and
-# 14.3 ps worse on scan_in's near the margin (integration notes, section Hold estimate against
-# extraction). The other classes lost 7.6 ps at most near the margin, and the top's hold buffers took 8.9%
-# of its cell area. Here the blanket margin is the 943 ps grade's 15 ps, and the classes that the gap
-# hits keep what they had: the data and scan-enable inputs 15 + 12 ps, scan_in 15 + 20 ps (25 + 10 in
-# the release) and the outputs 15 + 40 ps (25 + 30).
+# slice's input pins up to 11 ps worse at FF than the global-route estimate that repair judged by
+# (integration notes, section Hold estimate against extraction), and the top's hold buffers took 8.9% of
+# its cell area. Here every path keeps the 943 ps grade's 15 ps, and the classes that lose most at
+# extraction get more: the data, snoop and scan-enable inputs 15 + 12 ps, scan_in 15 + 20 ps and the
+# outputs 15 + 40 ps (the release's 25 + 10 and 25 + 30), and the stitched scan inputs of the top's own
+# flops 22 ps.
 ifeq ($(SF_GRADE),1200)
 export HOLD_SLACK_MARGIN = 15
 export INPUT_HOLD_MARGIN_PS = 12
 export SCAN_INPUT_HOLD_MARGIN_PS = 20
 export OUTPUT_HOLD_MARGIN_PS = 40
+export SCAN_HOLD_MARGIN_PS = 22
 endif
