@@ -8,7 +8,8 @@ set hold_limit 10.0
 set slvt_limit 28.0
 
 # The router's hold repair names every buffer it inserts hold<number>, and no other step uses that name.
-set hold_pattern {^hold[0-9]+$}
+# The second base's scan-input class adds its delay buffers as scan_hold<number>.
+set hold_pattern {^(scan_)?hold[0-9]+$}
 
 # LAYOUT
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -80,7 +80,7 @@ dict for {cluster insts} $clusters {
   }
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
-      if {![$iterm isSignal]} continue
+      if {[$iterm getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
       set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
       set is_tie [string match TIE* [[$inst getMaster] getName]]

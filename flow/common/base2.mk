@@ -3,9 +3,10 @@
 # need after tape-out (plan, section Release 2.0, spare cells): one scan flop, an inverter, three NAND2,
 # three NOR2, two AO22 (AND-OR, and with an inverter a mux), an XOR2 for a compare, and three buffers that
 # serve as delay cells, all in the threshold voltage of the block's registers and hold buffers (RVT), with
-# a tie cell of their own. The clusters are planned 24 um around every register, which leaves 6 um of the
-# 30 um bar for legalization and for the cluster's own spread.
-export SPARE_RADIUS_UM = 24
+# a tie cell of their own. The bar is a cluster within 30 um of every register. Planned 24 um around every
+# register, the clusters met it, but a change of release 1.2's size, which takes four clusters, reached
+# 83 to 96 um in the bank. Planned 18 um around every register, they stand about twice as dense.
+export SPARE_RADIUS_UM = 18
 export SPARE_GRID_UM = 3
 export SPARE_MIX = SDFHx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
   NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R \

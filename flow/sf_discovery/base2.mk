@@ -20,7 +20,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spares.tcl
 
 # HOLD (833 ps)
 # Repaired at the release's 15 ps, the second base's discovery read +13.2 ps at FF after extraction, under
-# the 833 ps release's +14.8 ps, which set the slice's flat hold. Two more ps in hand bring it back.
+# the 833 ps release's +14.8 ps, which set the slice's flat hold; with 17 ps it read +14.3 ps.
 ifeq ($(SF_GRADE),1200)
-export HOLD_SLACK_MARGIN = 17
+export HOLD_SLACK_MARGIN = 18
 endif

@@ -174,6 +174,12 @@ set_input_delay {*}$outside -min [expr { -$::env(SCAN_INPUT_HOLD_MARGIN_PS) }] [
 
 # Where a flow sets INPUT_HOLD_MARGIN_PS (the second base at 833 ps), the slice's data inputs and scan_en
 # get that much extra, as the class that extraction reads worse than the estimate at the edge pins.
+# Where a flow sets RESET_HOLD_MARGIN_PS (the second base), rst_n gets that minimum input delay too. It has
+# none here, as an asynchronous reset, but in shift it reaches the partitions' reset flops through the
+# test-mode bypass, a hold path that repair would not see otherwise.
+if { [info exists ::env(RESET_HOLD_MARGIN_PS)] } {
+  set_input_delay {*}$outside -min [expr { -$::env(RESET_HOLD_MARGIN_PS) }] [get_ports rst_n]
+}
 if { [info exists ::env(INPUT_HOLD_MARGIN_PS)] } {
   set_input_delay {*}$outside -min [expr { -$::env(INPUT_HOLD_MARGIN_PS) }] [get_ports {req_valid req_data*
     snoop_ready snoop_rsp_valid snoop_rsp_data* reg_req reg_write reg_addr* reg_wdata* scan_en}]
