@@ -165,3 +165,15 @@ doc/images/%$(GRADE_SUFFIX)_spares.png: $(GRADE_BUILD)/%/final.def scripts/spare
 	QT_QPA_PLATFORM=offscreen SPARE_DEF=$< PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  SPARE_PARTITION_LEFS="$(GRADE_BUILD)/sf_bank/views/sf_bank.lef $(GRADE_BUILD)/sf_discovery/views/sf_discovery.lef" \
 	  PICTURE=$@ PICTURE_TITLE="$*, $(if $(GRADE),833,943) ps" PICTURE_WIDTH=800 klayout -z -nc -rx -r scripts/spare_picture.py
+
+# VIEWS AGAINST THE RELEASE
+# Each partition's abstract and Liberty views of the second base (BASE=2) against its grade's release, as
+# an integrator who swaps them sees the change. A report, not a check.
+.PHONY: view-diff
+
+VIEW_DIFF_OLD ?= build$(if $(GRADE),/$(GRADE))
+
+view-diff:
+	set -e; for level in $(PARTITIONS); do \
+	  python3 scripts/view_diff.py --old $(VIEW_DIFF_OLD)/$$level/views --new $(GRADE_BUILD)/$$level/views --level $$level; \
+	done
