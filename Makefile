@@ -177,3 +177,19 @@ view-diff:
 	set -e; for level in $(PARTITIONS); do \
 	  python3 scripts/view_diff.py --old $(VIEW_DIFF_OLD)/$$level/views --new $(GRADE_BUILD)/$$level/views --level $$level; \
 	done
+
+# SLACK AT CHOSEN REGISTERS
+# Worst setup at SS and hold at FF into the data pins of the registers that ENDPOINT_REGEXP names, on a
+# partition's routed layout, one corner a session.
+ENDPOINT_REGEXP ?= ^u_regs\.rg_rdata\[[0-2]\]
+
+.PHONY: endpoint-slack
+
+endpoint-slack: grade-constraints
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/common/endpoint_slack.tcl) RUN_LOG_NAME_STEM=endpoint_$$corner \
+	    CORNERS=$$corner REPORT_CORNER=$$corner REPORT_DB=$(abspath $(BUILD_DIR))/final.odb \
+	    REPORT_SPEF=$(abspath $(BUILD_DIR))/final.spef REPORT_GUIDES= ENDPOINT_REGEXP='$(ENDPOINT_REGEXP)' \
+	    > $(BUILD_DIR)/endpoint_$$corner.rpt 2>&1 || { tail -20 $(BUILD_DIR)/endpoint_$$corner.rpt; exit 1; }; \
+	  grep -E "^(endpoint|FAIL)" $(BUILD_DIR)/endpoint_$$corner.rpt; \
+	done
