@@ -206,5 +206,5 @@ The plan was reviewed against the requirements before any design work by working
    * - B10
      - The spare grid left out hard blockages only, so a bank cluster could land in the 6 um strips beside the SRAM pin edges that are kept for hold buffers and the SRAM clock drivers.
      - low
-     - The grid leaves out soft blockages too. In the first build at 833 ps, one SRAM clock branch landed 33 ps after its aim, which this change was meant to remove.
-     - bank stage report (SRAM latencies) and flat timing (SRAM latency against the assumption)
+     - The grid leaves out soft blockages too, so no cluster centre stands in a strip. Cells of a cluster near a strip's edge can still be legalized into it: in run 26, 7 of the 943 ps bank's 210 spare cells stand inside a strip. The SRAM clock branch that landed 33 ps after its aim in the first build at 833 ps (run 25) had another cause, too few tree buffers to tap, and is mended by taps that may take any of 64.
+     - run 26 (spare cells inside the strips, counted on the routed bank's DEF); bank stage report and flat timing (SRAM latencies)

@@ -39,6 +39,20 @@ sf_bank_1200_eco1,setup_slack_ns,0.010122
 sf_bank_1200_eco1,synth_cells,11004
 sf_bank_1200_eco1,timed_endpoints,10296
 sf_bank_1200_eco1,wire_length_um,109155
+sf_bank_base2,bench_requests_per_1000_cycles,1000
+sf_bank_base2,bench_requests_per_1000_cycles_no_drops,999
+sf_bank_base2,cell_area_um2,1935.04
+sf_bank_base2,core_area_um2,12615.8
+sf_bank_base2,die_area_um2,12615.8
+sf_bank_base2,excepted_endpoints,0
+sf_bank_base2,exceptions,4
+sf_bank_base2,hold_slack_ns,0.013044
+sf_bank_base2,period_ns,0.943
+sf_bank_base2,power_mw,34.3375
+sf_bank_base2,setup_slack_ns,0.02328
+sf_bank_base2,synth_cells,11008
+sf_bank_base2,timed_endpoints,10296
+sf_bank_base2,wire_length_um,108323
 sf_bank_eco1,bench_requests_per_1000_cycles,1000
 sf_bank_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_bank_eco1,cell_area_um2,1988.77
@@ -93,6 +107,20 @@ sf_discovery_1200_eco1,setup_slack_ns,0.013895
 sf_discovery_1200_eco1,synth_cells,16686
 sf_discovery_1200_eco1,timed_endpoints,17956
 sf_discovery_1200_eco1,wire_length_um,124357
+sf_discovery_base2,bench_requests_per_1000_cycles,1000
+sf_discovery_base2,bench_requests_per_1000_cycles_no_drops,999
+sf_discovery_base2,cell_area_um2,3158.2
+sf_discovery_base2,core_area_um2,5453.07
+sf_discovery_base2,die_area_um2,5453.07
+sf_discovery_base2,excepted_endpoints,0
+sf_discovery_base2,exceptions,4
+sf_discovery_base2,hold_slack_ns,0.014559
+sf_discovery_base2,period_ns,0.943
+sf_discovery_base2,power_mw,2.86172
+sf_discovery_base2,setup_slack_ns,0.021272
+sf_discovery_base2,synth_cells,16423
+sf_discovery_base2,timed_endpoints,17956
+sf_discovery_base2,wire_length_um,123865
 sf_discovery_eco1,bench_requests_per_1000_cycles,1000
 sf_discovery_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_discovery_eco1,cell_area_um2,3201.18
@@ -150,6 +178,21 @@ sf_slice_1200_eco1,setup_slack_ns,0.036992
 sf_slice_1200_eco1,synth_cells,2344
 sf_slice_1200_eco1,timed_endpoints,4536
 sf_slice_1200_eco1,wire_length_um,218533
+sf_slice_base2,bench_requests_per_1000_cycles,1000
+sf_slice_base2,bench_requests_per_1000_cycles_no_drops,999
+sf_slice_base2,cell_area_um2,847.696
+sf_slice_base2,core_area_um2,126829
+sf_slice_base2,die_area_um2,126829
+sf_slice_base2,excepted_endpoints,176
+sf_slice_base2,exceptions,11
+sf_slice_base2,hold_slack_ns,0.008781
+sf_slice_base2,max_delays_ns,1.3202
+sf_slice_base2,period_ns,0.943
+sf_slice_base2,power_mw,142.862
+sf_slice_base2,setup_slack_ns,0.038536
+sf_slice_base2,synth_cells,2342
+sf_slice_base2,timed_endpoints,4536
+sf_slice_base2,wire_length_um,209560
 sf_slice_eco1,bench_requests_per_1000_cycles,1000
 sf_slice_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_slice_eco1,cell_area_um2,850.86
