@@ -1082,6 +1082,119 @@ What changes in the bank's views (run 22, the ECO'd banks against the rebuilt re
   against the ECO'd abstract in both grades.
 
 
+Release 2.0, the second base
+============================
+
+Release 2.0 has release 1.2's function and registers, laid out afresh at every level of both grades with spare cells (plan, section Release 2.0, the second base). ``make signoff BASE=2`` and ``make signoff BASE=2 GRADE=1200`` build it in ``build/base2/`` and ``build/1200/base2/`` and judge the second base's configurations (``signoff/LEVEL_base2.toml``, ``signoff/LEVEL_1200_base2.toml``). ``make handoff BASE=2 [GRADE=1200]`` writes its hand-off set under ``build/base2/handoff/`` or ``build/1200/base2/handoff/``, with the files of the section Hand-off views and each level's spare list.
+
+What an integrator swaps
+------------------------
+
+* Outlines, pins and port budgets are the releases'. Every pin of both partitions stands in the DEF at the release's position, on the release's layer and with the release's size, in both grades, since both place them from the release pin file with the floorplan. The abstracts' pin ports also carry the routed wire on the pin's own layer next to the pin shape, whose length follows the routing inside the partition, as it did between releases 1.0 and 1.1 (``make view-diff BASE=2``: at 943 ps 181 of the bank's 321 pins and 280 of discovery's 438 have such a stub of other length). Their obstructions change everywhere, since every level is laid out afresh.
+* The Liberty views change throughout. Against release 1.0 at 943 ps, 284 of the bank's 319 timed pins move by more than 2 ps at SS (268 at FF) and 385 of discovery's 436 (378). The largest moves are output transitions at loads past the pins' limit (up to 128 ps on the bank's ``scan_out[2]`` and 340 ps on discovery's ``dq_presence[3]`` at FF), and the largest constraint move is 70.8 ps on the bank's ``rg_req`` setup at SS. Release 1.2's discovery is release 1.0's, and its bank is release 1.0's with the ECO's cells, whose arcs differed from 1.0's mostly at the register port (section Release 1.2, the drop limit). The slice's sign-off and flat timing read the second base's views. At 833 ps against release 1.1, 284 of the bank's 319 pins and 390 of discovery's 436 move by more than 2 ps at SS, and 157 and 262 pins carry a stub of other length.
+* The netlists hold the spare cells (below) and the drop limit's three flops in each bank, synthesized with the rest, and the chains are stitched afresh.
+
+Scan chains
+-----------
+
+Each level stitches its own flops by location after global placement, as before, so the chains' lengths and polarity are those of the second base's layout. Test patterns of the releases do not apply unchanged. The spare flops stand on no chain.
+
+.. list-table:: Scan chains of the second base (run 26; the same in both grades)
+   :header-rows: 1
+   :widths: 18 20 32 30
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains of
+     - Flops a chain
+     - Inverting
+   * - 3:0, 7:4, 11:8, 15:12
+     - ``u_bank0`` to ``u_bank3``
+     - 567, 567, 567, 565
+     - all (releases: bits 3, 7, 11 and 15 only)
+   * - 23:16
+     - ``u_discovery``
+     - 543 on bits 16 to 22, 539 on bit 23
+     - all
+   * - 27:24
+     - top
+     - 183, 183, 183, 180
+     - bits 24 to 26
+
+The 14,133 scan flops are 4 x 2,266 in the banks (the drop limit's three flops each among them), 4,340 in discovery and 729 in the top, besides the spare flops. ``make scan-shift`` shifted a pattern through all 28 chains of each grade's routed slice with no wrong bit (run 26). Inside each bank the flow's chain trace finds the same lengths and polarity in both grades.
+
+Spare cells
+-----------
+
+Each cluster holds 14 spare cells and a tie-low cell of its own: one ``SDFHx1_ASAP7_75t_R``, one ``INVx1``, three ``NAND2x1``, three ``NOR2x1``, two ``AO22x1``, one ``XOR2x1`` and three ``BUFx2``, all RVT. Every input is tied low to the cluster's net ``spare_cNN_tie_lo``, the flop's D, SI, SE and CLK among them, and every output is open. The cells are named ``spare_cNN_KIND_I`` (for example ``spare_c03_nand2_1``), the tie cell ``spare_cNN_tie``. Gates, buffers and tie cells are dont_touch in the routed databases; the flops are not. The hand-off carries each level's list as ``LEVEL_spares.csv`` (instance, cell, lower left corner in um, orientation), written from the routed DEF by the spare check.
+
+.. list-table:: Spare cells on the routed layouts (run 26; 15 cells a cluster, the tie cell included)
+   :header-rows: 1
+   :widths: 16 12 12 14 16 14 16
+
+   * - Level, grade
+     - Clusters
+     - Cells
+     - Share of cells, of cell area
+     - Farthest register from its nearest cluster
+     - Four clusters within
+     - Utilization with them
+   * - ``sf_bank``, 943 ps
+     - 14
+     - 210
+     - 1.60%, 1.18% (22.9 um2)
+     - 18.4 um
+     - 52.6 um
+     - 51.9%
+   * - ``sf_discovery``, 943 ps
+     - 15
+     - 225
+     - 1.14%, 0.78% (24.5 um2)
+     - 18.3 um
+     - 56.1 um
+     - 58.4%
+   * - ``sf_slice``, 943 ps
+     - 9
+     - 135
+     - 1.88%, 1.73% (14.7 um2)
+     - 18.6 um
+     - 114.8 um
+     - 78.8% of the L
+   * - ``sf_bank``, 833 ps
+     - 14
+     - 210
+     - 1.55%, 1.15% (22.9 um2)
+     - 18.7 um
+     - 53.1 um
+     - 52.4%
+   * - ``sf_discovery``, 833 ps
+     - 17
+     - 255
+     - 1.27%, 0.87% (27.8 um2)
+     - 18.1 um
+     - 49.2 um
+     - 58.7%
+   * - ``sf_slice``, 833 ps
+     - 9
+     - 135
+     - 1.68%, 1.64% (14.7 um2)
+     - 20.8 um
+     - 85.8 um
+     - 78.9% of the L
+
+The bar is 30 um to the nearest cluster, and the spare check fails above it. The top's registers stand in a few groups along the L, so a change there that needs four clusters reaches further than in a partition.
+
+A metal-only ECO takes a spare input off the tie net and onto its new net, and connects the output. A spare flop used as a register hangs its CLK on a leaf net of the register tree that the root drives through clock buffers alone, as release 1.2's ECO did, and can be stitched into the nearest chain by its SI and SE, which moves that chain's length and polarity. The spare buffers serve as delay cells on hold paths. The spares serve changes to logic that exists once or a few times; a change replicated in discovery's 24 trackers or 32 hold entries is a base-layer change.
+
+Layout changes
+--------------
+
+* Discovery keeps its top row, under the pin edge, free of cells in both grades (placement blockages between the row's end caps and tap cells). Discovery drops 0.18% at VDD at 833 ps (release 1.1: 0.67%, with the clock root's pad buffers in that row) and 0.20% at 943 ps (release 1.0: 0.13%); in both grades the worst point is now a clock leaf buffer inside the die (run 26).
+* The 833 ps top repairs hold by class: 15 ps everywhere, 27 ps on the data, snoop, scan-enable and reset inputs, 35 ps on ``scan_in``, 55 ps on the outputs, and 22 ps on its own stitched scan inputs, each of which repair leaves under it gets a delay buffer ahead of it (named ``scan_holdN``). Hold buffers take 7.1% of the top's cell area at 833 ps, 612 from repair and 182 from the scan-input class (release 1.1: 8.9%, all from repair), and flat hold at FF is +14.9 ps (release 1.1: +14.8 ps), inside ``u_bank2`` (``u_update.rs_holders[6]`` to ``[7]``, the bank's own worst hold path) (run 26).
+* Discovery repairs hold with 18 ps in hand at 833 ps (15 ps before).
+* In shift, ``rst_n`` reaches ``bank_rst_n`` through the reset synchronizer's test-mode bypass. Repair now holds that path in both grades; in the first build it had fallen to +0.6 ps at FF (run 25).
+* The bank's SRAM clock branches may tap any of the 64 tree buffers nearest the pin (16 before), which brought the 833 ps bank's meta SRAM to its aim (run 25).
+
+
 Hand-off views
 ==============
 

@@ -80,3 +80,8 @@ Two more hand faults were run with the sign-off command's bench check alone (``s
 
 * the drop condition taking the counter from memory for a lookup two behind (``chk_counter`` where ``cpy_counter`` is forwarded): the drop_limit run fails at lead 5, where the request lands two cycles behind the reinstall. The bench before that commit passed with this fault, since its case stopped at lead 4, one cycle behind.
 * the drop condition taking the counter of the lookup two ahead for a lookup one behind (``cpy_counter`` where ``upd_counter`` is forwarded): the drop_limit run and two random runs fail.
+
+Release 2.0
+-----------
+
+The second base's configurations draw their mutants from the same patched RTL and run the same bench as release 1.2's. Run 26's whole runs of the three 943 ps configurations (``signoff/LEVEL_base2.toml``) drew release 1.2's mutants and left its survivors exactly: 28 of 30 at the bank with one more proved equivalent and 19 of 20 in control (window pointer reset, LOST_SETS bit 25, ``served`` never set), 26 of 30 and 20 of 20 at discovery (matched tracker bit 0, ``after_last[15]``, tracker 18's state compare, tracker 21's op bit 2), and 28 of 30 and 20 of 20 at the slice (clock gate test enable, bank 1's sweep row bit 7). The 833 ps configurations' whole runs drew the same mutants and left the same survivors at every level. The reasons are those of the first table. As in release 1.2, no drawn mutant falls in the drop-limit logic, and the hand faults above stand for it. The spare cells are not in the RTL, so no mutant touches them.

@@ -824,4 +824,4 @@ Layout fixes
 Configurations and runs
 -----------------------
 
-The second base's sign-off configurations ``signoff/NAME_base2.toml`` include the locked limits of their name, which equal the grade's limits, and read the second base's build folder; the slice's ``levels`` check reads the second base's partition runs of its grade. ``make signoff BASE=2 [GRADE=1200]`` builds every level from its sources, runs the sign-off command at every level and the project's own checks (flat timing in all four mode and corner runs, scan shift through every chain, shares, four-state), and ``make handoff BASE=2 [GRADE=1200]`` writes the views, the spare lists among them. CI runs the second base's source checks that need no layout (lock, design and bench).
+The second base's sign-off configurations ``signoff/NAME_base2.toml`` include the locked limits of their name, which equal the grade's limits, and read the second base's build folder; the slice's ``levels`` check reads the second base's partition runs of its grade. ``make signoff BASE=2 [GRADE=1200]`` builds every level from its sources, runs the sign-off command at every level and the project's own checks (flat timing in all four mode and corner runs, scan shift through every chain, shares, four-state), and ``make handoff BASE=2 [GRADE=1200]`` writes the views, the spare lists among them. CI runs the second base's checks that need no layout, lock and design; the bench on the same sources runs under release 1.2's configurations.

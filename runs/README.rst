@@ -73,4 +73,15 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 24   disc_1200_e1   release        +13.9 ps  0      +14.2 ps  0         0      3128.4 um2  26 passed; FAIL only on 'tool:' rows
 24   slice_1200e1   release        +37.0 ps  0      +17.2 ps  0         0      870.6 um2   27 passed; FAIL only on 'tool:' rows
 24   slice_1200e1   flat timing    +16.2 ps  0      +14.8 ps  0         -      -           flat pass, skew 87.7 ps
+25   all_base2      development    -         -      -         -         -      -           three builds of both grades (record)
+26   bank_base2     GDS            +23.3 ps  0      +13.0 ps  0         0      1935.0 um2  PASS (clean checkout, recorded)
+26   disc_base2     GDS            +21.3 ps  0      +14.6 ps  0         0      3158.2 um2  PASS (clean checkout, recorded)
+26   slice_base2    GDS            +38.5 ps  0      +8.8 ps   0         0      847.7 um2   PASS (clean checkout, recorded)
+26   slice_base2    flat timing    +19.1 ps  0      +9.2 ps   0         -      -           flat pass, skew 93.3 ps
+26   bank_1200_b2   GDS            +19.9 ps  0      +14.7 ps  0         0      1995.6 um2  PASS (clean checkout, recorded)
+26   disc_1200_b2   GDS            +8.5 ps   0      +15.9 ps  0         0      3175.2 um2  PASS (clean checkout, recorded)
+26   slice_1200_b2  GDS            +31.1 ps  0      +15.3 ps  0         0      898.9 um2   PASS (clean checkout, recorded)
+26   slice_1200_b2  flat timing    +15.9 ps  0      +14.9 ps  0         -      -           flat pass, skew 92.8 ps
+26   releases       rebuild        -         -      -         -         -      -           every level equal to the release hashes
+26   all            CI             -         -      -         -         -      -           pass, 889 s beside a sign-off run
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========

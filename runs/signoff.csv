@@ -25,6 +25,20 @@ sf_bank_1200,setup_slack_ns,0.018392
 sf_bank_1200,synth_cells,11063
 sf_bank_1200,timed_endpoints,10284
 sf_bank_1200,wire_length_um,108927
+sf_bank_1200_base2,bench_requests_per_1000_cycles,1000
+sf_bank_1200_base2,bench_requests_per_1000_cycles_no_drops,999
+sf_bank_1200_base2,cell_area_um2,1995.62
+sf_bank_1200_base2,core_area_um2,12615.8
+sf_bank_1200_base2,die_area_um2,12615.8
+sf_bank_1200_base2,excepted_endpoints,0
+sf_bank_1200_base2,exceptions,4
+sf_bank_1200_base2,hold_slack_ns,0.01474
+sf_bank_1200_base2,period_ns,0.833
+sf_bank_1200_base2,power_mw,39.0024
+sf_bank_1200_base2,setup_slack_ns,0.019875
+sf_bank_1200_base2,synth_cells,11004
+sf_bank_1200_base2,timed_endpoints,10296
+sf_bank_1200_base2,wire_length_um,109090
 sf_bank_1200_eco1,bench_requests_per_1000_cycles,1000
 sf_bank_1200_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_bank_1200_eco1,cell_area_um2,1984.45
@@ -93,6 +107,20 @@ sf_discovery_1200,setup_slack_ns,0.013895
 sf_discovery_1200,synth_cells,16686
 sf_discovery_1200,timed_endpoints,17956
 sf_discovery_1200,wire_length_um,124357
+sf_discovery_1200_base2,bench_requests_per_1000_cycles,1000
+sf_discovery_1200_base2,bench_requests_per_1000_cycles_no_drops,999
+sf_discovery_1200_base2,cell_area_um2,3175.23
+sf_discovery_1200_base2,core_area_um2,5453.07
+sf_discovery_1200_base2,die_area_um2,5453.07
+sf_discovery_1200_base2,excepted_endpoints,0
+sf_discovery_1200_base2,exceptions,4
+sf_discovery_1200_base2,hold_slack_ns,0.015884
+sf_discovery_1200_base2,period_ns,0.833
+sf_discovery_1200_base2,power_mw,3.34296
+sf_discovery_1200_base2,setup_slack_ns,0.008475
+sf_discovery_1200_base2,synth_cells,16686
+sf_discovery_1200_base2,timed_endpoints,17956
+sf_discovery_1200_base2,wire_length_um,125038
 sf_discovery_1200_eco1,bench_requests_per_1000_cycles,1000
 sf_discovery_1200_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_discovery_1200_eco1,cell_area_um2,3128.39
@@ -163,6 +191,21 @@ sf_slice_1200,setup_slack_ns,0.036992
 sf_slice_1200,synth_cells,2344
 sf_slice_1200,timed_endpoints,4536
 sf_slice_1200,wire_length_um,218533
+sf_slice_1200_base2,bench_requests_per_1000_cycles,1000
+sf_slice_1200_base2,bench_requests_per_1000_cycles_no_drops,999
+sf_slice_1200_base2,cell_area_um2,898.857
+sf_slice_1200_base2,core_area_um2,126829
+sf_slice_1200_base2,die_area_um2,126829
+sf_slice_1200_base2,excepted_endpoints,176
+sf_slice_1200_base2,exceptions,11
+sf_slice_1200_base2,hold_slack_ns,0.015334
+sf_slice_1200_base2,max_delays_ns,1.1662
+sf_slice_1200_base2,period_ns,0.833
+sf_slice_1200_base2,power_mw,162.202
+sf_slice_1200_base2,setup_slack_ns,0.031114
+sf_slice_1200_base2,synth_cells,2347
+sf_slice_1200_base2,timed_endpoints,4536
+sf_slice_1200_base2,wire_length_um,218947
 sf_slice_1200_eco1,bench_requests_per_1000_cycles,1000
 sf_slice_1200_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_slice_1200_eco1,cell_area_um2,870.601

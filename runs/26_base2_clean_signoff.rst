@@ -1,0 +1,153 @@
+Run 26: release 2.0 from clean checkouts, and the releases rebuilt
+==================================================================
+
+Each grade's ``make signoff BASE=2 [GRADE=1200] SIGNOFF_THREADS=... THREADS=8 TOP_THREADS=8`` was started
+from a clean checkout with an empty build folder, the 943 ps grade first and the 833 ps grade after it, one
+whole sign-off at a time. With the Makefile's default ``SIGNOFF_FLAGS=--record`` these runs write the
+second base's record into ``runs/signoff.csv``. The release runs (``--release``), which compare with that
+record, were not run in this session. Runs in a scratch checkout find no locked limits beside it, so
+``lock`` reads N/A there; ``signoff lock`` in the repository passes.
+
+The 943 ps grade
+----------------
+
+Commit ``fce16e9``, 22:28 to 00:22 UTC (114 minutes: 10 building every level, the rest in the sign-off
+command and the own checks; the slice's DRC took 47 minutes)::
+
+   SIGNOFF PASS sf_bank_base2: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sf_discovery_base2: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sf_slice_base2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FLAT PASS func slow / func fast / shift slow / shift fast
+   SCAN SHIFT PASS (bank 2,266 flops on 4 chains; discovery 4,340 on 8; slice 14,133 on 28)
+   FOUR STATE PASS
+   pass: every cluster as inserted, every register within 30.0 um of one   (sf_bank, sf_discovery, sf_slice)
+
+Report excerpts of the three runs are in ``26_excerpts/``. The worst paths:
+
+.. list-table:: Worst setup at SS and hold at FF, 943 ps (func; shift has the same hold paths)
+   :header-rows: 1
+   :widths: 14 14 36 14 22
+
+   * - Level
+     - Setup
+     - Path
+     - Hold at FF
+     - Path
+   * - ``sf_bank``
+     - +23.3 ps
+     - ``rg_addr[4]`` to ``u_regs.rg_rdata[23]``
+     - +13.0 ps
+     - ``scan_in[3]`` to ``u_update.cpy_way_code[69]``
+   * - ``sf_discovery``
+     - +21.3 ps
+     - ``rst_n`` to ``u_registers.request``
+     - +14.6 ps
+     - ``u_registers.rg_rdata[26]`` to ``[25]`` (scan)
+   * - ``sf_slice``
+     - +38.5 ps
+     - ``snoop_ready`` into ``u_discovery``
+     - +8.8 ps
+     - ``req_data[36]`` to ``u_ingress.new_line[31]``
+   * - flat
+     - +19.1 ps
+     - inside discovery, ``u_tracker.busy[1]`` to ``free_trackers[3]``
+     - +9.2 ps
+     - ``u_response_merge.rsp_data[26]`` to the ``rsp_data[26]`` port
+
+Flat timing: insertion 519.0 ps (SS) and 306.7 ps (FF), skew 93.3 ps and 59.5 ps over 14,167 sinks, the
+release's count with the drop limit's 12 flops; taps and SRAM pins within 12.8 ps of their assumptions
+(``u_bank2``'s tap at SS).
+
+The drop limit's read path in the bank (``make endpoint-slack BASE=2 LEVEL=sf_bank``, into
+``u_regs.rg_rdata[2:0]``): setup at SS +23.5, +24.3 and +24.1 ps from ``rg_addr[4]``, hold at FF +23.9,
++24.8 and +25.3 ps from ``rg_addr[6]``.
+
+The 833 ps grade
+----------------
+
+Commit ``c318968`` (the flow's files as at ``fce16e9``; the commits between add report targets and
+documents), started when the 943 ps run's sign-off runs had ended, 00:22 to 01:44 UTC (82 minutes)::
+
+   SIGNOFF PASS sf_bank_1200_base2: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sf_discovery_1200_base2: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sf_slice_1200_base2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FLAT PASS func slow / func fast / shift slow / shift fast
+   SCAN SHIFT PASS (bank 2,266 flops on 4 chains; discovery 4,340 on 8; slice 14,133 on 28)
+   FOUR STATE PASS
+   pass: every cluster as inserted, every register within 30.0 um of one   (sf_bank, sf_discovery, sf_slice)
+
+.. list-table:: Worst setup at SS and hold at FF, 833 ps (func)
+   :header-rows: 1
+   :widths: 14 14 36 14 22
+
+   * - Level
+     - Setup
+     - Path
+     - Hold at FF
+     - Path
+   * - ``sf_bank``
+     - +19.9 ps
+     - ``rg_addr[3]`` to ``u_regs.rg_rdata[29]``
+     - +14.7 ps
+     - ``u_update.rs_holders[6]`` to ``[7]`` (scan)
+   * - ``sf_discovery``
+     - +8.5 ps
+     - ``snoop_ready`` to ``u_snoop.count[1]``
+     - +15.9 ps
+     - ``u_registers.event_seen[0]`` to ``counter[9]``
+   * - ``sf_slice``
+     - +31.1 ps
+     - ``snoop_ready`` into ``u_discovery``
+     - +15.3 ps
+     - ``u_register_port.wdata_q[5]`` to ``rg_wdata[5]``
+   * - flat
+     - +15.9 ps
+     - inside discovery, ``u_hold.entry_free[1]`` to ``free_holds[4]``
+     - +14.9 ps
+     - inside ``u_bank2``, ``u_update.rs_holders[6]`` to ``[7]``
+
+Flat timing: insertion 520.4 ps (SS) and 308.2 ps (FF), skew 92.8 ps and 62.2 ps over 14,167 sinks; taps
+and SRAM pins within 14.2 ps of their assumptions (``u_bank3``'s SRAM pins at FF). The drop limit's read
+path: setup at SS +21.7, +21.0 and +20.5 ps into ``rg_rdata[2:0]``, hold at FF +20.6, +21.5 and +29.4 ps.
+
+Discovery drops 0.18% at VDD (release 1.1: 0.67%), its worst point a clock leaf buffer at (25.5, 69.4) um,
+below the kept row. The clock root's pad buffers and the ``snoop_ready`` input buffer now stand one row
+further in (the input buffer at y = 73.17 um, in release 1.1 at 73.44 um, the top row). The top's hold
+buffers take 7.1% of its cell area (release 1.1: 8.9%): 612 from repair and 182 from the scan-input class
+(122 after the tree, 60 at global route).
+
+``make handoff BASE=2`` and ``make handoff BASE=2 GRADE=1200`` were run on the two build folders after
+their builds: every stage up to date (nothing laid out again), flat timing passing, every stand-alone
+SDC read back alike, and the spare lists written (943 ps: 210, 225 and 135 cells; 833 ps: 210, 255 and
+135).
+
+
+The releases rebuilt
+--------------------
+
+From a clean checkout at ``fce16e9`` with an empty build folder, every level of both releases was built
+with the releases' own targets (``make final views LEVEL=...`` for each partition and the top's stages
+from ``top-synth`` to ``top-finish``, ``GRADE=`` empty and ``1200``, eight threads) and compared with the
+recorded release hashes::
+
+   python3 scripts/release_hashes.py --build build --grade '' --record runs/release_hashes.csv
+   start: every level is the release of grade 943
+   python3 scripts/release_hashes.py --build build/1200 --grade 1200 --record runs/release_hashes.csv
+   start: every level is the release of grade 1200
+
+Every final DEF and GDS of releases 1.0 and 1.1 (and so the start databases of release 1.2's ECO) is
+byte for byte the recorded release's. The commits after ``fce16e9`` change documents, reports and the
+own checks' report targets, and no file that a release flow reads.
+
+Other checks
+------------
+
+* The spare check failed as it must on two bad layouts: the 943 ps release's bank ("sf_bank has no spare
+  cells") and, at every level, a copy of the second base's layout with ``spare_c00_tie`` moved 40 um
+  ("spread 35.9 um", 36.6 um and 35.8 um at most from a cluster's centre).
+* In the 943 ps bank, 7 of the 210 spare cells stand inside the soft strips beside the SRAM pin edges
+  (counted once on the routed DEF); no cluster centre does.
+* ``frozen`` of release 1.2 was run again with the sign-off command at 1.6d on run 24's 943 ps build folder
+  (``--only frozen``, own output folder): it still stops with "frozen.start is the final layout itself".
+* CI from an empty build folder and an empty HOME at commit ``c318968``, with the second base's lock and
+  design checks: passed in 889 s, beside this run's sign-off of the 943 ps slice.

@@ -3,7 +3,8 @@
 Kinloss-SF is one slice of the snoop filter of a 64-core server processor, built in ASAP7 in two clock
 grades from one RTL: 943 ps (1.06 GHz, release 1.0) and 833 ps (1.2 GHz, the grade that release 1.1
 adds), in the same outline and with the same pins. Release 1.2 adds a per-bank DROP_LIMIT register to
-both grades, taken as an ECO on each grade's signed-off bank. It sits beside one LLC slice and tracks, for every line that the clusters hold, a 25-bit
+both grades, taken as an ECO on each grade's signed-off bank, and release 2.0 is the second base: 1.2's
+function laid out afresh at every level of both grades, with spare cells for changes in metal alone. It sits beside one LLC slice and tracks, for every line that the clusters hold, a 25-bit
 tag, an owned bit and a 16-bit presence vector with one bit per four-core cluster. It answers each LLC
 lookup within 9 cycles with the clusters that must be snooped, drops single-holder entries silently, finds
 them again by discovery broadcasts, and removes shared victims by back-invalidation. The slice is four bank
@@ -22,7 +23,11 @@ SIGNOFF_FLAGS=--release` per grade from a clean checkout with an empty build fol
 the release bars, and discovery and the top pass every check but `frozen`, its `goals` and the top's
 `levels`, which stop because those layouts are byte for byte the release's, as the ECO requires; these
 are 'tool:' rows in `signoff/pending` (section Release 1.2), and the sign-off command at 1.6d still
-stops on them. Run 24 gave run 23's verdicts and figures exactly. Every run is recorded in
+stops on them (tried again in run 26). Run 24 gave run 23's verdicts and figures exactly. Release 2.0,
+the second base of both grades, is **not yet signed off**: run 26 built each grade with one `make signoff BASE=2
+[GRADE=1200]` from a clean checkout with an empty build folder, and its record runs gave SIGNOFF PASS at
+all six levels with every own check passing; the release runs (`--release`) that compare with that record
+have not been run yet. Every run is recorded in
 [runs/](runs/README.rst).
 
 | release | grade | period | built and judged | release runs | verdicts |
@@ -31,6 +36,8 @@ stops on them. Run 24 gave run 23's verdicts and figures exactly. Every run is r
 | 1.1 | 1.2 GHz | 833 ps | run 19 (commit `6d48399` built, `68fa611` judged: a quoting fix in the Makefile only); layouts rebuilt identically at `325874e` (run 22) | run 20 (commit `9220fef`, which adds the record): PASS, PASS, PASS | PASS, PASS, PASS (run 19) |
 | 1.2 | 943 ps | 943 ps | run 24 (clean checkout and empty build folder at `aae1336`); before it runs 22 and 23 | runs 23 and 24 (`--release`) | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on the 'tool:' rows (`frozen`, its `goals`, and the slice's `levels`, which follows discovery's) (run 24, commit `aae1336`) |
 | 1.2 | 1.2 GHz | 833 ps | run 24 (clean checkout and empty build folder at `0841d40`, which differs from `aae1336` in documents alone); before it runs 22 and 23 | runs 23 and 24 (`--release`) | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on the 'tool:' rows (run 24, commit `0841d40`) |
+| 2.0 | 943 ps | 943 ps | run 26 (clean checkout and empty build folder at `fce16e9`, `make signoff BASE=2`, recorded) | not yet run | PASS, PASS, PASS (run 26, record runs) |
+| 2.0 | 1.2 GHz | 833 ps | run 26 (clean checkout and empty build folder at `c318968`, flow files as at `fce16e9`, `make signoff BASE=2 GRADE=1200`, recorded) | not yet run | PASS, PASS, PASS (run 26, record runs) |
 
 ### The 943 ps release (1.0)
 
@@ -118,6 +125,38 @@ signed-off layouts byte for byte. The ECO routes the bank inside the frozen top'
 | the rest as in each release (insertion, skew, latencies, hold buffers, SLVT, IR, scan shift, four-state, DRC, LVS) | the release's limits | IR 0.46%, 0.13%, 1.58% (VDD); DRC and LVS clean at every level; flat insertion 521.5 ps, skew 88.3 ps (SS), latencies within 10.6 ps; hold buffers 6.3%, 4.4%, 3.8%; SLVT 2.4%, 4.6%, 0%; scan shift through all 28 chains, four-state run (runs 23 and 24) | bank IR 0.58%, DRC and LVS clean; IR 0.58%, 0.67%, 1.80% (VDD); DRC and LVS clean at every level; flat insertion 519.3 ps, skew 87.7 ps (SS), latencies within 11.5 ps; hold buffers 4.4%, 2.0%, 8.9%; SLVT 3.7%, 10.3%, 17.3%; scan shift through all 28 chains, four-state run (runs 23 and 24) | sign-off, own checks |
 | CI with the ECO's source checks | 20 minutes | 791 s (commit `0e18e1e`, empty build folder and empty HOME, machine lightly loaded); 785 s and 1,291 s under sign-off load; 738 s at `f21bea8` beside a sign-off run (run 24) | | `.ci/run` |
 
+### Release 2.0: the second base (both grades)
+
+Release 1.2's function, DROP_LIMIT included, synthesized and laid out afresh at every level of both
+grades, with spare cells at every level and the layout fixes that releases 1.1 and 1.2 left open: built
+with `BASE=2` into `build/base2/` and `build/1200/base2/` and judged by `signoff/LEVEL_base2.toml` and
+`signoff/LEVEL_1200_base2.toml`, which include the locked limits of their name. Releases 1.0 to 1.2 still
+build from the same checkout with their commands and give the recorded layouts (run 26). The plan's
+section Release 2.0, the integration notes' section Release 2.0 and [doc/release_2_0.rst](doc/release_2_0.rst)
+hold the design, the figures for an integrator and the release note; the review is rows B1 to B10 of
+the design review.
+
+![The 943 ps bank's spare clusters and their 30 um reach (make spare-pictures BASE=2, run 26)](doc/images/sf_bank_spares.png)
+
+| target (specification) | limit | 943 ps | 833 ps | check |
+|---|---|---|---|---|
+| sign-off command, second base's configurations | SIGNOFF PASS at every level, then release runs | PASS, PASS, PASS (27, 26 and 28 passed; run 26 at `fce16e9`, recorded); release runs not yet run | PASS, PASS, PASS (27, 26 and 28 passed; run 26 at `c318968`, recorded); release runs not yet run | `make signoff BASE=2 [GRADE=1200]`, `signoff run` |
+| releases 1.0 to 1.2 still built by their own commands | the recorded layouts | every final DEF and GDS of both releases equal to `runs/release_hashes.csv` (run 26, clean checkout at `fce16e9`) | the same | `scripts/release_hashes.py` |
+| function: 1.2's bench on every level's synthesized and final netlist | passes | bench 12 of 12 runs, gatesim 24 of 24 at every level | the same at every level | sign-off bench, gatesim |
+| 9-cycle bound, one request a cycle at the reset value; DROP_LIMIT = 0 | 1000 per 1000 cycles; measured | 1000; 999 with DROP_LIMIT = 0 | 1000; 999 with DROP_LIMIT = 0 | bench runs workload, drop_limit |
+| equivalence | `equiv` and `rtl` at every level | pass at every level (the top's 9 spare flops are not among its 731 proved registers) | pass at every level | sign-off equiv, rtl |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | bank 28 of 30 (one more equivalent), 19 of 20; discovery 26, 20; slice 28, 20: release 1.2's survivors exactly; lines 100%, branches 98.5%, 99.2%, 98.8% | the same mutants, counts and survivors; the same coverage | sign-off mutants, coverage |
+| setup at SS, hold at SS and FF, 5% OCV, both modes | 0 ps | bank +23.3 ps, +13.0 ps at FF; discovery +21.3 ps, +14.6 ps; top +38.5 ps, +8.8 ps; flat +19.1 ps, +22.7 ps at SS, +9.2 ps at FF (`rsp_data[26]` out, release 1.2 +9.1 ps) | bank +19.9 ps, +14.7 ps; discovery +8.5 ps, +15.9 ps; top +31.1 ps, +15.3 ps; flat +15.9 ps, +33.0 ps at SS, +14.9 ps at FF (release 1.1 +14.8 ps) | sign-off slack, flat timing |
+| drop limit's read path in the bank (into `rg_rdata[2:0]`) | report against 1.0, 1.1 and 1.2 | setup +23.5 ps, hold at FF +23.9 ps (1.0: bank +29.7, +14.1; 1.2: +12.3, +9.5) | setup +20.5 ps, hold +20.6 ps (1.1: bank +18.4, +10.0; 1.2: +10.1, +10.2) | `make endpoint-slack BASE=2` |
+| insertion, skew with SRAM pins, latencies against the assumptions | 595 ps, 100 ps, 20 ps | 519.0 ps, 93.3 ps at SS; within 12.8 ps | 520.4 ps, 92.8 ps at SS; within 14.2 ps | flat timing |
+| hold buffers, SLVT | under 10% of cell area; at most 28% of cells | bank 3.3%, discovery 1.9%, top 3.6%; SLVT 2.6%, 2.2%, 0% | bank 4.2%, discovery 2.3%, top 7.1% (release 1.1: 8.9%); SLVT 5.5%, 10.1%, 11.5% | `make shares` |
+| static IR drop | 1% each partition, 2% top | bank 0.47%, discovery 0.20%, top 1.58% | bank 0.59%, discovery 0.18% (release 1.1: 0.67%), top 1.80% | sign-off ir |
+| spare cells | a cluster within 30 um of every register | bank 14 clusters (210 cells with their tie cells), discovery 15 (225), top 9 (135); farthest register 18.4, 18.3 and 18.6 um | bank 14 (210), discovery 17 (255), top 9 (135); 18.7, 18.1 and 20.8 um | spare check (`make spare-report BASE=2`) |
+| utilization | bank 52% to 54%, discovery 58% | 51.9%, 58.4% (spares 1.18% and 0.78% of cell area) | 52.4%, 58.7% | `make shares` |
+| scan chains | 600 flops, all shifting | bank 567, 567, 567, 565; discovery 7 x 543, 539; top 183, 183, 183, 180; all 28 shift | the same | `make scan-shift` |
+| four-state run, DRC, LVS | none unknown; no marker; clean | pass; clean at every level | pass; clean at every level | `make four-state`, sign-off drc, lvs |
+| CI with the second base's lock and design checks | 20 minutes | 889 s at `c318968` beside a sign-off run, empty build folder and HOME | | `.ci/run` |
+
 ### Open items and known weaknesses
 
 - Both grades: SRAM timing rests on typical-only views (derated 10% either way), and SRAM power on the
@@ -136,12 +175,14 @@ signed-off layouts byte for byte. The ECO routes the bank inside the frozen top'
   the M5 VDD strap under that pin stops 0.16 um short of the top row's rail to keep clear of the pin
   shapes, so that rail is fed from the straps 5 um and 16 um away. The next base spin should keep the
   root's pad buffers out of the top row (a placement blockage one row deep under the pin edge), or carry
-  that strap up to the rail between the pins. Release 1.2 leaves discovery untouched.
+  that strap up to the rail between the pins. Release 1.2 leaves discovery untouched; release 2.0 keeps
+  that row free and drops 0.18% at VDD (run 26).
 - The grade's top spends 8.9% of its cell area on hold buffers (under the 10% limit; release 3.8%),
   after its hold margin went from 15 to 25 ps. The paths from the slice's input pins (`scan_in`,
   `scan_en`, the register port and the request inputs) set the gap between the flow's estimate and
   sign-off, since the estimate gives the long wires from the edge pins more capacitance than extraction
-  finds (integration notes, section Hold estimate against extraction). No change was made.
+  finds (integration notes, section Hold estimate against extraction). No change was made in 1.1;
+  release 2.0 sets the margin by path class, and its top's hold buffers take 7.1% (run 26).
 - Release 1.2, tool: sign-off's `frozen` check stops with "frozen.start is the final layout itself" on
   the ECO's discovery and top, whose final DEFs are byte for byte the release's as the ECO requires, and
   `goals` then has no `cells_added` or `nets_rerouted` to judge. These are the 'tool:' rows in
@@ -186,6 +227,29 @@ signed-off layouts byte for byte. The ECO routes the bank inside the frozen top'
 - A park that reaches a tracker just after it closed replays at once, so a request steered just after
   the close may be answered first (order free, coherence unaffected), and the mesh stop must deliver
   snoops to each cluster in issue order (doc/plan.rst).
+- Release 2.0: the release runs (`signoff run --release` on the `_base2` configurations, which compare
+  with the record that run 26 wrote) have not been run for either grade. Run 26's record runs passed at
+  every level with every own check passing. They are the first step of the next session.
+- Release 2.0, 943 ps: discovery drops 0.20% at VDD (release 0.13%), its worst point a clock leaf buffer
+  inside the die, not under the pin edge; discovery's setup is +21.3 ps (releases +29.6 ps) on `rst_n`
+  into `u_registers.request`, a path not traced further; the top's own hold at FF is +8.8 ps (release
+  +10.3 ps) and flat hold at FF +9.2 ps (release 1.2 +9.1 ps) on the `rsp_data` output class. All inside
+  the limits.
+- Release 2.0, 943 ps: the bank's utilization is 51.9%, under the plan's 52% to 54% (a reported figure):
+  repair added 790 hold buffers against the release's 1,585, which the spares' 22.9 um2 do not make up.
+- Release 2.0: the spares of the top stand beside its few groups of registers, so the fourth-nearest
+  cluster lies up to 114.8 um (943 ps) and 85.8 um (833 ps) from a top register, against about 50 um in
+  the partitions; in the 943 ps bank 7 of 210 spare cells were legalized into the soft strips beside the
+  SRAM pins. A change replicated in discovery's 24 trackers or 32 hold entries is not a spare-cell ECO.
+- Release 2.0: every bank chain now inverts (releases: one chain in four), and every view of every level
+  changes (integration notes, section Release 2.0): test patterns and timing views must be taken from
+  the second base, and the abstracts' pin ports carry routed stubs of other lengths at the same pins.
+- Release 2.0: the unread logic that the mutant notes show (tracker number bit 0 on park notices, stored
+  op bits 1 and 2, the bank's `served`) stays, as the second base keeps release 1.2's RTL; it is left for
+  a later RTL revision.
+- Release 2.0: the releases' layouts were rebuilt and compared with the recorded hashes from a clean
+  checkout at `fce16e9`; the later commits change documents and add report targets, no input of a
+  release flow's stages.
 
 ## Releases
 
@@ -193,7 +257,9 @@ Release 1.0 is the hand-off described in [doc/release.rst](doc/release.rst): the
 `960451c`, rebuilt from a clean checkout and judged in run 14, and passed by the release runs of run 15.
 Release 1.1 ([doc/release_1_1.rst](doc/release_1_1.rst)) adds the 1.2 GHz grade and keeps the 943 ps design
 buildable and signed off beside it (run 18). Release 1.2 ([doc/release_1_2.rst](doc/release_1_2.rst)) adds
-the DROP_LIMIT register to both grades as an ECO on their signed-off banks. `make handoff` (or `make handoff GRADE=1200`) writes each
+the DROP_LIMIT register to both grades as an ECO on their signed-off banks. Release 2.0
+([doc/release_2_0.rst](doc/release_2_0.rst)) is the second base: 1.2's function laid out afresh with spare
+cells (`make signoff BASE=2`, `make handoff BASE=2`, with `GRADE=1200` for the grade). `make handoff` (or `make handoff GRADE=1200`) writes each
 grade's set (routed databases, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone
 constraints by mode and corner, flat reports) under `build/handoff/` or `build/1200/handoff/`, from the
 signed-off layouts and without laying any level out again; the files, the targets that make them and the
