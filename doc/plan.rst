@@ -804,7 +804,7 @@ That is 14 spare cells and a tie cell, 5.8 um of row and 1.6 um2. Four clusters 
 
 A change replicated in every one of discovery's 24 trackers or 32 hold entries needs 24 or more flops and is a base-layer change, not a spare-cell ECO.
 
-*Placement.* The clusters are inserted by a stage of the flow right after global placement, before legalization, repair, the clock tree and routing, so that the legalizer places them with the rest and every later step sees them. Every register of the level (bank, discovery, or the top's own) must lie within 30 um (Manhattan, cell centre to cluster centre) of a cluster. The stage picks cluster centres greedily from a 3 um grid over the rows, outside macros and every placement blockage, each time where a centre reaches the most registers that no cluster reaches yet, with a planning radius of 24 um. The 6 um left of the bar covers legalization and the cluster's own spread of about 3 um around its centre. In the bank the grid leaves out the SRAMs and the soft strips kept for hold buffers beside their pin edges, so clusters stand in the logic band below the SRAMs and in the channel inside each SRAM pair. In the slice they stand in the top's own rows of the L, beside its registers.
+*Placement.* The clusters are inserted by a stage of the flow right after global placement, before legalization, repair, the clock tree and routing, so that the legalizer places them with the rest and every later step sees them. Every register of the level (bank, discovery, or the top's own) must lie within 30 um (Manhattan, cell centre to cluster centre) of a cluster. The stage picks cluster centres greedily from a 3 um grid over the rows, outside macros and every placement blockage, each time where a centre reaches the most registers that no cluster reaches yet, with a planning radius of 18 um. At 24 um every register met the bar, but a change of release 1.2's size, which takes four clusters, reached 83 to 96 um in the bank (run 25); at 18 um the clusters stand about twice as dense and four lie within about 53 um. The 12 um left of the bar covers legalization and the cluster's own spread of about 3 um around its centre. In the bank the grid leaves out the SRAMs and the soft strips kept for hold buffers beside their pin edges, so clusters stand in the logic band below the SRAMs and in the channel inside each SRAM pair. In the slice they stand in the top's own rows of the L, beside its registers.
 
 *Connection.* Inputs are tied low through the cluster's tie cell; outputs are open. Gates, buffers and tie cells are dont_touch. The flops are left free of dont_touch, since the tree builder stops on a dont_touch flop. Their clock pins are tied, so they are not clock sinks and leave skew and insertion as they are. They are on no scan chain, because the chains are stitched before the spares exist, and an ECO that uses one can stitch it into the nearest chain in metal. Every spare is named ``spare_cNN_KIND_I`` (the tie cell ``spare_cNN_tie``, its net ``spare_cNN_tie_lo``), so that an ECO script finds them by the prefix ``spare_``. The chain traces, the scan-shift check, flat timing's sinks and the tree's own latency measure leave out instances of that prefix. The hold-buffer share counts only the buffers that hold repair names.
 
