@@ -53,8 +53,10 @@ Verdicts
 --------
 
 Run 26 built each grade with one ``make signoff BASE=2 [GRADE=1200]`` from a clean checkout with an
-empty build folder, which records the second base's figures (``runs/signoff.csv``). The release runs,
-which compare with that record, have not been run yet, so release 2.0 is not signed off.
+empty build folder, which records the second base's figures (``runs/signoff.csv``). Of the release runs,
+which compare with that record, the 943 ps bank's (SIGNOFF PASS, 28 passed, release bars) and
+discovery's (PASS (27 passed)) have run; the 943 ps slice's and the 833 ps grade's have not, so release 2.0
+is not signed off.
 
 =========================  ======================================================================
 level                      verdict (run 26, record runs)
@@ -145,7 +147,8 @@ or a few percent.
 Open items
 ----------
 
-* The release runs (``signoff run --release``) of the six ``_base2`` configurations.
+* The release runs (``signoff run --release``) of ``sf_slice_base2`` and of the three 833 ps ``_base2``
+  configurations.
 * The figures in the open items of the README that concern release 2.0: the top's spares reach
   further than the partitions' for a change of release 1.2's size, a change replicated in discovery's
   trackers is not a spare-cell ECO, and the unread logic of the mutant notes stays for a later RTL

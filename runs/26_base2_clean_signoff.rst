@@ -4,8 +4,9 @@ Run 26: release 2.0 from clean checkouts, and the releases rebuilt
 Each grade's ``make signoff BASE=2 [GRADE=1200] SIGNOFF_THREADS=... THREADS=8 TOP_THREADS=8`` was started
 from a clean checkout with an empty build folder, the 943 ps grade first and the 833 ps grade after it, one
 whole sign-off at a time. With the Makefile's default ``SIGNOFF_FLAGS=--record`` these runs write the
-second base's record into ``runs/signoff.csv``. The release runs (``--release``), which compare with that
-record, were not run in this session. Runs in a scratch checkout find no locked limits beside it, so
+second base's record into ``runs/signoff.csv``. Of the release runs (``--release``), which compare with
+that record, the 943 ps bank's and discovery's ran at the end of the session (section Release runs); the
+others were not run. Runs in a scratch checkout find no locked limits beside it, so
 ``lock`` reads N/A there; ``signoff lock`` in the repository passes.
 
 The 943 ps grade
@@ -121,6 +122,20 @@ their builds: every stage up to date (nothing laid out again), flat timing passi
 SDC read back alike, and the spare lists written (943 ps: 210, 225 and 135 cells; 833 ps: 210, 255 and
 135).
 
+
+Release runs
+------------
+
+After the record was committed (commit ``1414284``), the 943 ps checkout was brought to that commit, with
+its build folder as run 26 left it, and ``signoff run signoff/LEVEL_base2.toml --release -j 14`` was run
+for the bank and discovery, one after the other::
+
+   SIGNOFF PASS sf_bank_base2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sf_discovery_base2: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Every recorded figure was measured again within the record check's bounds (excerpts in
+``26_excerpts/*_release.txt``). The slice's release run (about 50 minutes, most of it DRC) and the
+833 ps grade's were left for the next session.
 
 The releases rebuilt
 --------------------

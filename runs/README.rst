@@ -82,6 +82,8 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 26   disc_1200_b2   GDS            +8.5 ps   0      +15.9 ps  0         0      3175.2 um2  PASS (clean checkout, recorded)
 26   slice_1200_b2  GDS            +31.1 ps  0      +15.3 ps  0         0      898.9 um2   PASS (clean checkout, recorded)
 26   slice_1200_b2  flat timing    +15.9 ps  0      +14.9 ps  0         -      -           flat pass, skew 92.8 ps
+26   bank_base2     release        +23.3 ps  0      +13.0 ps  0         0      1935.0 um2  PASS (--release)
+26   disc_base2     release        +21.3 ps  0      +14.6 ps  0         0      3158.2 um2  PASS (--release)
 26   releases       rebuild        -         -      -         -         -      -           every level equal to the release hashes
 26   all            CI             -         -      -         -         -      -           pass, 889 s beside a sign-off run
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========
