@@ -104,13 +104,16 @@ or a few percent.
    * - discovery setup at SS, 943 ps
      - +29.6 ps
      - +21.3 ps
-     - ``rst_n`` into ``u_registers.request``; a new placement, not traced further.
+     - ``rst_n`` into ``u_registers.request``: hold buffers that serve the ``rg_req`` input's hold path
+       into the same flop (+33.6 ps at FF, release +25.0 ps) and a second rebuffer in the path (run 26,
+       section Discovery's setup traced).
    * - discovery setup at SS, 833 ps
      - +13.9 ps (1.1)
      - +8.5 ps
      - ``snoop_ready`` into ``u_snoop.count[1]``, the grade's tightest port path (integration notes,
-       section The 1.2 GHz grade). Not traced further; the port's input buffer now stands a row further
-       in under the keep-out, and discovery repairs hold with 3 ps more.
+       section The 1.2 GHz grade): one hold buffer (38.2 ps) for the port's own hold path into that
+       flop, which the 3 ps larger hold margin asked for; the input buffer a row further in costs under
+       1 ps (run 26, section Discovery's setup traced).
    * - top setup at SS, 833 ps
      - +37.0 ps (1.1)
      - +31.1 ps

@@ -154,6 +154,29 @@ Every final DEF and GDS of releases 1.0 and 1.1 (and so the start databases of r
 byte for byte the recorded release's. The commits after ``fce16e9`` change documents, reports and the
 own checks' report targets, and no file that a release flow reads.
 
+Discovery's setup traced
+------------------------
+
+After the record, discovery's worst setup paths of both grades were compared stage by stage with the
+releases' (``make endpoint-slack`` with ``ENDPOINT_REGEXP`` naming the endpoint, one thread, at commit
+``cfe23cb``, on run 26's routed layouts and on the releases' rebuilt ones; this report's extraction reads
+0.5 ps under the sign-off command's). Both losses come from hold buffers that repair put on a stretch that
+the setup path shares with a short path from an input port:
+
+* 943 ps, ``rst_n`` to ``u_registers.request``: +40.0 ps in release 1.0, +20.8 ps in the second base. The
+  path holds four hold buffers in both (131.9 ps in the release, 147.1 ps now) and two rebuffers in a row
+  where the release has one (63.6 ps against 40.3 ps); the AND gate is 12.9 ps faster and the flop's setup
+  time 4.6 ps shorter. The hold buffers behind the AND gate serve the ``rg_req`` input's hold path into the
+  same flop, which now holds +33.6 ps at FF (release +25.0 ps).
+* 833 ps, ``snoop_ready`` to ``u_snoop.count[1]``: +22.6 ps in release 1.1, +7.6 ps in the second base. The
+  path is the release's but for one hold buffer (``hold5727``, 38.2 ps) between the full adder's sum and
+  the NOR gate before the flop, put there for ``snoop_ready``'s own hold path into the flop (+31.1 ps at FF;
+  release +27.3 ps), which the 3 ps larger hold margin of this grade's discovery (18 ps) asked for. The
+  input buffer's delay is the release's (20.0 ps against 19.2 ps), so its move one row further in costs
+  under 1 ps.
+
+Both remain inside the limits; neither layout was changed.
+
 Other checks
 ------------
 

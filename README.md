@@ -235,7 +235,9 @@ the design review.
   session.
 - Release 2.0, 943 ps: discovery drops 0.20% at VDD (release 0.13%), its worst point a clock leaf buffer
   inside the die, not under the pin edge; discovery's setup is +21.3 ps (releases +29.6 ps) on `rst_n`
-  into `u_registers.request`, a path not traced further; the top's own hold at FF is +8.8 ps (release
+  into `u_registers.request`, traced to hold buffers that repair put on a stretch shared with the
+  `rg_req` input's hold path (runs/26, section Discovery's setup traced; at 833 ps one hold buffer on
+  `snoop_ready`'s path gives +8.5 ps against 1.1's +13.9 ps); the top's own hold at FF is +8.8 ps (release
   +10.3 ps) and flat hold at FF +9.2 ps (release 1.2 +9.1 ps) on the `rsp_data` output class. All inside
   the limits.
 - Release 2.0, 943 ps: the bank's utilization is 51.9%, under the plan's 52% to 54% (a reported figure):
