@@ -178,6 +178,18 @@ view-diff:
 	  python3 scripts/view_diff.py --old $(VIEW_DIFF_OLD)/$$level/views --new $(GRADE_BUILD)/$$level/views --level $$level; \
 	done
 
+# SCAN ORDER
+# How each level's chains run through its routed layout (at the top its own chains alone): scan wire,
+# links across clock gates, and the hold buffers that serve scan inputs alone (scripts/scan_order.py).
+# A report, not a check.
+.PHONY: scan-order
+
+scan-order:
+	set -e; for level in $(LEVELS); do \
+	  python3 scripts/scan_order.py --netlist $(GRADE_BUILD)/$$level/final.v --def $(GRADE_BUILD)/$$level/final.def \
+	    --label "$${level}$(GRADE_SUFFIX)$(SPIN_SUFFIX)"; \
+	done
+
 # SLACK AT CHOSEN REGISTERS
 # Worst setup at SS and hold at FF into the data pins of the registers that ENDPOINT_REGEXP names, on a
 # partition's routed layout, one corner a session.
