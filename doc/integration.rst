@@ -760,7 +760,7 @@ What the ports do in and after reset is specified in the interface document, sec
 Scan chains
 ===========
 
-The slice has 28 scan chains, each between one bit of ``scan_in`` and the same bit of ``scan_out``. Each level stitches its own flops by location after global placement, into chains of at most 600 flops that start and end near its pin edge. The top wires the partitions' chains straight to its ports, and its own flops form chains 24 to 27.
+The slice has 28 scan chains, each between one bit of ``scan_in`` and the same bit of ``scan_out``. Each level stitches its own flops into chains of at most 600 flops. Release 1.0's partitions are stitched by location, so that their chains start and end near the pin edge; release 1.1's partitions and every top, whose pins are placed with the floorplan, keep the netlist's order, whole registers one after another, and their ends stand where placement puts them. The top wires the partitions' chains straight to its ports, and its own flops form chains 24 to 27.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -1097,7 +1097,7 @@ What an integrator swaps
 Scan chains
 -----------
 
-Each level stitches its own flops by location after global placement, as before, so the chains' lengths and polarity are those of the second base's layout. Test patterns of the releases do not apply unchanged. The spare flops stand on no chain.
+Each level stitches its own flops afresh, in the netlist's order as release 1.1's partitions and every top (section Scan chains), so the chains' lengths, order and polarity are those of the second base's layout. Test patterns of the releases do not apply unchanged. The spare flops stand on no chain.
 
 .. list-table:: Scan chains of the second base (run 26; the same in both grades)
    :header-rows: 1

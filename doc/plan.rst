@@ -666,7 +666,7 @@ The drops of a bank and the top add to 0.47 + 1.45 = 1.92%, against the 3% limit
 DFT
 ===
 
-Every flop except the two flops of the reset synchronizer is a scan flop, so the design has full scan. Chains hold at most 600 flops and are stitched by location inside each level after global placement. Clock gates are ICGs whose test enable is high during shift (``scan_en``), so every gated register shifts. In the partitions the test enable is also high in ``test_mode``. In ``test_mode`` the reset synchronizer passes ``rst_n`` straight through, so that the tester controls reset.
+Every flop except the two flops of the reset synchronizer is a scan flop, so the design has full scan. Chains hold at most 600 flops and are stitched by location inside each level after global placement. That holds for release 1.0's partitions alone: where the pins are placed with the floorplan (release 1.1's partitions, the second base's and every top), the flow skips the placement that the stitch follows, the flops are still unplaced, and the chains keep the netlist's order, whole registers one after another, which placement then follows (run 26, section Scan chains' order). Clock gates are ICGs whose test enable is high during shift (``scan_en``), so every gated register shifts. In the partitions the test enable is also high in ``test_mode``. In ``test_mode`` the reset synchronizer passes ``rst_n`` straight through, so that the tester controls reset.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -819,7 +819,7 @@ Layout fixes
 
 *Bank, both grades.* The drop limit's register read path is synthesized with the rest, no longer patched in. Its margins are reported against releases 1.0 and 1.1 (setup +29.7 and +18.4 ps, hold at FF +14.1 and +10.0 ps) and 1.2 (setup +12.3 and +10.1 ps).
 
-*Scan.* The chains are stitched afresh with the new flops, by location as before. Each chain's length and polarity (straight or inverted) per level and grade is recorded in the integration notes for the test team.
+*Scan.* The chains are stitched afresh with the new flops, in the netlist's order as in release 1.1, since the pins come from the release pin file with the floorplan (section Scan above). Each chain's length and polarity (straight or inverted) per level and grade is recorded in the integration notes for the test team.
 
 Configurations and runs
 -----------------------

@@ -121,8 +121,9 @@ or a few percent.
    * - bank hold buffers, 943 ps
      - 6.3% (1,585)
      - 3.3% (790)
-     - A new layout, not traced further. With them the bank's utilization falls from 52.3% to
-       51.9%, under the plan's 52% to 54%, a reported figure.
+     - The chains run in the netlist's order, within one clock gate's flops, so 16 hold buffers
+       serve scan inputs alone against 648 (run 26, section Scan chains' order). With them the bank's
+       utilization falls from 52.3% to 51.9%, under the plan's 52% to 54%, a reported figure.
    * - top hold buffers, 833 ps
      - 8.9%
      - 7.1%
@@ -156,5 +157,9 @@ Open items
   further than the partitions' for a change of release 1.2's size, a change replicated in discovery's
   trackers is not a spare-cell ECO, and the unread logic of the mutant notes stays for a later RTL
   revision.
+* The scan chains of every level run in the netlist's order, as in release 1.1's partitions and
+  every top, not by location as the stitch hooks intend: the flow skips the placement that the hooks
+  follow when the pins are placed with the floorplan. The chains meet every target; the hooks were not
+  changed, which would change the layouts (README, open items).
 * Release 1.2's 'tool:' rows stay as they were; the sign-off command at 1.6d still stops on them.
 

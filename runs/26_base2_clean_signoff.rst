@@ -177,6 +177,75 @@ the setup path shares with a short path from an input port:
 
 Both remain inside the limits; neither layout was changed.
 
+Scan chains' order
+------------------
+
+Reading why the 943 ps bank's hold buffers halved against release 1.0 (1,585 to 790) led to the stitch
+hooks. Each level cuts its flops into chains sorted by location, in a hook after the flow's first global
+placement, the one that leaves the pins out (plan, section Scan). The flow skips that placement when every
+pin is already placed, and the pins are placed with the floorplan from the release pin file in the
+partitions of release 1.1 and of both grades of the second base, and in every top. There the placement log
+reads "All pins are placed. Skipping global placement without IOs", the hook finds every flop unplaced at
+one point, and the sort leaves them in the database's order: the chains run through whole registers one
+after another, and placement, which sees the chain's nets, lays the flops along them. Only release 1.0's
+partitions were stitched by location. ``make scan-order [BASE=2] [GRADE=1200]`` (commit ``59a51d7``) on
+run 26's layouts and on the releases' rebuilt ones:
+
+.. list-table:: Chain links on the routed layouts (cell origin to cell origin)
+   :header-rows: 1
+   :widths: 22 14 18 18 28
+
+   * - Level
+     - Order
+     - Scan wire
+     - Links across clock gates
+     - Hold buffers (scan inputs alone)
+   * - bank, 1.0
+     - location
+     - 6.7 mm
+     - 1,178 of 2,259
+     - 1,585 (648)
+   * - bank, 2.0 at 943 ps
+     - netlist
+     - 7.8 mm
+     - 24 of 2,262
+     - 790 (16)
+   * - bank, 1.1; 2.0 at 833 ps
+     - netlist
+     - 8.0 mm; 7.9 mm
+     - 26; 26
+     - 1,051 (73); 1,036 (149)
+   * - discovery, 1.0
+     - location
+     - 10.3 mm
+     - 3,009 of 4,332
+     - 1,787 (1,301)
+   * - discovery, 2.0 at 943 ps
+     - netlist
+     - 15.1 mm
+     - 96 of 4,332
+     - 683 (91)
+   * - discovery, 1.1; 2.0 at 833 ps
+     - netlist
+     - 14.9 mm; 15.5 mm
+     - 96; 96
+     - 711 (181); 857 (303)
+   * - top's own chains, every release
+     - netlist
+     - 1.8 to 1.9 mm
+     - 23 of 725
+     - 338 to 947 (18 to 292)
+
+A chain that keeps to whole registers keeps to one clock gate's flops, so its links see little skew: in
+the 943 ps bank the hold buffers that serve scan inputs alone fall from 648 to 16, and in discovery from
+1,301 to 91. That is most of the bank's fall in hold buffers and of its utilization under the plan's band
+(51.9%), and of discovery's fall from 1,787 to 683. The cost is scan wire: +16% in the bank and +47% in
+discovery at 943 ps (4.8 mm, about 4% of discovery's wire), with links up to 75 um. The chains meet every
+target: at most 600 flops, all 28 shifting through the routed slice, shift timing passing. What was wrong
+is the account that the plan and the integration notes gave of them (by location, ends near the pin
+edge), which held for release 1.0's partitions alone; both now say what the layouts hold. The hooks were
+not changed, since that would change the layouts of releases 1.1 and 2.0.
+
 Other checks
 ------------
 

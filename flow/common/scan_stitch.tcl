@@ -2,6 +2,10 @@
 # The scan flops are cut into SCAN_CHAINS vertical strips of equal count. Each chain starts at the pin
 # edge, runs away from it through the left half of its strip and comes back through the right half, so
 # that both of its ends lie near the pins.
+# The sort needs placed flops. It runs after the flow's first global placement, which the flow skips when
+# every pin was placed with the floorplan (release 1.1's and the second base's partitions); then every
+# flop stands at one point, the sort keeps the database's order, and each chain runs through whole
+# registers one after another (run 26, section Scan chains' order). Left so, to keep those layouts.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set limit $::env(SCAN_CHAIN_LENGTH)

@@ -3,6 +3,9 @@
 # through their instances untouched. Flops are cut into vertical strips of equal count, and each chain
 # runs up the left half of its strip and back down the right half, so both ends lie near the scan pins
 # on the bottom edge.
+# The sort needs placed flops. The flow skips the global placement that this hook follows, since the
+# top's pins are placed with the floorplan, so every flop stands at one point and the chains keep the
+# database's order (run 26, section Scan chains' order). Left so, to keep the releases' layouts.
 set block [ord::get_db_block]
 set first $::env(SCAN_FIRST_CHAIN)
 set chains $::env(SCAN_CHAINS)

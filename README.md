@@ -242,6 +242,17 @@ the design review.
   the limits.
 - Release 2.0, 943 ps: the bank's utilization is 51.9%, under the plan's 52% to 54% (a reported figure):
   repair added 790 hold buffers against the release's 1,585, which the spares' 22.9 um2 do not make up.
+  The fall is the chains' order (next item): 16 hold buffers serve scan inputs alone, against 648.
+- Release 1.1 and release 2.0 (both grades), and every top: the scan chains run in the netlist's order,
+  not by location as the stitch hooks intend. The hooks run after the flow's first global placement,
+  which the flow skips when the pins are placed with the floorplan (from the release pin file, and at
+  every top), so they find every flop unplaced and keep the database's order; only release 1.0's
+  partitions were stitched by location. The chains meet every target and shift through the routed slice;
+  they keep to whole registers and so to one clock gate (943 ps bank: 24 of 2,262 links cross clock
+  gates, release 1.0 1,178), which cuts hold buffers on scan inputs (648 to 16; discovery 1,301 to 91), at
+  16% more scan wire in the bank and 47% in discovery. Found in run 26 (`make scan-order`, section Scan
+  chains' order); the hooks were left as they are, since changing them changes the layouts of releases
+  1.1 and 2.0. A later base should stitch after a placement that has run.
 - Release 2.0: the spares of the top stand beside its few groups of registers, so the fourth-nearest
   cluster lies up to 114.8 um (943 ps) and 85.8 um (833 ps) from a top register, against about 50 um in
   the partitions; in the 943 ps bank 7 of 210 spare cells were legalized into the soft strips beside the
