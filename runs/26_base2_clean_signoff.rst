@@ -4,9 +4,8 @@ Run 26: release 2.0 from clean checkouts, and the releases rebuilt
 Each grade's ``make signoff BASE=2 [GRADE=1200] SIGNOFF_THREADS=... THREADS=8 TOP_THREADS=8`` was started
 from a clean checkout with an empty build folder, the 943 ps grade first and the 833 ps grade after it, one
 whole sign-off at a time. With the Makefile's default ``SIGNOFF_FLAGS=--record`` these runs write the
-second base's record into ``runs/signoff.csv``. Of the release runs (``--release``), which compare with
-that record, the 943 ps bank's and discovery's ran at the end of the session (section Release runs); the
-others were not run. Runs in a scratch checkout find no locked limits beside it, so
+second base's record into ``runs/signoff.csv``. The release runs (``--release``), which compare with that
+record, followed on the same build folders (section Release runs). Runs in a scratch checkout find no locked limits beside it, so
 ``lock`` reads N/A there; ``signoff lock`` in the repository passes.
 
 The 943 ps grade
@@ -133,9 +132,18 @@ for the bank and discovery, one after the other::
    SIGNOFF PASS sf_bank_base2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS sf_discovery_base2: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
+The slice followed at commit ``cfe23cb`` (02:55 to 03:33 UTC; during it the checkout moved to
+``59a51d7``, which adds a Makefile target and a report script that the sign-off command does not read),
+and then, in the 833 ps checkout brought from ``c318968`` to ``59a51d7`` with its build folder as run 26
+left it, the three 833 ps levels (03:33 to 04:41 UTC), one at a time::
+
+   SIGNOFF PASS sf_slice_base2: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sf_bank_1200_base2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sf_discovery_1200_base2: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sf_slice_1200_base2: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
 Every recorded figure was measured again within the record check's bounds (excerpts in
-``26_excerpts/*_release.txt``). The slice's release run (about 50 minutes, most of it DRC) and the
-833 ps grade's were left for the next session.
+``26_excerpts/*_release.txt``).
 
 The releases rebuilt
 --------------------

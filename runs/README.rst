@@ -84,6 +84,11 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 26   slice_1200_b2  flat timing    +15.9 ps  0      +14.9 ps  0         -      -           flat pass, skew 92.8 ps
 26   bank_base2     release        +23.3 ps  0      +13.0 ps  0         0      1935.0 um2  PASS (--release)
 26   disc_base2     release        +21.3 ps  0      +14.6 ps  0         0      3158.2 um2  PASS (--release)
+26   slice_base2    release        +38.5 ps  0      +8.8 ps   0         0      847.7 um2   PASS (--release)
+26   bank_1200_b2   release        +19.9 ps  0      +14.7 ps  0         0      1995.6 um2  PASS (--release)
+26   disc_1200_b2   release        +8.5 ps   0      +15.9 ps  0         0      3175.2 um2  PASS (--release)
+26   slice_1200_b2  release        +31.1 ps  0      +15.3 ps  0         0      898.9 um2   PASS (--release)
+26   all levels     scan order     -         -      -         -         -      -           chains in netlist order (report)
 26   releases       rebuild        -         -      -         -         -      -           every level equal to the release hashes
 26   all            CI             -         -      -         -         -      -           pass, 889 s beside a sign-off run
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========

@@ -24,11 +24,10 @@ the release bars, and discovery and the top pass every check but `frozen`, its `
 `levels`, which stop because those layouts are byte for byte the release's, as the ECO requires; these
 are 'tool:' rows in `signoff/pending` (section Release 1.2), and the sign-off command at 1.6d still
 stops on them (tried again in run 26). Run 24 gave run 23's verdicts and figures exactly. Release 2.0,
-the second base of both grades, is **not yet signed off**: run 26 built each grade with one `make signoff BASE=2
-[GRADE=1200]` from a clean checkout with an empty build folder, and its record runs gave SIGNOFF PASS at
-all six levels with every own check passing. Of the release runs (`--release`) that compare with that record, the
-943 ps bank's and discovery's have run (bank PASS, discovery PASS (27 passed), release bars); the 943 ps
-slice's and the 833 ps grade's have not. Every run is recorded in
+the second base of both grades, is **signed off**: run 26 built each grade with one `make signoff BASE=2
+[GRADE=1200]` from a clean checkout with an empty build folder, its record runs gave SIGNOFF PASS at
+all six levels with every own check passing, and the release runs (`--release`), which compare with
+that record under the release bars, gave SIGNOFF PASS at all six levels. Every run is recorded in
 [runs/](runs/README.rst).
 
 | release | grade | period | built and judged | release runs | verdicts |
@@ -37,8 +36,8 @@ slice's and the 833 ps grade's have not. Every run is recorded in
 | 1.1 | 1.2 GHz | 833 ps | run 19 (commit `6d48399` built, `68fa611` judged: a quoting fix in the Makefile only); layouts rebuilt identically at `325874e` (run 22) | run 20 (commit `9220fef`, which adds the record): PASS, PASS, PASS | PASS, PASS, PASS (run 19) |
 | 1.2 | 943 ps | 943 ps | run 24 (clean checkout and empty build folder at `aae1336`); before it runs 22 and 23 | runs 23 and 24 (`--release`) | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on the 'tool:' rows (`frozen`, its `goals`, and the slice's `levels`, which follows discovery's) (run 24, commit `aae1336`) |
 | 1.2 | 1.2 GHz | 833 ps | run 24 (clean checkout and empty build folder at `0841d40`, which differs from `aae1336` in documents alone); before it runs 22 and 23 | runs 23 and 24 (`--release`) | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on the 'tool:' rows (run 24, commit `0841d40`) |
-| 2.0 | 943 ps | 943 ps | run 26 (clean checkout and empty build folder at `fce16e9`, `make signoff BASE=2`, recorded) | run 26 at `1414284`: bank PASS, discovery PASS (27 passed); slice not yet run | PASS, PASS, PASS (run 26, record runs) |
-| 2.0 | 1.2 GHz | 833 ps | run 26 (clean checkout and empty build folder at `c318968`, flow files as at `fce16e9`, `make signoff BASE=2 GRADE=1200`, recorded) | not yet run | PASS, PASS, PASS (run 26, record runs) |
+| 2.0 | 943 ps | 943 ps | run 26 (clean checkout and empty build folder at `fce16e9`, `make signoff BASE=2`, recorded) | run 26: bank PASS (28 passed) and discovery PASS (27) at `1414284`, slice PASS (29) at `cfe23cb` | PASS, PASS, PASS (run 26, record runs) |
+| 2.0 | 1.2 GHz | 833 ps | run 26 (clean checkout and empty build folder at `c318968`, flow files as at `fce16e9`, `make signoff BASE=2 GRADE=1200`, recorded) | run 26 at `59a51d7`: bank PASS (28 passed), discovery PASS (27), slice PASS (29 passed) | PASS, PASS, PASS (run 26, record runs) |
 
 ### The 943 ps release (1.0)
 
@@ -141,7 +140,7 @@ the design review.
 
 | target (specification) | limit | 943 ps | 833 ps | check |
 |---|---|---|---|---|
-| sign-off command, second base's configurations | SIGNOFF PASS at every level, then release runs | PASS, PASS, PASS (27, 26 and 28 passed; run 26 at `fce16e9`, recorded); release runs: bank PASS (28), discovery PASS (27 passed), slice not yet run | PASS, PASS, PASS (27, 26 and 28 passed; run 26 at `c318968`, recorded); release runs not yet run | `make signoff BASE=2 [GRADE=1200]`, `signoff run` |
+| sign-off command, second base's configurations | SIGNOFF PASS at every level, then release runs | PASS, PASS, PASS (27, 26 and 28 passed; run 26 at `fce16e9`, recorded); release runs PASS, PASS, PASS (28, 27 and 29 passed) | PASS, PASS, PASS (27, 26 and 28 passed; run 26 at `c318968`, recorded); release runs PASS, PASS, PASS (28, 27 and 29 passed) | `make signoff BASE=2 [GRADE=1200]`, `signoff run` |
 | releases 1.0 to 1.2 still built by their own commands | the recorded layouts | every final DEF and GDS of both releases equal to `runs/release_hashes.csv` (run 26, clean checkout at `fce16e9`) | the same | `scripts/release_hashes.py` |
 | function: 1.2's bench on every level's synthesized and final netlist | passes | bench 12 of 12 runs, gatesim 24 of 24 at every level | the same at every level | sign-off bench, gatesim |
 | 9-cycle bound, one request a cycle at the reset value; DROP_LIMIT = 0 | 1000 per 1000 cycles; measured | 1000; 999 with DROP_LIMIT = 0 | 1000; 999 with DROP_LIMIT = 0 | bench runs workload, drop_limit |
@@ -228,11 +227,6 @@ the design review.
 - A park that reaches a tracker just after it closed replays at once, so a request steered just after
   the close may be answered first (order free, coherence unaffected), and the mesh stop must deliver
   snoops to each cluster in issue order (doc/plan.rst).
-- Release 2.0: of the release runs (`signoff run --release` on the `_base2` configurations, which compare
-  with the record that run 26 wrote), only the 943 ps bank's (PASS) and discovery's (PASS (27 passed)) have
-  run; the 943 ps slice's and all three of the 833 ps grade have not. Run 26's record runs passed at
-  every level with every own check passing. The missing release runs are the first step of the next
-  session.
 - Release 2.0, 943 ps: discovery drops 0.20% at VDD (release 0.13%), its worst point a clock leaf buffer
   inside the die, not under the pin edge; discovery's setup is +21.3 ps (releases +29.6 ps) on `rst_n`
   into `u_registers.request`, traced to hold buffers that repair put on a stretch shared with the
