@@ -73,7 +73,8 @@ The slices' ``levels`` check reads the second base's partition runs of its grade
 
 The project's own checks passed on both grades: flat timing in all four mode and corner runs, scan shift
 through all 28 chains, shares, the four-state run and the spare check at every level. The releases'
-layouts of both grades were rebuilt from a clean checkout and equal the recorded release hashes.
+layouts of both grades were rebuilt from clean checkouts (at ``fce16e9`` and at ``7a49352``) and equal the
+recorded release hashes.
 
 Figures that move
 -----------------

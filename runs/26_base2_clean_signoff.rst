@@ -159,8 +159,16 @@ recorded release hashes::
    start: every level is the release of grade 1200
 
 Every final DEF and GDS of releases 1.0 and 1.1 (and so the start databases of release 1.2's ECO) is
-byte for byte the recorded release's. The commits after ``fce16e9`` change documents, reports and the
-own checks' report targets, and no file that a release flow reads.
+byte for byte the recorded release's.
+
+The same was done again from a clean checkout at ``7a49352``, after the scan hooks' comments changed
+(files that every flow's placement stage reads), with the same commands and thread counts (04:41 to
+04:59 UTC)::
+
+   start: every level is the release of grade 943
+   start: every level is the release of grade 1200
+
+The commits after ``7a49352`` change documents alone.
 
 Discovery's setup traced
 ------------------------

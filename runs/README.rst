@@ -90,5 +90,6 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 26   slice_1200_b2  release        +31.1 ps  0      +15.3 ps  0         0      898.9 um2   PASS (--release)
 26   all levels     scan order     -         -      -         -         -      -           chains in netlist order (report)
 26   releases       rebuild        -         -      -         -         -      -           every level equal to the release hashes
+26   releases       rebuild        -         -      -         -         -      -           again at 7a49352: equal
 26   all            CI             -         -      -         -         -      -           pass, 889 s beside a sign-off run
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========

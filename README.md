@@ -141,7 +141,7 @@ the design review.
 | target (specification) | limit | 943 ps | 833 ps | check |
 |---|---|---|---|---|
 | sign-off command, second base's configurations | SIGNOFF PASS at every level, then release runs | PASS, PASS, PASS (27, 26 and 28 passed; run 26 at `fce16e9`, recorded); release runs PASS, PASS, PASS (28, 27 and 29 passed) | PASS, PASS, PASS (27, 26 and 28 passed; run 26 at `c318968`, recorded); release runs PASS, PASS, PASS (28, 27 and 29 passed) | `make signoff BASE=2 [GRADE=1200]`, `signoff run` |
-| releases 1.0 to 1.2 still built by their own commands | the recorded layouts | every final DEF and GDS of both releases equal to `runs/release_hashes.csv` (run 26, clean checkout at `fce16e9`) | the same | `scripts/release_hashes.py` |
+| releases 1.0 to 1.2 still built by their own commands | the recorded layouts | every final DEF and GDS of both releases equal to `runs/release_hashes.csv` (run 26, clean checkouts at `fce16e9` and again at `7a49352`) | the same | `scripts/release_hashes.py` |
 | function: 1.2's bench on every level's synthesized and final netlist | passes | bench 12 of 12 runs, gatesim 24 of 24 at every level | the same at every level | sign-off bench, gatesim |
 | 9-cycle bound, one request a cycle at the reset value; DROP_LIMIT = 0 | 1000 per 1000 cycles; measured | 1000; 999 with DROP_LIMIT = 0 | 1000; 999 with DROP_LIMIT = 0 | bench runs workload, drop_limit |
 | equivalence | `equiv` and `rtl` at every level | pass at every level (the top's 9 spare flops are not among its 731 proved registers) | pass at every level | sign-off equiv, rtl |
@@ -257,9 +257,8 @@ the design review.
 - Release 2.0: the unread logic that the mutant notes show (tracker number bit 0 on park notices, stored
   op bits 1 and 2, the bank's `served`) stays, as the second base keeps release 1.2's RTL; it is left for
   a later RTL revision.
-- Release 2.0: the releases' layouts were rebuilt and compared with the recorded hashes from a clean
-  checkout at `fce16e9`; the later commits change documents and add report targets, no input of a
-  release flow's stages.
+- Release 2.0: the releases' layouts were rebuilt and compared with the recorded hashes from clean
+  checkouts at `fce16e9` and at `7a49352`; the later commits change documents alone.
 
 ## Releases
 
