@@ -168,7 +168,20 @@ The same was done again from a clean checkout at ``7a49352``, after the scan hoo
    start: every level is the release of grade 943
    start: every level is the release of grade 1200
 
-The commits after ``7a49352`` change documents alone.
+In the same checkout the second base of both grades was built again (``make eco-sources ECO=eco1 BASE=2``,
+``make final views LEVEL=... BASE=2 THREADS=8`` for each partition and the top's stages with
+``TOP_THREADS=8``, ``GRADE=`` empty and ``1200``, 05:02 to 05:19 UTC). Its layouts are the ones judged
+above: ``runs/base2_hashes.csv`` holds the SHA-256 of each level's final DEF and GDS (dates in the GDS
+cleared) of run 26's build folders, written by ``scripts/release_hashes.py --write --record
+runs/base2_hashes.csv`` on each grade's ``build[/1200]/base2``, and the new build compares equal to it::
+
+   python3 scripts/release_hashes.py --build build/base2 --grade '' --record runs/base2_hashes.csv
+   start: every level is the release of grade 943
+   python3 scripts/release_hashes.py --build build/1200/base2 --grade 1200 --record runs/base2_hashes.csv
+   start: every level is the release of grade 1200
+
+("the release" in the script's words is the recorded layout; a release build compared with the same
+file reads "6 of 6 files differ".) The commits after ``7a49352`` change documents and that record alone.
 
 Discovery's setup traced
 ------------------------

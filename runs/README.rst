@@ -91,5 +91,6 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 26   all levels     scan order     -         -      -         -         -      -           chains in netlist order (report)
 26   releases       rebuild        -         -      -         -         -      -           every level equal to the release hashes
 26   releases       rebuild        -         -      -         -         -      -           again at 7a49352: equal
+26   base2          rebuild        -         -      -         -         -      -           at 7a49352: equal to base2_hashes.csv
 26   all            CI             -         -      -         -         -      -           pass, 889 s beside a sign-off run
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========

@@ -142,6 +142,7 @@ the design review.
 |---|---|---|---|---|
 | sign-off command, second base's configurations | SIGNOFF PASS at every level, then release runs | PASS, PASS, PASS (27, 26 and 28 passed; run 26 at `fce16e9`, recorded); release runs PASS, PASS, PASS (28, 27 and 29 passed) | PASS, PASS, PASS (27, 26 and 28 passed; run 26 at `c318968`, recorded); release runs PASS, PASS, PASS (28, 27 and 29 passed) | `make signoff BASE=2 [GRADE=1200]`, `signoff run` |
 | releases 1.0 to 1.2 still built by their own commands | the recorded layouts | every final DEF and GDS of both releases equal to `runs/release_hashes.csv` (run 26, clean checkouts at `fce16e9` and again at `7a49352`) | the same | `scripts/release_hashes.py` |
+| the second base rebuilt | run 26's layouts | every final DEF and GDS equal to `runs/base2_hashes.csv` (written from run 26's build folders; rebuilt at `7a49352`) | the same | `scripts/release_hashes.py` |
 | function: 1.2's bench on every level's synthesized and final netlist | passes | bench 12 of 12 runs, gatesim 24 of 24 at every level | the same at every level | sign-off bench, gatesim |
 | 9-cycle bound, one request a cycle at the reset value; DROP_LIMIT = 0 | 1000 per 1000 cycles; measured | 1000; 999 with DROP_LIMIT = 0 | 1000; 999 with DROP_LIMIT = 0 | bench runs workload, drop_limit |
 | equivalence | `equiv` and `rtl` at every level | pass at every level (the top's 9 spare flops are not among its 731 proved registers) | pass at every level | sign-off equiv, rtl |
@@ -323,10 +324,10 @@ and rumur for the protocol models.
 | `model/` | the Murphi protocol models |
 | `constraints/` | SDC of every level, by mode (`func`, `shift`), and each grade's parameters (`grade.tcl`, `grade_1200.tcl`) |
 | `flow/` | floorplan, macro, pin, grid, clock, scan, repair, abstract and hand-off scripts of every level |
-| `scripts/` | floorplan check, flat timing, scan shift, four-state run, shares, layout picture |
+| `scripts/` | floorplan check, flat timing, scan shift, four-state run, shares, layout picture, layout hashes, spare report and pictures, view comparison, scan order |
 | `signoff/` | sign-off configuration of every level and grade, the locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `eco/` | release 1.2's patches of the RTL, the bench and the protocol models, applied to copies under `build/eco1/src` |
-| `runs/` | the table of runs, a record of each run that decided something, the record figures and the released layouts' hashes |
-| `doc/` | specification, interface, integration notes, review record, protocol models, release notes (1.0, 1.1, 1.2) |
+| `runs/` | the table of runs, a record of each run that decided something, the record figures, the released layouts' hashes and the second base's |
+| `doc/` | specification, interface, integration notes, review record, protocol models, release notes (1.0, 1.1, 1.2, 2.0) |
 | `tools/` | tool includes, synthesis script, equivalence job and tool notes |
