@@ -153,8 +153,8 @@ the design review.
 | hold buffers, SLVT | under 10% of cell area; at most 28% of cells | bank 3.3%, discovery 1.9%, top 3.6%; SLVT 2.6%, 2.2%, 0% | bank 4.2%, discovery 2.3%, top 7.1% (release 1.1: 8.9%); SLVT 5.5%, 10.1%, 11.5% | `make shares` |
 | static IR drop | 1% each partition, 2% top | bank 0.47%, discovery 0.20%, top 1.58% | bank 0.59%, discovery 0.18% (release 1.1: 0.67%), top 1.80% | sign-off ir |
 | spare cells | a cluster within 30 um of every register | bank 14 clusters (210 cells with their tie cells), discovery 15 (225), top 9 (135); farthest register 18.4, 18.3 and 18.6 um | bank 14 (210), discovery 17 (255), top 9 (135); 18.7, 18.1 and 20.8 um | spare check (`make spare-report BASE=2`) |
-| utilization | bank 52% to 54%, discovery 58% | 51.9%, 58.4% (spares 1.18% and 0.78% of cell area) | 52.4%, 58.7% | `make shares` |
-| scan chains | 600 flops, all shifting | bank 567, 567, 567, 565; discovery 7 x 543, 539; top 183, 183, 183, 180; all 28 shift | the same | `make scan-shift` |
+| utilization | bank 52% to 54%, discovery 58% | 51.9% (under the plan's band: fewer hold buffers on scan inputs, open items), 58.4% (spares 1.18% and 0.78% of cell area) | 52.4%, 58.7% | `make shares` |
+| scan chains | 600 flops, all shifting | bank 567, 567, 567, 565; discovery 7 x 543, 539; top 183, 183, 183, 180; all 28 shift; stitched in the netlist's order, not by location (open items) | the same | `make scan-shift`, `make scan-order` |
 | four-state run, DRC, LVS | none unknown; no marker; clean | pass; clean at every level | pass; clean at every level | `make four-state`, sign-off drc, lvs |
 | CI with the second base's lock and design checks | 20 minutes | 889 s at `c318968` beside a sign-off run, empty build folder and HOME | | `.ci/run` |
 
