@@ -93,4 +93,5 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 26   releases       rebuild        -         -      -         -         -      -           again at 7a49352: equal
 26   base2          rebuild        -         -      -         -         -      -           at 7a49352: equal to base2_hashes.csv
 26   all            CI             -         -      -         -         -      -           pass, 889 s beside a sign-off run
+26   all            CI             -         -      -         -         -      -           pass, 623 s at 6a430d8, machine idle
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========

@@ -156,7 +156,7 @@ the design review.
 | utilization | bank 52% to 54%, discovery 58% | 51.9% (under the plan's band: fewer hold buffers on scan inputs, open items), 58.4% (spares 1.18% and 0.78% of cell area) | 52.4%, 58.7% | `make shares` |
 | scan chains | 600 flops, all shifting | bank 567, 567, 567, 565; discovery 7 x 543, 539; top 183, 183, 183, 180; all 28 shift; stitched in the netlist's order, not by location (open items) | the same | `make scan-shift`, `make scan-order` |
 | four-state run, DRC, LVS | none unknown; no marker; clean | pass; clean at every level | pass; clean at every level | `make four-state`, sign-off drc, lvs |
-| CI with the second base's lock and design checks | 20 minutes | 889 s at `c318968` beside a sign-off run, empty build folder and HOME | | `.ci/run` |
+| CI with the second base's lock and design checks | 20 minutes | 889 s at `c318968` beside a sign-off run; 623 s at `6a430d8` on an otherwise idle machine; empty build folder and HOME | | `.ci/run` |
 
 ### Open items and known weaknesses
 
