@@ -285,6 +285,7 @@ Other checks
   (counted once on the routed DEF); no cluster centre does.
 * ``frozen`` of release 1.2 was run again with the sign-off command at 1.6d on run 24's 943 ps build folder
   (``--only frozen``, own output folder): it still stops with "frozen.start is the final layout itself".
+  Run once more after the release runs, with the same command at the same version: the same stop.
 * CI from an empty build folder and an empty HOME at commit ``c318968``, with the second base's lock and
   design checks: passed in 889 s, beside this run's sign-off of the 943 ps slice; again from a fresh
   clone at ``6a430d8`` with nothing else running: passed in 623 s.
