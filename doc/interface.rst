@@ -270,7 +270,7 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
    * - 0x00
      - ID
      - RO
-     - 0x5F5F_0001
+     - 0x5F5F_0002 from release 2.1 (0x5F5F_0001 in releases 1.0 to 2.0). Bits 7:0 are the layout revision, raised by every later metal or base-layer change.
    * - 0x04
      - SLICE_ID
      - RW
@@ -322,8 +322,8 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
      - bit 0 flips tag bit 0, bit 1 flips tag bits 0 and 1, bit 2 flips presence bit 0, bit 3 flips meta bit 15, bit 4 flips meta bits 15 and 16, bits 10:8 give the way (see Errors)
    * - 0x18
      - LAST_ERROR
-     - RO
-     - last tag error: bits 7:0 set, bits 10:8 way, bit 12 uncorrectable
+     - RO, write clears
+     - release 2.1: the first tag error since the register was last cleared (section Error log). Bits 7:0 set, bits 10:8 way, bit 12 uncorrectable, bit 30 OVERFLOW, bit 31 VALID, reset 0. Releases 1.0 to 2.0 hold the last tag error in bits 12:0, read 0 in bits 31:30 and ignore writes.
    * - 0x1C
      - LOST_SETS
      - RO
@@ -369,6 +369,17 @@ The error counters and LOST_SETS count only rows read from the SRAM. A lookup th
      - held requests replayed
 
 Register accesses and requests are not ordered against each other. A read returns the value its register held at some edge between the rise of ``reg_req`` and ``reg_ack``, and a write takes effect at some edge in that interval.
+
+Error log
+---------
+
+Release 2.1 makes LAST_ERROR keep the first tag error since it was last cleared. A burst of errors, such as a failing row read by lookup after lookup or an injected fault and the lookups that follow, would otherwise overwrite the record that software needs, which is the first one. OVERFLOW tells software that more errors came.
+
+* A tag error is a lookup whose row comes from the SRAM with a corrected or uncorrectable tag error in any way, which is exactly what CORRECTED and UNCORRECTABLE count. A lookup that takes a forwarded row counts nothing and logs nothing.
+* While VALID is 0, a tag error is captured: set, way and bit 12 as before, and VALID set. With errors in two or more ways of one lookup, the way is the lowest uncorrectable way if there is one, else the lowest corrected way, and bit 12 tells whether the lookup had an uncorrectable error. One lookup is one error, so it never sets OVERFLOW by itself.
+* While VALID is 1, a tag error sets OVERFLOW and leaves bits 12:0 and VALID as they are. It is still counted in CORRECTED or UNCORRECTABLE. An error injected with INJECT while VALID is 1 therefore only sets OVERFLOW once a lookup reads it.
+* A write to LAST_ERROR clears every bit, whatever the write data, and the next tag error is captured. The write takes effect at one edge, as any register write does. A tag error is logged at the edge where its lookup leaves the bank's update stage, and one logged at the edge where the clear takes effect is captured as the first error after the clear, so the register then holds it with VALID 1 and OVERFLOW 0.
+* Reads have no side effect. Reset clears the register.
 
 Drop limit
 ----------
