@@ -87,10 +87,12 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 # CLOCK SINKS
 # Every flop and SRAM clock pin, inside the partitions too, counts for insertion and skew. Arrivals are
 # of the rising edge: the plain property takes the later of both edges, half a period late.
-# Spare flops (spare_*) have their clock pins tied and are no sinks.
+# Unused spare flops have their clock pins on their cluster's tie net and are no sinks. Spares that an
+# ECO clocks are.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
-  if {![regexp {(^|/)spare_} [get_full_name $pin]]} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {!([regexp {(^|/)spare_} [get_full_name $pin]] && ($net eq "" || [regexp {spare_c[0-9]+_tie_lo$} [get_full_name $net]]))} {
     lappend sinks $pin
   }
 }

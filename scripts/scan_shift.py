@@ -168,10 +168,17 @@ class Design:
             return nets[len(nets) - 1 - int(match.group(2))]
         return connections[pin_bit][0]
 
+    def unused_spare(self, instance):
+        # A spare flop stands on a chain once an ECO clocks it; an unused one has its clock tied.
+        if not instance.startswith("spare_"):
+            return False
+        clock = self.instances[instance][1].get("CLK", [""])[0]
+        return re.fullmatch(r"spare_c\d+_tie_lo", clock) is not None
+
     def scan_flops(self, chain_masters, prefix=""):
         flops = set()
         for instance, (master, _) in self.instances.items():
-            if master in chain_masters and not instance.startswith("spare_"):
+            if master in chain_masters and not self.unused_spare(instance):
                 flops.add(prefix + instance)
             elif master in self.blocks:
                 flops |= self.blocks[master].scan_flops(chain_masters, f"{prefix}{instance}/")

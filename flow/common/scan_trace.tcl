@@ -38,10 +38,19 @@ proc reached {net} {
   return $found
 }
 
-# Spare flops (spare_*) stand on no chain until an ECO stitches them in.
+# Spare flops (spare_*) stand on no chain until an ECO clocks them and stitches them in. An unused one
+# has its clock on its cluster's tie net.
+proc unused_spare { inst } {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" || [string match spare_c*_tie_lo [$net getName]]}]
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![unused_spare $inst]} {
     incr scan_flops
   }
 }

@@ -47,7 +47,14 @@ proc summary {label pins corner} {
   return [list $low $high]
 }
 
-set flop_pins [get_pins -of_objects [get_cells -filter "(ref_name =~ SDF* || ref_name =~ DFF*) && name !~ spare_*"] -filter "name == CLK"]
+# Unused spare flops have their clock on their cluster's tie net and are no sinks.
+set flop_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF*"] -filter "name == CLK"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {!([string match spare_* [get_full_name [get_cells -of_objects $pin]]] && ($net eq "" || [string match spare_c*_tie_lo [get_full_name $net]]))} {
+    lappend flop_pins $pin
+  }
+}
 set sram_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 set flops [summary flops $flop_pins $corner]
 set all $flops
