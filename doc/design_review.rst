@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work by working concrete cases through it and recomputing its budgets, and every fault below was shown with its failing case and fixed in the plan. Rows S1 to S5 come from the second review of the architecture after those fixes. Rows M1 and M2 come from the protocol models (protocol models document, sections Findings and Decisions taken in the models). Rows E1 to E10 come from the review of release 1.2's drop limit and its ECO plan (plan, section Release 1.2, the drop limit), held on the specification and the plan before the change was implemented. Rows B1 to B10 come from the review of release 2.0, the second base (plan, section Release 2.0, the second base), held on the specification, the plan and the integration notes alone before the second base was built for sign-off.
+The plan was reviewed against the requirements before any design work by working concrete cases through it and recomputing its budgets, and every fault below was shown with its failing case and fixed in the plan. Rows S1 to S5 come from the second review of the architecture after those fixes. Rows M1 and M2 come from the protocol models (protocol models document, sections Findings and Decisions taken in the models). Rows E1 to E10 come from the review of release 1.2's drop limit and its ECO plan (plan, section Release 1.2, the drop limit), held on the specification and the plan before the change was implemented. Rows B1 to B10 come from the review of release 2.0, the second base (plan, section Release 2.0, the second base), held on the specification, the plan and the integration notes alone before the second base was built for sign-off. Rows F1 to F18 come from the review of release 2.1, the first error in metal (plan, section Release 2.1), held on the specification, the plan and the integration notes alone once the plan and the spare mapping were written and before any ECO layout was made.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +208,93 @@ The plan was reviewed against the requirements before any design work by working
      - low
      - The grid leaves out soft blockages too, so no cluster centre stands in a strip. Cells of a cluster near a strip's edge can still be legalized into it: in run 26, 7 of the 943 ps bank's 210 spare cells stand inside a strip. The SRAM clock branch that landed 33 ps after its aim in the first build at 833 ps (run 25) had another cause, too few tree buffers to tap, and is mended by taps that may take any of 64.
      - run 26 (spare cells inside the strips, counted on the routed bank's DEF); bank stage report and flat timing (SRAM latencies)
+   * - F1
+     - A clear built from an access term that stays high until ``rg_ack`` would clear again on the following edges, so an error logged at the first edge of a held write would be wiped at the second.
+     - medium
+     - The clear is built from the fabric's one-cycle access strobe (``rg_req && !rg_ack && !served``), which the mapping takes by its pattern, and the plan says so.
+     - bench case with a clear and an error at one edge; the mapping's check with a clearing write held
+   * - F2
+     - The plan kept the log's choice of way for two ways in error without stating it, and the specification left bits 11 and 29:13 of LAST_ERROR open.
+     - low
+     - The plan and the interface specification state the choice (lowest uncorrectable way, else lowest corrected way) and that the other bits read 0.
+     - bench case with two ways in error in one lookup
+   * - F3
+     - If the log event were not masked for a lookup that takes a forwarded row, a second lookup of the same set one cycle behind the first would log the first lookup's error again and set OVERFLOW after one error.
+     - medium
+     - The event is compare's ``upd_log_error``, which is cleared for forwarded rows exactly as the counters' steps are. The plan says so.
+     - bench case with an error in a lookup that takes a forwarded row
+   * - F4
+     - INJECT armed while VALID is 1.
+     - none
+     - The injected fault lands in the next written row and is logged only when a later lookup reads it, which then sets OVERFLOW and counts.
+     - bench case with INJECT armed while VALID is 1
+   * - F5
+     - The plan's equations for the new bits had no reset term, and SDFHx1 has no reset pin, so VALID could come up 1 and turn the first real error into an OVERFLOW.
+     - medium
+     - The RTL resets both bits with the synchronous reset, and the mapping builds the reset into their data logic (the AND with ``rst_n`` and the NOR with the reset), which its check compares with the patched synthesis.
+     - bench reads LAST_ERROR = 0 after reset in every bank; four-state run; equivalence
+   * - F6
+     - The count against the clusters' stock gave no margin and no rule for a type that runs out, and an inverter built from a NAND2 can spill the change into a fifth cluster.
+     - low
+     - The plan states the margin per type and the rule (the nearest spare of the type in any cluster), and the mapping reports the clusters used.
+     - mapping report of each grade
+   * - F7
+     - Hold on the new short paths was not estimated: the scan links into and out of the new flops have no gate, the read path has one gate, and the register port's inputs arrive at 0 ps through the clear, where release 1.2 needed 12 to 13 delay buffers. Spare wire on the leaf also moves its sinks.
+     - high
+     - The plan lists the short paths and times them on the routed ECO at FF in both modes and grades; a miss is mended with spare buffers near it as delay cells. The leaf is found by query and the run record gives its latency and the skew with the new sinks.
+     - hold at FF on every endpoint whose fan-in changed, and flat timing
+   * - F8
+     - The scan link had to be a direct QN-to-SI link for the stitch to keep the chain's polarity.
+     - low
+     - The mapping takes a link where a field's QN drives the next flop's scan input with no cell between and fails if there is none. Two inverting flops keep the polarity, and the chain grows from 567 to 569.
+     - chain trace and scan shift of the ECO'd bank and slice
+   * - F9
+     - The chain traces, the scan-shift check, flat timing's sinks and the tree's reports left out every ``spare_`` instance, so the used flops would be missing from the chain count and from skew.
+     - high
+     - These checks now leave out only spare flops whose clock is on their tie net. On the second base they read as before (2,266 bank flops on 4 chains).
+     - scan shift and flat timing of the ECO'd slice
+   * - F10
+     - Special wires can differ from the real shapes at line ends, a spare pin can be left without access under held metal, and a touched net routed anew loses its wiring, which on the clock leaf moves every sink.
+     - high
+     - Nets that only gain pins keep their wiring and get a branch. The stage fails on any open or router violation, and DRC and LVS judge the spliced layout.
+     - ECO stage log; sign-off DRC and LVS of the bank and the slice
+   * - F11
+     - The bank's ECO routed alone could short the top's wires that run inside the bank's edge band down to its pins.
+     - high
+     - The top's shapes inside the bank's outline stand as obstructions while the touched nets are routed, as in release 1.2.
+     - DRC of the merged slice GDS
+   * - F12
+     - The masks were given as M1 or M2, but M1 holds pins and rails and signal wiring starts on M2, and a connection between rows needs M3.
+     - medium
+     - The plan predicts V1, M2, V2 and M3 and allows M4 and V3 only for a net named in the run record.
+     - layer-by-layer GDS comparison of 2.0 and 2.1
+   * - F13
+     - An ECO taken on a rebuild that differs from the released base would give metal that fits no wafer, and the comparison against that rebuild would hide it.
+     - high
+     - The start check fails on any difference from the recorded 2.0 hashes, and the ECO stops.
+     - start check of each grade's ECO run
+   * - F14
+     - An ID read is rare on free patterns, so a select found by the difference of the two netlists rests on few patterns.
+     - medium
+     - The top's check runs again with the register port's unit held at the top and with its word held at ID, and sign-off's equivalence proves the result.
+     - mapping check; equivalence of the ECO'd slice; bench reads of ID
+   * - F15
+     - A checker that pairs registers by name cannot pair ``spare_cNN_sdfh_0`` with ``last_valid``.
+     - medium
+     - The mapping keeps the flops in the RTL's phase and writes the used-spare list with each flop's RTL register. Sign-off's equivalence pairs renamed registers by function; any unpaired register fails it.
+     - sign-off ``equiv`` and ``rtl`` of the ECO'd bank
+   * - F16
+     - If the re-driven event net also fed the counters, CORRECTED would stop counting while VALID is 1.
+     - medium
+     - The net is taken only inside the cone that serves the fields alone, all of whose loads are field logic, and the counters read the update flops directly.
+     - bench case counting errors while VALID is 1
+   * - F17
+     - The setup estimate for the AO22 behind the read multiplexer took no account of the clusters' distance.
+     - low
+     - The plan gives the estimate from the chosen clusters, and setup is read on the routed ECO.
+     - setup at SS of the ECO'd bank, both grades
+   * - F18
+     - The plan said both equal to and at most the touched nets for ``nets_rerouted``, the kept layers were known only after routing, and the ID text said every later change raises the revision although release 2.0 kept it.
+     - low
+     - The goal is at most the touched nets, the kept layers follow the layers that the change may use and are committed before the judged run, and the ID text reads from release 2.1 on.
+     - sign-off ``frozen``

@@ -270,7 +270,7 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
    * - 0x00
      - ID
      - RO
-     - 0x5F5F_0002 from release 2.1 (0x5F5F_0001 in releases 1.0 to 2.0). Bits 7:0 are the layout revision, raised by every later metal or base-layer change.
+     - 0x5F5F_0002 from release 2.1 (0x5F5F_0001 in releases 1.0 to 2.0). Bits 7:0 are the layout revision, which every metal or base-layer change from release 2.1 on raises.
    * - 0x04
      - SLICE_ID
      - RW
@@ -323,7 +323,7 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
    * - 0x18
      - LAST_ERROR
      - RO, write clears
-     - release 2.1: the first tag error since the register was last cleared (section Error log). Bits 7:0 set, bits 10:8 way, bit 12 uncorrectable, bit 30 OVERFLOW, bit 31 VALID, reset 0. Releases 1.0 to 2.0 hold the last tag error in bits 12:0, read 0 in bits 31:30 and ignore writes.
+     - release 2.1: the first tag error since the register was last cleared (section Error log). Bits 7:0 set, bits 10:8 way, bit 12 uncorrectable, bit 30 OVERFLOW, bit 31 VALID, other bits 0, reset 0. Releases 1.0 to 2.0 hold the last tag error in bits 12:0, read 0 in bits 31:30 and ignore writes.
    * - 0x1C
      - LOST_SETS
      - RO

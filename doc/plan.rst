@@ -835,38 +835,38 @@ Change
 
 LAST_ERROR of releases 1.0 to 2.0 holds the last tag error. A burst of errors, a failing row read by lookup after lookup or an injected fault and the lookups that follow it, then overwrites the record that software needs, the first one. Release 2.1 makes the register keep the first tag error since it was last cleared, adds VALID (bit 31) and OVERFLOW (bit 30), and makes any write to it a clear (interface document, sections Register port and Error log). ID at the top reads 0x5F5F_0002, whose bits 7:0 are the layout revision. Discovery does not change.
 
-In ``sf_bank_regs`` the change is two flops and a few gates. With ``event`` the log condition that the bank already has (``upd_valid && upd_log_error``) and ``clear`` an accepted write at offset 0x18:
+In ``sf_bank_regs`` the change is two flops and a few gates. ``event`` is the log condition that the bank already has, ``upd_valid && upd_log_error``, which compare clears for a lookup that takes a forwarded row, exactly as for the counters. ``clear`` is a write at offset 0x18 on the register fabric's one-cycle access strobe, the one that raises ``rg_ack``. Under the synchronous reset every new bit is 0, and otherwise
 
 * the fields load on ``event && (!last_valid || clear)``, clear to 0 on ``clear`` otherwise, and hold,
 * ``last_valid`` takes ``event || (last_valid && !clear)``, and ``last_overflow`` takes ``!clear && (last_overflow || (event && last_valid))``,
-* read data gains the two bits at offset 0x18, where it read 0.
+* read data gains the two bits at offset 0x18, where it read 0. Bits 11 and 29:13 read 0.
 
-An error and a clear at one edge therefore capture the error. That is the cheaper rule in metal too, because the load term then needs no inverted clear. The way and bit 12 keep the log's existing choice, so two ways in error in one lookup are one event and set no OVERFLOW. In the top's register port only the constant changes, bits 1:0 of ID.
+An error and a clear at one edge therefore capture the error. That is the cheaper rule in metal too, because the load term then needs no inverted clear. The way and bit 12 keep the log's existing choice (the lowest uncorrectable way, else the lowest corrected way), so two ways in error in one lookup are one event and set no OVERFLOW. In the top's register port only the constant changes, bits 1:0 of ID.
 
 The RTL, bench and reference-model changes are patches in ``eco/eco2/``, applied after release 1.2's to copies under the build folder. ``rtl/``, ``tb/`` and ``eco/eco1/`` stay as they are.
 
 ECO plan
 --------
 
-*Start.* Each grade's second base is rebuilt from the committed files with ``make ... BASE=2`` and its final DEF and GDS are compared with ``runs/base2_hashes.csv``. The ECO stage says plainly when a rebuild differs and goes on, because every object is found by name or by query.
+*Start.* Each grade's second base is rebuilt from the committed files with ``make ... BASE=2`` and its final DEF and GDS are compared with ``runs/base2_hashes.csv``, the hashes of the layouts that release 2.0 signed off. Metal must fit the base layers as released, so the ECO stage says plainly which file differs and stops. Every object is found by name or by query.
 
 *Mapping.* The patched RTL is synthesized as the second base was (``eco2`` synthesis of the bank and the top), which gives the logic that the change needs and the reference for checking. A script (``scripts/eco2_spares.py``) then maps the change onto spares from named inputs: the routed netlist, the routed DEF for the places of named cells, the level's spare list and the patched netlist. Each cell's Liberty function is simulated on 16,384 patterns with ports, register outputs and macro outputs as free inputs, and nets are taken by their patterns, as in release 1.2.
 
-* Bank. The fields' flops are fed by a cone of gates that serves them alone. The log event enters that cone through exactly one net, the OR of the inverted ``upd_valid`` and ``upd_log_error`` flops, which the script finds by its pattern. That net is cut from its driver and driven by a spare NAND2 with the inverted load condition, so every field's gates take the new load rule, whatever their form. The clear to 0 needs the fields' hold term to fall on a clear without an event. The reset pins inside the cone are candidates for that, and the script moves only those pins whose move the simulation shows to be needed (the hold AND and, for ``last_uncorrectable``, one term of its OAI22), each onto the reset merged with ``clear && !event`` by one spare gate. The clear is a NOR2 of the existing inverted access and offset-6 nets and a NAND2 with ``rg_write``. ``rg_rdata[31:30]`` get an AO22 each, ``old | (select & bit)``, between the read multiplexer and the flop, since offset 0x18 read 0 there.
+* Bank. The fields' flops are fed by a cone of gates that serves them alone: every load of a cone gate is a field's data pin or another cone gate. The log event enters that cone through exactly one net, the OR of the inverted ``upd_valid`` and ``upd_log_error`` flops, which the script finds by its pattern, and whose loads all lie in the cone. That net is cut from its driver and driven by a spare NAND2 with the inverted load condition, so every field's gates take the new load rule, whatever their form, and the counters, which read the update flops directly, keep counting. The clear to 0 needs the fields' hold term to fall on a clear without an event. The cone's input pins whose net is low whenever the reset is asserted (an enable) or high whenever it is (a reset term) are candidates for that, and the script moves only those pins whose move the simulation shows to be needed (the hold AND and, for ``last_uncorrectable``, one term of its OAI22), each onto its net merged with ``clear && !event`` by one spare gate. At 833 ps that term is ``!(upd_valid && rst_n)``, not the reset alone. The clear is a NOR2 of the existing inverted access and offset-6 nets and a NAND2 with ``rg_write``. ``rg_rdata[31:30]`` get an AO22 each, ``old | (select & bit)``, between the read multiplexer and the flop, since offset 0x18 read 0 there.
 * Top. Bit 0 of ``reg_rdata`` must fall and bit 1 rise exactly where ID is read. The script takes that select as the difference of the two netlists' next-state functions, finds the existing net that carries its inversion, and puts an AO22 as AND2 behind bit 0 and an AO22 as OR2 behind bit 1, with a spare inverter for the select.
 * Spares are assigned after the logic is fixed, gate by gate in order of timing need (the read path and the clear first, then the reset merge, then the rest), each to the nearest free spare of its type from the cells on its pins. An inverter may use a NAND2 or NOR2 with its inputs joined where that stands nearer. Unused inputs of a used spare stay on the tie net, and where an AO22 serves as a two-input gate its inputs are paired.
-* The edited netlist is simulated against the patched netlist on the same patterns, every register's next state, output port and macro input, once with free patterns and once with a clearing write held on the register port, since a clear is rare on free patterns. A difference stops the ECO, and it stops on the unpatched netlist as reference.
+* The edited netlist is simulated against the patched netlist on the same patterns, every register's next state, output port and macro input, on free patterns and again with the change's rare conditions held: a clearing write on the bank's register port, and at the top the register port's unit held at the top and then its word held at ID. The spare flops take the states of the patched netlist's ``last_valid`` and ``last_overflow`` for this, in the same phase. A difference stops the ECO, and it stops on the unpatched netlist as reference. Sign-off's equivalence checks then prove the routed netlist against the patched RTL and its synthesis.
 
-*Count.* At 943 ps the bank's change takes 22 spares (2 flops, 4 AO22, 10 NAND2, 5 NOR2 and 1 inverter), from the four clusters nearest the register map, which stand 9 to 33 um from the fields' centre and hold 8 AO22, 12 NAND2, 12 NOR2 and 4 inverters between them. At 833 ps it takes the same 22 from four clusters 8 to 26 um away. The top takes 3 spares (2 AO22 and an inverter or a NOR2 as one) from the one cluster beside the register port in either grade (12 and 13 um away). No delay buffer is planned. The count is from the mapping of the second base's netlists and the script reports it in each run.
+*Count.* In either grade the bank's change takes 22 spares (2 flops, 4 AO22, 9 NAND2, 5 NOR2 and 2 inverters, two of the NAND2 and NOR2 serving as inverters), from the four clusters nearest the register map, which stand 9 to 33 um from the fields' centre at 943 ps and 8 to 26 um at 833 ps, and hold 4 flops, 8 AO22, 12 NAND2, 12 NOR2 and 4 inverters between them. That leaves 2 flops, 4 AO22, 3 NAND2, 7 NOR2, 2 inverters and all 12 buffers of those clusters for hold and for mending. Where a type runs out in the nearer clusters, the gate takes the nearest spare of its type in any cluster, and the run reports the clusters used. The top takes 3 spares (2 AO22 and an inverter, or a NOR2 as one) from the one cluster beside the register port in either grade (12 and 13 um away), which holds 2 AO22. The count is from the mapping of the second base's netlists, and the script reports it in each run.
 
-*Clock.* The two flops take their clock from the leaf that clocks the fields (``clknet_leaf_7_clk`` at 943 ps, ``clknet_leaf_6_clk`` at 833 ps), driven by a clock buffer with no gate above it, so no clock cell changes and the leaf gains two flop pins. Their arrival is the leaf's, so they add no new branch to the skew. The run record gives the leaf's latency and the flat skew before and after.
+*Clock.* The two flops take their clock from the leaf that clocks the fields, found by query as the clock net of ``last_set[0]`` (on the second base ``clknet_leaf_7_clk`` at 943 ps and ``clknet_leaf_6_clk`` at 833 ps), which must be driven by a clock buffer. No clock cell changes, and the leaf gains two flop pins and a branch of wire up to the flops' clusters, which moves its other sinks' arrival by a few tenths of a picosecond and puts the new flops a few picoseconds after them. The run record gives the leaf's latency and the flat skew before and after, with both new sinks in it.
 
-*Scan.* The two flops join the chain that holds the fields, between ``last_set[7]`` and ``last_uncorrectable``, in metal, and take that link's scan enable net. The chain grows by 2 flops and stays under the 600 allowed, and keeps its polarity, since the two flops invert twice. The run record gives each chain's new length and polarity.
+*Scan.* The two flops join the chain that holds the fields, in metal, at a link where one field's QN drives the next flop's scan input with no cell between (on the second base ``last_set[7]`` to ``last_uncorrectable``), and take that link's scan enable net. The bank's chains hold 567, 567, 567 and 565 flops and invert, so the chain grows to 569 of the 600 allowed and keeps its polarity, since the two flops invert twice. The chain traces and the scan-shift check count a spare flop once it is clocked, and leave out only spares whose clock is on their tie net. The run record gives each chain's new length and polarity, and the test patterns of that chain change with it.
 
-*Timing.* Setup at SS on the second base: ``rg_rdata[31:30]`` have +44.8 and +46.9 ps at 943 ps and +37.1 and +36.1 ps at 833 ps, from ``rg_addr``. The AO22 behind the multiplexer and its wire take about 20 ps of that. The fields' reset paths have +32 to +40 ps, and one of them (the hold term) gains the reset merge. The flops' inputs come from the update flops inside the bank. Hold at FF on the fields is +17.7 to +41.8 ps, and the new paths have two to five gates. Timing is met with spares and routing alone: nearer clusters first, then spare buffers as delay cells. Nothing is sized and no cell is added.
+*Timing.* Setup at SS on the second base: ``rg_rdata[31:30]`` have +44.8 and +46.9 ps at 943 ps and +37.1 and +36.1 ps at 833 ps, from ``rg_addr``. The AO22 behind the multiplexer, in a cluster 9 to 10 um away, and its wires take an estimated 20 to 25 ps of that. The fields' reset paths have +32 to +40 ps, and the hold term's gains one spare gate. The clear reaches the fields through four to five spare gates from ``rg_addr``, which arrives with 60% of the period used. Hold at FF on the fields is +17.7 to +41.8 ps. The new short paths are the scan links into and out of the two flops (no gate, one leaf), the flops through an inverter and the AO22 into ``rg_rdata``, and the register port's inputs, at a minimum input delay of 0, through the clear into the flops and the fields, for which release 1.2 needed 12 to 13 delay buffers. These are timed on the routed ECO at FF in both modes and grades, and a miss is mended with the spare buffers of the clusters near it as delay cells, on the new nets alone. Setup is met with nearer clusters. Nothing is sized and no cell is added.
 
-*Routing.* Only the touched nets are routed: every net whose pins change (the nets that pins leave and the nets that they join), which is 38 to 40 nets in the bank and 7 at the top. In a scratch session read from the DEF, every other net is made special with its wiring as special wires, so that the router sees it as fixed metal, the touched nets are routed globally and in detail on the lowest layers that route them, and their wiring is spliced into a copy of the start DEF, in which every other line stays as it was. ``frozen``'s ``nets_rerouted`` must equal the touched nets, and an own comparison of the two DEFs lists every net whose wiring or pins differ and fails on any that is not touched. Release 1.2's router moved about 200 untouched nets, which this method excludes.
+*Routing.* Only the touched nets are routed: every net whose pins change (the nets that pins leave and the nets that they join), which is 38 to 40 nets in the bank and 7 at the top. In a scratch session read from the DEF, every other net is made special with its wiring as special wires, so that the router sees it as fixed metal, the touched nets are routed globally and in detail on the lowest layers that route them, and their wiring is spliced into a copy of the start DEF, in which every other line stays as it was. A touched net that only gains pins (the clock leaf, the scan enable, the reset, ``rg_write``) keeps its wiring and gets a branch, so that the leaf's other sinks keep their arrival. In the bank, the top's shapes inside the bank's outline stand as obstructions while the touched nets are routed, as in release 1.2, because the top's wires run inside the bank's edge band down to its pins. The stage fails on any open, short or router violation, and DRC and LVS of the bank and of the merged slice judge the result. ``frozen``'s ``nets_rerouted`` must not exceed the touched nets, and an own comparison of the two DEFs lists every net whose wiring or pins differ and fails on any that is not touched. Release 1.2's router moved about 200 untouched nets, which this method excludes.
 
-*Masks.* A metal ECO is priced by the masks that it changes. The spares' pins are on M1 and their tie nets run on M1 and M2, so cutting an input from its tie net changes M1 or M2, and any new wire needs V1 and M2. The change may use M1 to M3 and the vias V1 and V2 where the router can close it there, M4 and V3 only where it cannot, and nothing above. The layers above the highest used, the supply layers M5 and M6 of the bank and M5 to M9 of the slice among them, are kept by ``frozen``. The masks that change are read from a layer-by-layer comparison of the 2.0 and 2.1 GDS of each level and grade and recorded in the run record, the README and the hand-off.
+*Masks.* A metal ECO is priced by the masks that it changes. M1 holds the cells' pins and rails, and signal wiring starts on M2, so the spares' tie connections are V1 and M2 shapes, and cutting an input from its tie net changes V1 and M2. M2 runs horizontally and M3 vertically, so a connection between rows also needs V2 and M3. The expected set is V1, M2, V2 and M3, four masks. The touched nets are routed on M2 and M3; M4 and V3 are allowed only where the router cannot close a net on those, and such a net is named in the run record, since it adds two masks. The layers above the highest used, the supply layers M5 and M6 of the bank and M5 to M9 of the slice among them, are kept by ``frozen``. The masks that change are read from a layer-by-layer comparison of the 2.0 and 2.1 GDS of each level and grade and recorded in the run record, the README and the hand-off.
 
-*Checks.* ``frozen`` keeps the base layers, placement, clock tree, pins, pin order, outline and ports against the rebuilt 2.0 database, and the layers above the change, with the used spare flops excepted as new clock sinks. Its goals are no cell added, removed, moved or resized, and no more nets rerouted than the touched nets. The spare check knows the used spares from the mapping's list (instance, cell, function and pins) and fails on any other spare that is not as inserted. Equivalence (``equiv`` against the re-synthesized patched RTL, and ``rtl``), the 2.1 bench on the patched RTL and on each ECO'd netlist, mutants and coverage, and every target of release 2.0 are held at the bank and the slice. Discovery keeps its 2.0 layout, views, configuration and runs, which the 2.1 slice's ``levels`` check reads.
+*Checks.* ``frozen`` keeps the base layers, placement, clock tree, pins, pin order, outline and ports against the rebuilt 2.0 database, which the start check has shown equal to the released one, and the layers above the change, with the used spare flops excepted as new clock sinks. The kept layers are set from the layers that the change may use, and the configuration is committed before the judged run. Its goals are no cell added, removed, moved or resized, and no more nets rerouted than the touched nets. The spare check knows the used spares from the mapping's list (instance, cell, function and pins) and fails on any other spare that is not as inserted. Equivalence (``equiv`` against the re-synthesized patched RTL, and ``rtl``), the 2.1 bench on the patched RTL and on each ECO'd netlist, mutants and coverage, and every target of release 2.0 are held at the bank and the slice. Discovery keeps its 2.0 layout, views, configuration and runs, which the 2.1 slice's ``levels`` check reads.
