@@ -14,6 +14,14 @@ CONSTANTS = {'scan_en': 0, 'test_mode': 0}
 # port held at such a write.
 CLEARING = dict(CONSTANTS, **{'rg_req': 1, 'rg_write': 1, 'rg_addr[7]': 0, 'rg_addr[6]': 0, 'rg_addr[5]': 0,
                               'rg_addr[4]': 1, 'rg_addr[3]': 1, 'rg_addr[2]': 0})
+# An ID read is as rare at the top, so the top's comparison runs again with the register port's unit held at
+# the top, and once more with its word held at ID.
+TOP_UNIT = {'u_register_port.unit_q[%d]' % bit: 0 for bit in range(4)}
+TOP_ID = dict(TOP_UNIT, **{'u_register_port.word_q[%d]' % bit: 0 for bit in range(6)})
+PASSES = {
+    'sf_bank': [('', CONSTANTS, {}), (' (clearing write held)', CLEARING, {})],
+    'sf_slice': [('', CONSTANTS, {}), (' (top unit held)', CONSTANTS, TOP_UNIT), (' (ID read held)', CONSTANTS, TOP_ID)],
+}
 PARTITIONS = ('sf_bank', 'sf_discovery')
 INPUT_PINS = {
     'nand2': ('A', 'B'), 'nor2': ('A', 'B'), 'ao22': ('A1', 'A2', 'B1', 'B2'), 'inv': ('A',),
@@ -58,8 +66,9 @@ class LevelSimulation(Simulation):
     """Partitions are free cells at the top. Spare flops that the ECO uses take the state of the patched
     RTL's register that they implement, so that both netlists share it."""
 
-    def __init__(self, *args, aliases=None, **kwargs):
+    def __init__(self, *args, aliases=None, forced=None, **kwargs):
         self.aliases = aliases or {}
+        self.forced = forced or {}
         super().__init__(*args, **kwargs)
 
     def is_output(self, master, pin):
@@ -71,7 +80,11 @@ class LevelSimulation(Simulation):
         return super().kind(master)
 
     def state(self, register):
-        return super().state(self.aliases.get(register, register))
+        register = self.aliases.get(register, register)
+        for prefix, level in self.forced.items():
+            if register.startswith(prefix + '$'):
+                return self.constant(level)
+        return super().state(register)
 
 
 class Start:
@@ -636,22 +649,22 @@ def patched_register(simulation, prefix):
 
 
 # SELF-CHECK
-def self_check(start, patch, aliases, patched_path, functions, out):
-    """Every register input and output port of the edited netlist against the patched RTL's synthesis, on
-    free patterns and with a clearing write held."""
+def self_check(level, start, patch, aliases, patched_path, functions, out):
+    """Every register input, output port and macro input of the edited netlist against the patched RTL's
+    synthesis, on free patterns and with the change's rare conditions held."""
     same = True
-    for constants in (CONSTANTS, CLEARING):
-        same = compare(start, patch, aliases, patched_path, functions, constants, out) and same
+    for label, constants, forced in PASSES[level]:
+        same = compare(start, patch, aliases, patched_path, functions, label, constants, forced, out) and same
     return same
 
 
-def compare(start, patch, aliases, patched_path, functions, constants, out):
+def compare(start, patch, aliases, patched_path, functions, label, constants, forced, out):
     patched_cells, patched_assigns, patched_ports = read_netlist(patched_path)
-    reference = LevelSimulation(patched_cells, patched_assigns, functions, WORDS, constants)
+    reference = LevelSimulation(patched_cells, patched_assigns, functions, WORDS, constants, forced=forced)
     full = {}
     for spare, prefix in aliases.items():
         full[spare] = patched_register(reference, prefix)
-    edited = LevelSimulation(patch.apply(), start.assigns, functions, WORDS, constants, aliases=full)
+    edited = LevelSimulation(patch.apply(), start.assigns, functions, WORDS, constants, aliases=full, forced=forced)
     by_reference = {v: k for k, v in full.items()}
     compared = 0
     differing = []
@@ -683,7 +696,7 @@ def compare(start, patch, aliases, patched_path, functions, constants, out):
             if not np.array_equal(reference.value(net), edited.value(mine)):
                 differing.append('%s/%s' % (name, pin))
     print('eco2 self-check%s: %d register and macro inputs and outputs compared on %d patterns, %d differ'
-          % ('' if constants is CONSTANTS else ' (clearing write held)', compared, 64 * WORDS, len(differing)), file=out)
+          % (label, compared, 64 * WORDS, len(differing)), file=out)
     for name in differing[:20]:
         print('eco2 differs: %s' % name, file=out)
     return not differing
@@ -759,7 +772,7 @@ def main():
             handle.write('spare %s: %s\n' % (name, patch.functions[name]))
         for net in touched:
             handle.write('touched %s\n' % net)
-    if not self_check(start, patch, aliases, args.patched, functions, sys.stdout):
+    if not self_check(args.level, start, patch, aliases, args.patched, functions, sys.stdout):
         fail('the edited netlist differs from the patched RTL')
     write_edits(patch, args.edits, [args.start, args.patched])
     write_used(patch, spares, args.used)

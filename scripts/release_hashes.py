@@ -35,6 +35,8 @@ def main():
     parser.add_argument('--grade', default='', help='empty for the 943 ps release')
     parser.add_argument('--record', required=True, help='the released hashes')
     parser.add_argument('--write', action='store_true', help='record the build as the release')
+    parser.add_argument('--strict', action='store_true',
+                        help='fail on any difference, as a metal-only ECO needs the base layers as taped out')
     args = parser.parse_args()
 
     if args.write:
@@ -63,6 +65,9 @@ def main():
         same = sha256(path) == row['sha256']
         differing += not same
         print('start %s/%s: %s' % (row['level'], row['file'], 'the release' if same else 'DIFFERS from the release'))
+    if differing and args.strict:
+        sys.exit('start: %d of %d files differ from the release of grade %s; a metal-only ECO must start from '
+                 'the base as released, so it stops' % (differing, len(rows), grade))
     if differing:
         print('start: %d of %d files differ from the release of grade %s; the ECO finds its objects by query '
               'and goes on' % (differing, len(rows), grade))
