@@ -13,6 +13,7 @@ include tools/ci.mk
 include tools/eco.mk
 include mk/model.mk
 include tools/base2.mk
+include tools/eco2_checks.mk
 
 # LINT
 SLICE_RTL = $(RTL_FILES.sf_slice)

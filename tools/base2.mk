@@ -44,13 +44,19 @@ SPARE_BUILD = $(CHECKS_BUILD)/spares_$(LEVEL)
 SPARE_LIST ?= $(GRADE_BUILD)/$(LEVEL)/spares.csv
 RELEASE_DEF = build$(if $(GRADE),/$(GRADE))/$(LEVEL)/final.def
 
+# SPARE_USED names release 2.1's list of used spares, with % standing for the level, so that one setting
+# serves every level of the hand-off. Those spares are then held to their listed pins, and the spare list
+# gains a column used. Left empty, the report and the list are release 2.0's.
+SPARE_USED ?=
+
 .PHONY: spare-report spare-report-bare spare-report-moved
 
 spare-report:
 	mkdir -p $(SPARE_BUILD)
 	LEVEL=$(LEVEL) SPARE_DEF=$(SPARE_DEF) SPARE_LEFS="$(SHARES_LEFS)" SPARE_LIST=$(SPARE_LIST) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  laypnr -no_splash -exit scripts/spare_report.tcl > $(SPARE_BUILD)/spares.log 2>&1; \
-	status=$$?; grep -E "^(level|share|spread|reach|FAIL|pass)|ERROR|Error" $(SPARE_BUILD)/spares.log; exit $$status
+	  SPARE_USED="$(subst %,$(LEVEL),$(SPARE_USED))" \
+	  laypnr -no_splash -threads 1 -exit scripts/spare_report.tcl > $(SPARE_BUILD)/spares.log 2>&1; \
+	status=$$?; grep -E "^(level|share|spread|reach|used|FAIL|pass)|ERROR|Error" $(SPARE_BUILD)/spares.log; exit $$status
 
 spare-report-bare:
 	test -s $(RELEASE_DEF)
