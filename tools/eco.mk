@@ -34,11 +34,14 @@ eco: eco-sources eco-overlay eco-start
 	$(MAKE) --no-print-directory top-typical-views GRADE_BUILD=$(ECO_BUILD)
 
 # PATCHED SOURCES
-# The copy is replaced only when the patched text differs, so that the stages behind it stay up to date.
+# Release 2.1's patches apply on top of release 1.2's. The copy is replaced only when the patched text
+# differs, so that the stages behind it stay up to date.
+ECO_PATCHES = $(if $(filter eco2,$(ECO)),eco1) $(ECO)
 eco-sources:
 	rm -rf $(ECO_SOURCES).new && mkdir -p $(ECO_SOURCES).new
 	cp -r rtl tb model $(ECO_SOURCES).new/
-	set -e; for patch in eco/$(ECO)/*.patch; do patch -s -p1 -d $(ECO_SOURCES).new < $$patch; done
+	set -e; for patch in $(foreach change,$(ECO_PATCHES),eco/$(change)/*.patch); do \
+	  patch -s -p1 -d $(ECO_SOURCES).new < $$patch; done
 	if diff -r -q $(ECO_SOURCES).new $(ECO_SOURCES) > /dev/null 2>&1; then rm -rf $(ECO_SOURCES).new; \
 	else rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES); fi
 
