@@ -60,15 +60,17 @@ run-eco2-top-synth:
 
 # MAPPING
 # The edits, the used spares and the mapping report of each level, from the second base's routed
-# netlist, DEF and spare list and the patched synthesis.
+# netlist, DEF and spare list and the patched synthesis. Discovery uses no spare, and its empty list makes
+# the spare check hold every one of its spares as inserted.
 eco2-map: eco2-overlay eco2-synth
 	set -e; for level in $(ECO2_LEVELS); do \
-	  test -s $(GRADE_BUILD)/$$level/spares.csv || $(MAKE) --no-print-directory spare-report LEVEL=$$level; \
+	  $(MAKE) --no-print-directory spare-report LEVEL=$$level; \
 	  $(MAKE) --no-print-directory run-eco-stage STAGE_STAMP=$(ECO2_BUILD)/$$level/map.stamp \
 	    STAGE_INPUTS="$(ECO2_BUILD)/$$level/start.def $(GRADE_BUILD)/$$level/final.v $(GRADE_BUILD)/$$level/spares.csv \
 	      $(ECO2_BUILD)/$$level/synth.v scripts/eco2_spares.py scripts/netlist_sim.py" \
 	    STAGE_TARGET=run-eco2-map LEVEL=$$level BUILD_DIR=$(ECO2_BUILD)/$$level; \
 	done
+	echo "instance,cell,function,pins" > $(ECO2_BUILD)/sf_discovery/spares_used.csv
 
 run-eco2-map:
 	python3 scripts/eco2_spares.py --level $(LEVEL) --start $(GRADE_BUILD)/$(LEVEL)/final.v \
