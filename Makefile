@@ -14,6 +14,7 @@ include tools/eco.mk
 include mk/model.mk
 include tools/base2.mk
 include tools/eco2_checks.mk
+include tools/eco2.mk
 
 # LINT
 SLICE_RTL = $(RTL_FILES.sf_slice)
@@ -76,26 +77,34 @@ ci-floorplan: ci-flow
 # SIGN-OFF
 # Every level of the grade (GRADE, empty for the 943 ps release) from a clean checkout to GDS, then the
 # command and the project's own checks. With ECO (eco1), the ECO is taken on the rebuilt databases and the
-# ECO's configurations and checks judge its overlay. Each step runs even when an earlier one failed, so one
-# pass shows every miss; the target fails at the end.
+# ECO's configurations and checks judge its overlay. With BASE=2 ECO=eco2 (release 2.1), the second base is
+# rebuilt as release 2.0 built it, the metal ECO is taken on it, and the bank and the slice are judged by
+# their ECO configurations after discovery's 2.0 run, which the slice's levels check reads. Each step runs
+# even when an earlier one failed, so one pass shows every miss; the target fails at the end.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?= --record
-CHECK_BUILD = $(if $(ECO),$(ECO_BUILD),$(GRADE_BUILD))
+METAL_ECO = $(filter eco2,$(ECO))
+BASE_ECO = $(if $(METAL_ECO),,$(ECO))
+CHECK_BUILD = $(if $(METAL_ECO),$(ECO2_BUILD),$(if $(ECO),$(ECO_BUILD),$(GRADE_BUILD)))
+SIGNOFF_CONFIGS = $(if $(METAL_ECO),sf_discovery$(GRADE_SUFFIX)$(SPIN_SUFFIX) \
+  $(foreach level,$(ECO2_LEVELS),$(level)$(GRADE_SUFFIX)_$(METAL_ECO)),\
+  $(foreach level,$(LEVELS),$(level)$(GRADE_SUFFIX)$(ECO_SUFFIX)$(SPIN_SUFFIX)))
 
 signoff:
 	$(if $(SPIN_SUFFIX),$(MAKE) eco-sources ECO=eco1)
-	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level || exit 1; done
-	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views power-sources
-	$(if $(ECO),$(MAKE) eco)
+	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level ECO=$(BASE_ECO) || exit 1; done
+	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views power-sources \
+	  ECO=$(BASE_ECO)
+	$(if $(ECO),$(MAKE) $(if $(METAL_ECO),eco2,eco) THREADS=$(THREADS))
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$${level}$(GRADE_SUFFIX)$(ECO_SUFFIX)$(SPIN_SUFFIX).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) own-checks GRADE_BUILD=$(CHECK_BUILD) || status=1; \
 	exit $$status
 
 # The project's own checks on a grade's build folder or an ECO's overlay, and on the second base the spare
-# clusters of every level.
+# clusters of every level, with release 2.1's used spares held to the mapping's list.
 own-checks:
 	status=0; \
 	$(MAKE) flat-views flat-timing || status=1; \
@@ -106,7 +115,9 @@ own-checks:
 	$(MAKE) scan-shift LEVEL=sf_slice SCAN_NETLIST=$(GRADE_BUILD)/sf_slice/final.v SCAN_BLOCK_STAGE=final || status=1; \
 	$(MAKE) shares LEVEL=sf_slice SHARES_DEF=$(GRADE_BUILD)/sf_slice/final.def || status=1; \
 	$(MAKE) four-state || status=1; \
-	$(if $(SPIN_SUFFIX),for level in $(LEVELS); do $(MAKE) spare-report LEVEL=$$level || status=1; done;) \
+	$(if $(SPIN_SUFFIX),for level in $(LEVELS); do \
+	  $(MAKE) spare-report LEVEL=$$level $(if $(METAL_ECO),SPARE_USED=$(GRADE_BUILD)/%/spares_used.csv) || status=1; \
+	done;) \
 	exit $$status
 
 # POWER SOURCES
