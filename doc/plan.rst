@@ -857,7 +857,7 @@ ECO plan
 * Spares are assigned after the logic is fixed, gate by gate in order of timing need (the read path and the clear first, then the reset merge, then the rest), each to the nearest free spare of its type from the cells on its pins. An inverter may use a NAND2 or NOR2 with its inputs joined where that stands nearer. Unused inputs of a used spare stay on the tie net, and where an AO22 serves as a two-input gate its inputs are paired.
 * The edited netlist is simulated against the patched netlist on the same patterns, every register's next state, output port and macro input, on free patterns and again with the change's rare conditions held: a clearing write on the bank's register port, and at the top the register port's unit held at the top and then its word held at ID. The spare flops take the states of the patched netlist's ``last_valid`` and ``last_overflow`` for this, in the same phase. A difference stops the ECO, and it stops on the unpatched netlist as reference. Sign-off's equivalence checks then prove the routed netlist against the patched RTL and its synthesis.
 
-*Count.* In either grade the bank's change takes 22 spares (2 flops, 4 AO22, 9 NAND2, 5 NOR2 and 2 inverters, two of the NAND2 and NOR2 serving as inverters), from the four clusters nearest the register map, which stand 9 to 33 um from the fields' centre at 943 ps and 8 to 26 um at 833 ps, and hold 4 flops, 8 AO22, 12 NAND2, 12 NOR2 and 4 inverters between them. That leaves 2 flops, 4 AO22, 3 NAND2, 7 NOR2, 2 inverters and all 12 buffers of those clusters for hold and for mending. Where a type runs out in the nearer clusters, the gate takes the nearest spare of its type in any cluster, and the run reports the clusters used. The top takes 3 spares (2 AO22 and an inverter, or a NOR2 as one) from the one cluster beside the register port in either grade (12 and 13 um away), which holds 2 AO22. The count is from the mapping of the second base's netlists, and the script reports it in each run.
+*Count.* In either grade the bank's change takes 22 spares (2 flops, 4 AO22, 9 NAND2, 5 NOR2 and 2 inverters, two of the NAND2 and NOR2 serving as inverters), from the four clusters nearest the register map, which stand 9 to 33 um from the fields' centre at 943 ps and 8 to 26 um at 833 ps, and hold 4 flops, 8 AO22, 12 NAND2, 12 NOR2 and 4 inverters between them. That leaves 2 flops, 4 AO22, 3 NAND2, 7 NOR2, 2 inverters and all 12 buffers of those clusters for hold and for mending. Where a type runs out in the nearer clusters, the gate takes the nearest spare of its type in any cluster, and the run reports the clusters used. The top takes 3 spares (2 AO22 and an inverter, or a NOR2 as one) from the one cluster beside the register port in either grade (12 and 13 um away), which holds 2 AO22. The count is from the mapping of the second base's netlists, and the script reports it in each run. The spares used at each level and grade, the function that each serves, the nets on its pins, the base pins that are cut from their net or joined to another and the mapping's reasoning lines stand in the Release 2.1 spare mapping document, which ``scripts/eco2_mapping_doc.py`` writes from the mapping's outputs.
 
 *Clock.* The two flops take their clock from the leaf that clocks the fields, found by query as the clock net of ``last_set[0]`` (on the second base ``clknet_leaf_7_clk`` at 943 ps and ``clknet_leaf_6_clk`` at 833 ps), which must be driven by a clock buffer. No clock cell changes, and the leaf gains two flop pins and a branch of wire up to the flops' clusters, which moves its other sinks' arrival by a few tenths of a picosecond and puts the new flops a few picoseconds after them. The run record gives the leaf's latency and the flat skew before and after, with both new sinks in it.
 
