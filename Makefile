@@ -1,7 +1,7 @@
 LEVELS = sf_bank sf_discovery sf_slice
 PARTITIONS = sf_bank sf_discovery
 
-.PHONY: all lint model ci ci-bench ci-eco ci-base2 ci-flow ci-early ci-floorplan signoff own-checks power-sources release-pins handoff pictures clean
+.PHONY: all lint model ci ci-bench ci-eco ci-base2 ci-eco2 ci-flow ci-early ci-floorplan signoff own-checks power-sources release-pins handoff pictures clean
 
 all: place
 
@@ -15,6 +15,7 @@ include mk/model.mk
 include tools/base2.mk
 include tools/eco2_checks.mk
 include tools/eco2.mk
+include tools/eco2_layout.mk
 
 # LINT
 SLICE_RTL = $(RTL_FILES.sf_slice)
@@ -27,7 +28,7 @@ lint:
 # Sign-off's source checks at every level, the bank placed and proved equal to its RTL, the early
 # constraint checks at every level and the floorplan check on the placed bank. The levels' source checks
 # and the bank's flow run side by side (make -j 4 ci), four threads each.
-ci: ci-bench ci-eco ci-base2 ci-early ci-floorplan
+ci: ci-bench ci-eco ci-base2 ci-eco2 ci-early ci-floorplan
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_THREADS ?= 4
@@ -59,6 +60,17 @@ ci-base2: ci-eco
 
 ci-base2-%:
 	signoff run signoff/$*.toml --only $(BASE2_CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$*.ci
+
+# Release 2.1's patches apply after release 1.2's, and the bank's and slice's ECO configurations of both
+# grades run their lock, design and bench checks on the patched RTL and bench.
+ECO2_CONFIGS = $(foreach level,sf_bank sf_slice,$(level)_eco2 $(level)_1200_eco2)
+
+ci-eco2:
+	$(MAKE) eco-sources ECO=eco2
+	$(MAKE) $(addprefix ci-eco2-,$(ECO2_CONFIGS))
+
+ci-eco2-%:
+	signoff run signoff/$*.toml --only $(ECO_CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$*.ci
 
 ci-flow:
 	$(MAKE) place LEVEL=sf_bank

@@ -85,3 +85,41 @@ Release 2.0
 -----------
 
 The second base's configurations draw their mutants from the same patched RTL and run the same bench as release 1.2's. Run 26's whole runs of the three 943 ps configurations (``signoff/LEVEL_base2.toml``) drew release 1.2's mutants and left its survivors exactly: 28 of 30 at the bank with one more proved equivalent and 19 of 20 in control (window pointer reset, LOST_SETS bit 25, ``served`` never set), 26 of 30 and 20 of 20 at discovery (matched tracker bit 0, ``after_last[15]``, tracker 18's state compare, tracker 21's op bit 2), and 28 of 30 and 20 of 20 at the slice (clock gate test enable, bank 1's sweep row bit 7). The 833 ps configurations' whole runs drew the same mutants and left the same survivors at every level. The reasons are those of the first table. As in release 1.2, no drawn mutant falls in the drop-limit logic, and the hand faults above stand for it. The spare cells are not in the RTL, so no mutant touches them.
+
+Release 2.1
+-----------
+
+Release 2.1 makes LAST_ERROR keep the first tag error and changes ID. Its configurations (``signoff/LEVEL_eco2.toml``) draw their mutants from the RTL with release 1.2's and release 2.1's patches, and run the bench with both patches, whose ecc run goes on to the error-log cases (interface document, section Error log). The figures below are from the coverage and mutant checks of the two 943 ps configurations that the change touches. Discovery keeps its release 2.0 RTL and runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 12 38
+
+   * - Level
+     - Coverage (lines, branches)
+     - All (at least 26 of 30)
+     - Control (at least 14 of 20)
+     - Survivors
+   * - ``sf_bank``
+     - 393 of 393, 137 of 139
+     - 28 of 30
+     - 19 of 20
+     - window pointer reset, LOST_SETS bit 25, ``served`` never set (now ``sf_bank_regs.sv:78``)
+   * - ``sf_slice``
+     - 969 of 969, 338 of 342
+     - 28 of 30
+     - 20 of 20
+     - clock gate test enable, bank 1's sweep row bit 7
+
+The survivors are those of release 1.2, for the reasons in the first table. At the bank none of the other draws is proved equivalent, where release 1.2 had one. Three drawn mutants fall in the new logic, and each is caught:
+
+* VALID's reset inverted (``sf_bank_regs.sv:163``, at the bank), by the ecc run
+* OVERFLOW's event term stuck at 1 (``sf_bank_regs.sv:168``, at the slice), by the ops run, whose count check reads LAST_ERROR
+* the clear's offset decode stuck at 0 (``sf_bank_regs.sv:160``, at the slice), by the ecc run
+
+We also put faults into the new logic by hand, in a scratch copy of the patched RTL run with the simulator (not by the sign-off command). The ecc run catches each of them, in the case named:
+
+* a clear that wins over an error logged at the same edge (log_same_edge: at the lead where both fall on one edge, the read misses the error and the clear clears it)
+* the log event without compare's mask for forwarded rows (log_forwarded: OVERFLOW after one error)
+* the clear decoded without ``rg_write``, so that a read clears (log_clear)
+* the highest way in error logged instead of the lowest (log_two_ways, in the three banks whose ways in error are both corrected or both uncorrectable)

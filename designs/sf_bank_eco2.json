@@ -1,0 +1,96 @@
+{
+  "top": "sf_bank",
+  "files": [
+    "build/eco2/src/rtl/sf_pkg.sv",
+    "build/eco2/src/rtl/common/sf_clock_gate.sv",
+    "build/eco2/src/rtl/bank/sf_bank.sv",
+    "build/eco2/src/rtl/bank/sf_bank_check.sv",
+    "build/eco2/src/rtl/bank/sf_bank_compare.sv",
+    "build/eco2/src/rtl/bank/sf_bank_regs.sv",
+    "build/eco2/src/rtl/bank/sf_bank_sweep.sv",
+    "build/eco2/src/rtl/bank/sf_bank_update.sv",
+    "build/eco2/src/rtl/bank/sf_bank_window.sv",
+    "build/eco2/src/rtl/bank/sf_event_counter.sv",
+    "build/eco2/src/rtl/bank/sf_meta_ram.sv",
+    "build/eco2/src/rtl/bank/sf_plru.sv",
+    "build/eco2/src/rtl/bank/sf_row_ram.sv",
+    "build/eco2/src/rtl/bank/sf_secded_decode.sv",
+    "build/eco2/src/rtl/bank/sf_secded_encode.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sf_slice_tb",
+    "files": [
+      "build/eco2/src/rtl/common/sf_reset_sync.sv",
+      "build/eco2/src/rtl/discovery/sf_discovery.sv",
+      "build/eco2/src/rtl/discovery/sf_discovery_hold.sv",
+      "build/eco2/src/rtl/discovery/sf_discovery_match.sv",
+      "build/eco2/src/rtl/discovery/sf_discovery_registers.sv",
+      "build/eco2/src/rtl/discovery/sf_discovery_snoop.sv",
+      "build/eco2/src/rtl/discovery/sf_discovery_tracker.sv",
+      "build/eco2/src/rtl/top/sf_inflight.sv",
+      "build/eco2/src/rtl/top/sf_ingress.sv",
+      "build/eco2/src/rtl/top/sf_notice_merge.sv",
+      "build/eco2/src/rtl/top/sf_register_port.sv",
+      "build/eco2/src/rtl/top/sf_response_merge.sv",
+      "build/eco2/src/rtl/top/sf_slice.sv",
+      "build/eco2/src/rtl/top/sf_steer.sv",
+      "build/eco2/src/tb/sf_cluster_model.sv",
+      "build/eco2/src/tb/sf_mesh_stop_model.sv",
+      "build/eco2/src/tb/sf_ref_model.sv",
+      "build/eco2/src/tb/sf_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=ops",
+      "+test=collisions",
+      "+test=discovery",
+      "+test=back_invalidation",
+      "+test=ecc",
+      "+test=reset_phases",
+      "+test=reset_traffic",
+      "+test=credits",
+      "+test=random +seed=1",
+      "+test=random_stalls +seed=2",
+      "+test=workload",
+      "+test=drop_limit"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco2/src/tb/sf_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sf_bank/base2.mk",
+    "sdc": [
+      "constraints/sf_bank/grade.tcl",
+      "constraints/sf_bank/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_1000_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,134 @@
+# RELEASE 2.1: THE FIRST ERROR IN METAL, THE 1.2 GHZ GRADE (833 ps)
+# The ECO'd bank in the second base's overlay (build/1200/base2/eco2), design and limits
+include = "signoff/sf_bank_1200_eco2.limits.toml"
+design = "designs/sf_bank_1200_eco2.json"
+
+[files]
+synth = "build/1200/base2/eco2/sf_bank/synth.v"
+def = "build/1200/base2/eco2/sf_bank/final.def"
+gds = "build/1200/base2/eco2/sf_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sf_bank/grade_1200.tcl", "constraints/sf_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sf_bank/grade_1200.tcl", "constraints/sf_bank/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# UNREAD INPUTS
+# The register fabric is word aligned, and only INJECT and DROP_LIMIT take data, from bits 4:0 and 10:8
+# of the written word.
+[[allow]]
+what = "unread_input"
+names = [
+  "rg_addr[0]", "rg_addr[1]", "rg_wdata[5]", "rg_wdata[6]", "rg_wdata[7]", "rg_wdata[11]",
+  "rg_wdata[12]", "rg_wdata[13]", "rg_wdata[14]", "rg_wdata[15]", "rg_wdata[16]", "rg_wdata[17]",
+  "rg_wdata[18]", "rg_wdata[19]", "rg_wdata[20]", "rg_wdata[21]", "rg_wdata[22]", "rg_wdata[23]",
+  "rg_wdata[24]", "rg_wdata[25]", "rg_wdata[26]", "rg_wdata[27]", "rg_wdata[28]", "rg_wdata[29]",
+  "rg_wdata[30]", "rg_wdata[31]"
+]
+reason = "address bits 1:0 and write data outside INJECT's fields are ignored by the register map"
+
+# CONSTANT OUTPUTS
+# Bits 47:39 of a response word are reserved and driven low.
+[[allow]]
+what = "constant_output"
+names = [
+  "rs_rsp[39]", "rs_rsp[40]", "rs_rsp[41]", "rs_rsp[42]", "rs_rsp[43]", "rs_rsp[44]", "rs_rsp[45]",
+  "rs_rsp[46]", "rs_rsp[47]"
+]
+reason = "reserved response bits are zero by the response format"
+
+# PORT BUDGETS
+# As the grade's constraints derive them (constraints/sf_bank/grade_1200.tcl), from the mean clock
+# arrival, and a BUFx4 driving or 4 fF loading every port.
+[[timing.port]]
+name = ["lk_*"]
+modes = ["func"]
+input_ns = [0.0, 0.540]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["mt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rs_*", "init_done", "rg_ack", "rg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.620]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.510]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4998]
+output_ns = [0.0, 0.4998]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# ECO
+# The change is metal alone on the 2.0 database: every cell keeps its place and size, and the nets that
+# the change does not touch keep their wiring. The two spare flops that the change clocks become sinks of
+# the leaf that clocks the error log.
+[frozen]
+start = "build/1200/base2/sf_bank/final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6"]
+except = ["spare_c00_sdfh_0", "spare_c05_sdfh_0"]
+reason = "spare flops used by release 2.1 for VALID and OVERFLOW are new sinks of the clock tree"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The nets whose pins change (plan, section Release 2.1, the first error in metal)
+[[goal]]
+figure = "nets_rerouted"
+max = 40
