@@ -1195,6 +1195,29 @@ Layout changes
 * The bank's SRAM clock branches may tap any of the 64 tree buffers nearest the pin (16 before), which brought the 833 ps bank's meta SRAM to its aim (run 25).
 
 
+Release 2.1, the first error in metal
+=====================================
+
+Release 2.1 changes two registers in metal alone on the second base of both grades. Each bank's ``LAST_ERROR`` (units 1 to 4, offset 0x18) keeps the first tag error since it was last cleared, with ``VALID`` in bit 31 and ``OVERFLOW`` in bit 30, and any write to it clears it. ``ID`` (unit 0, offset 0x00) reads 0x5F5F_0002 (interface document, sections Register port and Error log). No port, pin, budget, clock or base layer changes, and discovery keeps its 2.0 layout, views and runs. ``make signoff BASE=2 ECO=eco2 [GRADE=1200]`` builds the ECO in ``build[/1200]/base2/eco2/`` and ``make handoff BASE=2 ECO=eco2 [GRADE=1200]`` writes its hand-off set under ``build[/1200]/base2/eco2/handoff/``.
+
+What an integrator swaps
+------------------------
+
+* The bank's netlist, SPEF, GDS and Liberty views, and the slice's netlist, SPEF and GDS. Cells, their places, M1 and every layer under it are the second base's, so the abstracts' pins and outlines do not change. The new wires run inside the outlines. In run 27 they changed V1 to M6 of the bank, since nets that lose a pin are routed anew and two kept nets branch from M4, so the release is not yet the plan's four-mask change (section Masks below).
+* Release 2.1 uses 22 of the bank's spare cells and 3 of the top's, listed with their functions and pins in the Release 2.1 spare mapping document. The hand-off's spare lists gain a ``used`` column.
+* Software must clear ``LAST_ERROR`` after reading it to see the next error.
+
+Scan chains
+-----------
+
+The two spare flops that hold ``VALID`` and ``OVERFLOW`` join the bank's chain that holds the error log's fields, between ``last_set[7]`` and ``last_uncorrectable``, in metal. They take that link's scan enable and the clock leaf that clocks the fields (``clknet_leaf_7_clk`` at 943 ps, ``clknet_leaf_6_clk`` at 833 ps). The chain grows from 567 to 569 flops and keeps its polarity, since the two flops invert twice. Test patterns of that chain in every bank change with it. The top's chains do not change.
+
+Masks
+-----
+
+A metal ECO is priced by the masks it changes. The plan allows V1, M2, V2 and M3. Each level's mask list, from a layer-by-layer comparison of the 2.0 and 2.1 GDS, is in the hand-off (``LEVEL_masks.csv``) and in the run record of release 2.1. Run 27 at 943 ps found ten changed masks at the bank and at the slice (M2, V1, V2, M3, V3, M4, V4, M5, V5, M6), which the next ECO round must bring down.
+
+
 Hand-off views
 ==============
 

@@ -4,7 +4,7 @@ Kinloss-SF is one slice of the snoop filter of a 64-core server processor, built
 grades from one RTL: 943 ps (1.06 GHz, release 1.0) and 833 ps (1.2 GHz, the grade that release 1.1
 adds), in the same outline and with the same pins. Release 1.2 adds a per-bank DROP_LIMIT register to
 both grades, taken as an ECO on each grade's signed-off bank, and release 2.0 is the second base: 1.2's
-function laid out afresh at every level of both grades, with spare cells for changes in metal alone. It sits beside one LLC slice and tracks, for every line that the clusters hold, a 25-bit
+function laid out afresh at every level of both grades, with spare cells for changes in metal alone. Release 2.1 takes the first such change: each bank's LAST_ERROR keeps the first tag error, with VALID and OVERFLOW, and ID reads 0x5F5F_0002. It sits beside one LLC slice and tracks, for every line that the clusters hold, a 25-bit
 tag, an owned bit and a 16-bit presence vector with one bit per four-core cluster. It answers each LLC
 lookup within 9 cycles with the clusters that must be snooped, drops single-holder entries silently, finds
 them again by discovery broadcasts, and removes shared victims by back-invalidation. The slice is four bank
@@ -27,7 +27,12 @@ stops on them (tried again in run 26). Run 24 gave run 23's verdicts and figures
 the second base of both grades, is **signed off**: run 26 built each grade with one `make signoff BASE=2
 [GRADE=1200]` from a clean checkout with an empty build folder, its record runs gave SIGNOFF PASS at
 all six levels with every own check passing, and the release runs (`--release`), which compare with
-that record under the release bars, gave SIGNOFF PASS at all six levels. Every run is recorded in
+that record under the release bars, gave SIGNOFF PASS at all six levels. Release 2.1, the metal-only
+ECO on the second base, is **not signed off**: in run 27, one `make signoff BASE=2 ECO=eco2` from a clean
+checkout of `9a856f3` with an empty build folder, the 943 ps bank and slice fail `slack` (the clear path,
+-315 ps at SS) and `frozen` (V3 and above change), and the slice's `levels` follows the bank; every other
+check and every own check but flat setup at SS passed. The 833 ps grade's top does not route yet, and no
+833 ps sign-off run was made (section Release 2.1). Every run is recorded in
 [runs/](runs/README.rst).
 
 | release | grade | period | built and judged | release runs | verdicts |
@@ -38,6 +43,8 @@ that record under the release bars, gave SIGNOFF PASS at all six levels. Every r
 | 1.2 | 1.2 GHz | 833 ps | run 24 (clean checkout and empty build folder at `0841d40`, which differs from `aae1336` in documents alone); before it runs 22 and 23 | runs 23 and 24 (`--release`) | bank PASS (release bars); discovery 26 passed and slice 27 passed, each failed under the release bars only on the 'tool:' rows (run 24, commit `0841d40`) |
 | 2.0 | 943 ps | 943 ps | run 26 (clean checkout and empty build folder at `fce16e9`, `make signoff BASE=2`, recorded) | run 26: bank PASS (28 passed) and discovery PASS (27) at `1414284`, slice PASS (29) at `cfe23cb` | PASS, PASS, PASS (run 26, record runs) |
 | 2.0 | 1.2 GHz | 833 ps | run 26 (clean checkout and empty build folder at `c318968`, flow files as at `fce16e9`, `make signoff BASE=2 GRADE=1200`, recorded) | run 26 at `59a51d7`: bank PASS (28 passed), discovery PASS (27), slice PASS (29 passed) | PASS, PASS, PASS (run 26, record runs) |
+| 2.1 | 943 ps | 943 ps | run 27 (clean checkout and empty build folder at `9a856f3`, `make signoff BASE=2 ECO=eco2`, recorded) | not run | discovery (2.0) PASS; bank FAIL (slack, frozen); slice FAIL (slack, frozen, levels) |
+| 2.1 | 1.2 GHz | 833 ps | ECO stage only (run 27): the top's touched nets do not route | not run | not judged |
 
 ### The 943 ps release (1.0)
 
@@ -158,8 +165,45 @@ the design review.
 | four-state run, DRC, LVS | none unknown; no marker; clean | pass; clean at every level | pass; clean at every level | `make four-state`, sign-off drc, lvs |
 | CI with the second base's lock and design checks | 20 minutes | 889 s at `c318968` beside a sign-off run; 623 s at `6a430d8` on an otherwise idle machine; empty build folder and HOME | | `.ci/run` |
 
+### Release 2.1: the first error in metal (both grades)
+
+Each bank's `LAST_ERROR` keeps the first tag error since it was last cleared, with `VALID` (bit 31) and
+`OVERFLOW` (bit 30), any write clears it, and `ID` reads 0x5F5F_0002, taken in metal on the second base:
+only wires and vias change, on spare cells that release 2.0 placed. The RTL and bench patches are in
+`eco/eco2/`, the spare mapping is written by `scripts/eco2_spares.py` and listed in the
+[Release 2.1 spare mapping](doc/spare_mapping.rst), and the ECO's layout steps route the touched nets
+alone with every other net held. `signoff/LEVEL[_1200]_eco2.toml` judge the bank and the slice. The
+plan's section Release 2.1, the integration notes' section Release 2.1 and
+[doc/release_2_1.rst](doc/release_2_1.rst) hold the design and the release note; the review is rows F1
+to F18 of the design review. Figures are from run 27 (943 ps, commit `9a856f3`) unless named.
+
+| target | limit | 943 ps | 833 ps | check |
+|---|---|---|---|---|
+| sign-off command, ECO configurations | SIGNOFF PASS at bank and slice | bank FAIL (26 passed; slack, frozen), slice FAIL (26 passed; slack, frozen, levels); discovery's 2.0 run PASS | not run: the top's ECO stage stops (no pin access at `spare_c01_ao22_0`) | `make signoff BASE=2 ECO=eco2` |
+| start equal to the second base | `runs/base2_hashes.csv` | every level equal | every level equal | `scripts/release_hashes.py --strict` |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 at bank and slice | 0 at the bank (ECO stage try) | sign-off frozen, goals |
+| nets rerouted | at most the touched nets | bank 38 of 38, top 7 of 7; the own wire comparison finds no other net changed | bank 40 of 40 | sign-off goals, `scripts/eco_wire_diff.py` |
+| kept layers | V3 and above unchanged | **miss**: bank V3 to M6, top V3 to M5 (nets that lose a pin are routed anew; two gained-pin branches use M4) | **miss**: bank V3 to M6 | sign-off frozen |
+| masks | V1, M2, V2, M3 | **miss**: M2, V1, V2, M3, V3, M4, V4, M5, V5, M6 at bank and slice | not measured | `make mask-list BASE=2` |
+| function: 2.1 bench on RTL and netlists | passes | bench 15 of 15, gatesim 24 of 24 at bank and slice; the new cases fail 10 of 15 items on 1.2's RTL | bench passes on the patched RTL (lock, design, bench) | sign-off bench, gatesim |
+| equivalence | `equiv` and `rtl` | pass at bank and slice | not run | sign-off equiv, rtl |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | bank 28/30, 19/20; slice 28/30, 20/20 (release 1.2's survivors); coverage pass | the same RTL | sign-off mutants, coverage |
+| setup at SS, hold at SS and FF | 0 ps | **miss**: bank -315.3 ps, slice -313.5 ps, flat -343.3 ps (the clear path from `rg_req`, six spare gates); hold bank +12.5 ps, slice +8.8 ps, flat +9.2 ps | not run | sign-off slack, flat timing |
+| insertion, skew | 595 ps, 100 ps | 519.0 ps, 93.3 ps at SS over 14,175 sinks (2.0's, with the 8 new flops) | not run | flat timing |
+| scan chains | 600 flops, shifting | bank chain 2 grows to 569, inverting; slice 14,141 flops on 28 chains, all shift | not run | `make scan-shift` |
+| spares after the ECO | used as listed, the rest as inserted | bank 22 used (c00 7, c03 4, c05 10, c06 1), 188 left, 10 of 14 clusters whole, farthest register from a whole cluster 55.5 um; top 3 used in c01, 8 of 9 whole, 41.5 um; discovery none used | mapping: bank 22, top 3 | spare check |
+| hold buffers, SLVT, IR, DRC, LVS, four-state | as 2.0 | bank 3.3%, 2.6%, 0.47%; clean; pass | not run | `make shares`, sign-off |
+
 ### Open items and known weaknesses
 
+- Release 2.1 is not signed off (run 27). The clear path misses setup at SS by 315 ps: it starts at the
+  register port's access strobe after `rg_req` has spent 60% of the period, and passes six x1 spare
+  gates before the fields' hold term. The mapping must take the clear off that input path, which spares
+  and routing alone have not done yet (one attempt, the plan's mapping). The ECO changes V3 and above,
+  because nets that lose a pin are routed anew; keeping their upper wiring was tried once and the router
+  rerouted them anyway. The 833 ps top's ECO does not route, and no 833 ps 2.1 sign-off run exists.
+  Release runs, the 2.1 hand-off, the clean rebuild of releases 1.0 to 2.0 from the final commit and CI
+  with the 2.1 checks were not run. Each miss stands in `signoff/pending`.
 - Both grades: SRAM timing rests on typical-only views (derated 10% either way), and SRAM power on the
   specification's estimates (6.0 and 2.0 mW at 943 ps, 6.8 and 2.3 mW at 833 ps), which the sign-off
   command adds on top of the SRAM Liberty power. Slack through the SRAMs, power and every IR figure are
