@@ -338,6 +338,8 @@ the bench, with their reasons, in [doc/mutant_survivors.rst](doc/mutant_survivor
 | `make signoff` | every level of the 943 ps release from a clean checkout to GDS, the sign-off command at every level (figures recorded), flat timing and the project's own checks |
 | `make signoff GRADE=1200` | the same for the 1.2 GHz grade, into `build/1200/` (every target takes `GRADE`) |
 | `make signoff ECO=eco1` | release 1.2: the grade's release rebuilt and checked against its hashes, the drop-limit ECO taken on its bank, and the ECO's configurations and own checks run on the ECO's overlay `build[/1200]/eco1/` |
+| `make signoff BASE=2 ECO=eco2` | release 2.1: the grade's second base rebuilt and held to `runs/base2_hashes.csv`, the metal-only ECO taken on the bank and the top in `build[/1200]/base2/eco2/`, discovery's 2.0 configuration and the bank's and slice's `_eco2` configurations run, then the own checks with the used spares held to the mapping's list (`make handoff BASE=2 ECO=eco2` adds the mask list of every level) |
+| `make eco2 BASE=2` | the metal-only ECO alone on a built second base (`make eco2-map`, `make eco2-layout` and `make mask-list LEVEL=...` are its steps) |
 | `make eco ECO=eco1` | the ECO alone, on a grade's built release (`make eco-picture ECO=eco1` draws its corner) |
 | `make handoff` | the hand-off set of every level under `build/handoff/` (`GRADE=1200`: `build/1200/handoff/`; `ECO=eco1`: the ECO'd set under `build[/1200]/eco1/handoff/`), from the routed layouts, laying out nothing whose inputs are unchanged |
 | `make path-classes LEVEL=... CLASSES_STAGE=...` | the worst setup path of each class (ports by class, register to register, SRAM in and out, clock-gate enables) of a saved stage |
