@@ -10,13 +10,18 @@ already holds.
 Register change
 ---------------
 
-=========  ======  =================================================================================
-Register   Offset  Release 2.1
-=========  ======  =================================================================================
-LAST_ERROR 0x18    First tag error since the last clear: bits 7:0 set, 10:8 way, 12 uncorrectable,
-                   30 ``OVERFLOW``, 31 ``VALID``, other bits 0. Any write clears every bit. Reset 0.
-ID         0x00    0x5F5F_0002 (0x5F5F_0001 in releases 1.0 to 2.0). Bits 7:0 are the layout revision.
-=========  ======  =================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Offset
+     - Release 2.1
+   * - LAST_ERROR
+     - 0x18
+     - First tag error since the last clear: bits 7:0 set, 10:8 way, 12 uncorrectable, 30 ``OVERFLOW``, 31 ``VALID``, other bits 0. Any write clears every bit. Reset 0.
+   * - ID
+     - 0x00
+     - 0x5F5F_0002 (0x5F5F_0001 in releases 1.0 to 2.0). Bits 7:0 are the layout revision.
 
 * A tag error sets ``VALID`` and loads bits 12:0 when ``VALID`` is 0. A tag error while ``VALID`` is 1
   sets ``OVERFLOW`` and leaves bits 12:0 as they are. ``CORRECTED`` and ``UNCORRECTABLE`` count every

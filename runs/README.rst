@@ -95,9 +95,9 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 26   all            CI             -         -      -         -         -      -           pass, 889 s beside a sign-off run
 26   all            CI             -         -      -         -         -      -           pass, 623 s at 6a430d8, machine idle
 27   disc_base2     GDS            +21.3 ps  0      +14.6 ps  0         0      3158.2 um2  PASS (release 2.1 run, clean checkout)
-27   bank_eco2      metal ECO      -315.3 ps -      +12.5 ps  0         0      1935.0 um2  FAIL (slack: clear path; frozen V3 to M6)
-27   slice_eco2     metal ECO      -313.5 ps -      +8.8 ps   0         0      847.7 um2   FAIL (slack, frozen V3 to M5, levels)
-27   slice_eco2     flat timing    -343.3 ps -      +9.2 ps   0         -      -           flat fail at SS, skew 93.3 ps
+27   bank_eco2      metal ECO      -315 ps   -      +12.5 ps  0         0      1935.0 um2  FAIL (slack: clear path; frozen V3 to M6)
+27   slice_eco2     metal ECO      -314 ps   -      +8.8 ps   0         0      847.7 um2   FAIL (slack, frozen V3 to M5, levels)
+27   slice_eco2     flat timing    -343 ps   -      +9.2 ps   0         -      -           flat fail at SS, skew 93.3 ps
 27   bank_1200_e2   metal ECO      -         -      -         0         0      -           frozen FAIL, routing, DRC, LVS PASS (--only)
 27   slice_1200_e2  metal ECO      -         -      -         -         -      -           ECO stage stops (no pin access)
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========
