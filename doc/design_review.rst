@@ -154,7 +154,7 @@ The plan was reviewed against the requirements before any design work by working
      - Every level of each grade has an ECO configuration with the grade's limits, a frozen table against its start database and the ECO's goals. The ECO stage compares the rebuilt final DEF and GDS with the released hashes and says so when one differs, and the ECO's sign-off judges every level in full.
      - ECO stage log (start databases against the release), and the ECO configurations' runs
    * - E10
-     - The throughput run at limit 0 has no criterion: with every victim back-invalidated the full rate needs answers within about 7 cycles.
+     - The throughput run at limit 0 has no criterion: with every victim back-invalidated the full rate needs answers within 6 cycles of their snoop transfer.
      - low
      - The interface document and the plan state the condition. The bench prints the round-robin rate at limit 0 with its mesh stop's answer delay, and a slow-answer run at limit 0 checks the 9-cycle bound and the return of ``req_ready``.
      - bench run drop_limit (cases no_drops and slow_answers)

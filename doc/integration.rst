@@ -1052,7 +1052,7 @@ configuration counts these for its instances. The bumps and the power grid are t
 Release 1.2, the drop limit
 ===========================
 
-Release 1.2 adds DROP_LIMIT at offset 0x20 of each bank (units 1 to 4), RW in bits 2:0 with reset value 7 (interface document, sections Register port and Drop limit). At the reset value the slice behaves as releases 1.0 and 1.1. No port, pin, budget or clock changes, and discovery and the top keep their signed-off layouts in both grades. Software that lowers the limit trades discovery broadcasts for back-invalidations on the ``snoop_*`` ports. With DROP_LIMIT = 0 in every bank and the round-robin workload, the slice still accepts one request a cycle while the mesh stop answers back-invalidations within about 7 cycles (bench run drop_limit: 999 requests in 1000 cycles with answers 2 to 12 cycles late), and acceptance slows as answers slow, through the tracker credit.
+Release 1.2 adds DROP_LIMIT at offset 0x20 of each bank (units 1 to 4), RW in bits 2:0 with reset value 7 (interface document, sections Register port and Drop limit). At the reset value the slice behaves as releases 1.0 and 1.1. No port, pin, budget or clock changes, and discovery and the top keep their signed-off layouts in both grades. Software that lowers the limit trades discovery broadcasts for back-invalidations on the ``snoop_*`` ports. With DROP_LIMIT = 0 in every bank and requests spread round-robin over the banks, the slice still accepts one request a cycle while the mesh stop answers every back-invalidation within 6 cycles of its snoop transfer, and acceptance slows as answers slow, through the tracker credit. On round-robin traffic over 16 sets a bank with 12 tags each and answers 2 to 12 cycles late, the slice accepts 999 requests in 1000 cycles (bench run drop_limit, case no_drops).
 
 The change is an ECO on each grade's signed-off bank (plan, section Release 1.2, the drop limit). ``make signoff ECO=eco1`` and ``make signoff GRADE=1200 ECO=eco1`` rebuild the release, take the ECO and judge the ECO's configurations (``signoff/LEVEL_eco1.toml``, ``signoff/LEVEL_1200_eco1.toml``). The ECO'd levels stand in an overlay of the grade's build folder, ``build/eco1/`` and ``build/1200/eco1/``, where discovery and the top are copies of the release's. ``make handoff ECO=eco1`` (with ``GRADE=1200`` for the grade) writes the hand-off set of the ECO'd slice under ``build/eco1/handoff/`` or ``build/1200/eco1/handoff/``, and lays out nothing but the ECO.
 

@@ -167,7 +167,7 @@ The ops mean the following:
      - An entry for the line was present. After a discovery, a cluster answered that it held the line.
    * - 36
      - owned
-     - The line is owned by one of the holders, so the owner is never the requester itself. After a discovery, a cluster other than the requester answered owned. It is 0 for evict.
+     - The line is owned by one of the holders, so the owner is never the requester itself. Unanswered back-invalidation targets are listed as holders but never set it. After a discovery, a cluster other than the requester answered owned. It is 0 for evict.
    * - 37
      - discovered
      - The response comes from a reinstall or a replay. The request met a discovery (its own, or one it was parked behind) and has no latency bound.
@@ -181,11 +181,11 @@ The ops mean the following:
 Latency and order
 -----------------
 
-If a request is accepted at edge t and meets no discovery in flight, its response register loads at edge t + 8, or at t + 9 when the steering held it for its bank slot. So ``rsp_valid`` rises at most 9 cycles after acceptance. Such responses have ``discovered`` = 0 and leave in the order of acceptance. A request that meets a discovery has ``discovered`` = 1 and no latency bound.
+If a request is accepted at edge t and meets no discovery in flight, its response register loads at edge t + 8, or at t + 9 when the steering held it for its bank slot. So ``rsp_valid`` rises at most 9 cycles after acceptance. Such responses have ``discovered`` = 0 and leave in the order of acceptance. A request that meets a discovery has ``discovered`` = 1 and no latency bound. A discovery counts as in flight until its tracker closes (section A request just after a reinstall).
 
 For each line, the filter behaves as if the lookups took effect one at a time, in the order in which their responses leave. A request that is parked or discovers takes effect when its replay or reinstall is answered. The testbench can therefore check every response against a model that applies the requests in response order, with the holders that the clusters report in their answers.
 
-``req_ready`` is low during reset and the sweep after it, while a credit is short, and for single cycles in which the steering makes room for a request that waits for its bank slot, or for a reinstall or replay that has waited 16 cycles. With requests spread round-robin over the four banks (``req_data`` bits 6:5 counting 0, 1, 2, 3), at most 10 trackers busy and at most 18 requests held, ``req_ready`` stays high and one request is accepted every cycle. The credit rules are given in the plan, section Credits.
+``req_ready`` is low during reset and the sweep after it, while a credit is short, and for cycles in which the steering makes room for a request that waits for its bank slot, or for a reinstall or replay that has waited 16 cycles. With requests spread round-robin over the four banks (``req_data`` bits 6:5 counting 0, 1, 2, 3), at most 10 trackers busy and at most 18 requests held, ``req_ready`` stays high and one request is accepted every cycle. The credit rules are given in the plan, section Credits.
 
 
 Snoop messages and answers
@@ -319,7 +319,7 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
    * - 0x14
      - INJECT
      - RW
-     - bit 0 flips tag bit 0, bit 1 flips tag bits 0 and 1, bit 2 flips presence bit 0, bit 3 flips meta bit 15, bit 4 flips meta bits 15 and 16, bits 10:8 give the way (see Errors)
+     - bit 0 flips tag bit 0, bit 1 flips tag bits 0 and 1, bit 2 flips presence bit 0, bit 3 flips meta bit 15, bit 4 flips meta bits 15 and 16, bits 10:8 give the way (see Errors). Other bits read 0. Bits set together flip the union of their bits (0x03 flips tag bits 0 and 1).
    * - 0x18
      - LAST_ERROR
      - RO, write clears
@@ -368,7 +368,7 @@ The error counters and LOST_SETS count only rows read from the SRAM. A lookup th
      - RO
      - held requests replayed
 
-Register accesses and requests are not ordered against each other. A read returns the value its register held at some edge between the rise of ``reg_req`` and ``reg_ack``, and a write takes effect at some edge in that interval.
+Register accesses and requests are not ordered against each other. A read returns the value its register held at some edge between the rise of ``reg_req`` and ``reg_ack``, and a write takes effect at some edge in that interval. A write to a bank register takes effect at the second edge after the first edge at which ``reg_req`` is high.
 
 Error log
 ---------
@@ -395,7 +395,7 @@ With DROP_LIMIT = 7 (the reset value) this is the behaviour of releases 1.0 and 
 
 A lookup compares its counter with DROP_LIMIT at its compare edge, three edges before its response register loads (for a lookup that sends no response, three edges before it would). A write to DROP_LIMIT takes effect at one edge between the rise of ``reg_req`` and ``reg_ack``, like any register write (above). So every lookup whose response loads up to three edges after ``reg_req`` rises uses the old limit, every lookup whose response loads four or more edges after ``reg_ack`` uses the new one, and in between the bank switches once, in response order.
 
-Back-invalidations hold trackers until every target has answered (section Credits below). A low limit turns drops into back-invalidations, so the tracker credit can hold ``req_ready`` low where the reset value would not. Acceptance continues at one request a cycle while at most 10 trackers are busy (plan, section Credits), which holds when every back-invalidation is answered within about 7 cycles of its snoop transfer. Slower answers lower the rate, and responses with ``discovered`` = 0 are never delayed by it.
+Back-invalidations hold trackers until every target has answered (section Credits below). A low limit turns drops into back-invalidations, so the tracker credit can hold ``req_ready`` low where the reset value would not. Acceptance continues at one request a cycle while at most 10 trackers are busy (plan, section Credits), which holds when every back-invalidation is answered within 6 cycles of its snoop transfer. Slower answers lower the rate, and responses with ``discovered`` = 0 are never delayed by it.
 
 
 Where requests meet
@@ -450,7 +450,7 @@ An answer is dropped, and counted in DROPPED_ANSWERS, when its tracker is not bu
 Errors
 ======
 
-A write to a bank's INJECT register arms one fault. It is applied to the next row that the bank writes after the register write takes effect, in the way given by bits 10:8, and then INJECT clears itself. Every lookup writes its set, so the fault lands in the set of the bank's next lookup. The fault is applied to the SRAM data only, not to the rows forwarded to younger lookups, so it is seen by the next lookup that reads that set from the SRAM.
+A write to a bank's INJECT register arms one fault. It is applied to the next row that the bank writes after the register write takes effect, in the way given by bits 10:8, and then its fault bits 4:0 clear, while bits 10:8 keep the way written. Every lookup writes its set, so the fault lands in the set of the bank's next lookup. A fault armed during the reset sweep is taken by the bank's first lookup. The fault is applied to the SRAM data only, not to the rows forwarded to younger lookups, so it is seen by the next lookup that reads that set from the SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +461,7 @@ A write to a bank's INJECT register arms one fault. It is applied to the next ro
    * - one tag bit
      - Responses are unchanged. CORRECTED counts it, LAST_ERROR records set and way, and the row is written back corrected.
    * - two tag bits
-     - The way is invalidated and the set's lost bit set. UNCORRECTABLE and LOST_SETS count it, and LAST_ERROR records it with bit 12. A read_shared or read_unique discovers, and another op is answered with hit 0 and error 1. A reinstall completes as usual with error 1.
+     - The way is invalidated and the set's lost bit set. UNCORRECTABLE and LOST_SETS count it, and LAST_ERROR records it with bit 12. A read_shared or read_unique discovers, and another op is answered with hit 0 and error 1, owned 0, and holders only the unanswered back-invalidation targets (none for evict). A reinstall completes as usual with error 1.
    * - one presence bit
      - The way's presence reads as all 16 clusters and is written back so. PARITY counts it.
    * - one meta bit (counter bit 0)
@@ -469,7 +469,9 @@ A write to a bank's INJECT register arms one fault. It is applied to the next ro
    * - two meta bits (counter bits 0 and 1)
      - The set reads as lost, with the counter bits as read (both flipped), and is written back with the lost bit set and new check bits. META_ERRORS and LOST_SETS count it, and every later miss in the set that needs holders discovers.
 
-The lost bit of a set stays set until reset. An error in a way that is not valid is handled and counted the same way as in a valid one.
+The lost bit of a set stays set until reset. An error in a way that is not valid is handled and counted the same way as in a valid one. An uncorrectable tag error and a presence parity error in one way invalidate the way, and both are counted.
+
+If a presence parity error revives a way whose stale tag another valid way holds, a lookup of that line acts on both ways: its response merges their presence and owned marks, each way takes the op, and the pseudo-LRU tree is touched at the way numbered by the OR of the two.
 
 
 Reset
@@ -478,7 +480,7 @@ Reset
 Asserting ``rst_n`` resets the slice together with the cluster caches and the mesh stop that it serves. There is one clock domain. ``rst_n`` must stay low for at least 4 cycles with ``clk`` running.
 
 * ``req_ready``, ``reg_ack``, ``rsp_valid`` and ``snoop_valid`` fall as soon as ``rst_n`` falls, so no transfer happens at an edge where ``rst_n`` is low.
-* Requests accepted before the reset are never answered, and snoop messages not yet taken are never sent. Answers that arrive during reset are ignored.
+* Requests accepted before the reset are never answered, and snoop messages not yet taken are never sent. Answers that arrive during reset, or at the first three edges after ``rst_n`` rises, are ignored.
 * Every register and counter returns to its reset value. The SRAM rows are cleared by the sweep below.
 
 After ``rst_n`` rises, the release passes a two-flop synchronizer and the top's reset pipeline flop, so ``reg_ack``, ``req_ready``, ``rsp_valid`` and ``snoop_valid`` stay low for at least the first four cycles. The register port then works, and an access presented in the first cycle after ``rst_n`` rises is acknowledged within 10 cycles. Each bank then writes zeros to all 256 rows of its four SRAMs, the four banks together. ``req_ready`` rises only when every bank has finished, and never later than 270 cycles after ``rst_n`` rises. STATUS.init_done is 1 from then on. A request offered in the first cycle after ``rst_n`` rises is accepted when ``req_ready`` rises and answered as a miss in an empty filter.

@@ -352,7 +352,7 @@ A bank result carries at most one notice, with the lookup's source (``rs_source`
 Credits
 -------
 
-Every lookup can produce at most one tracker and one held request. The top counts the lookups in flight. A new request counts from the edge after its acceptance, and a reinstall or replay from its issue, until 10 edges after its issue (the edge at which the steer register takes it). Discovery registers a lookup's notice 7 edges after the steer register, changes its tables one edge later and registers its free counts (``free_trackers``, ``free_holds``) 9 edges after the steer register. The top's copy of the counts takes the notice at 10 edges, the edge at which the lookup leaves the count. The rules are:
+Every lookup can produce at most one tracker and one held request. The top counts the lookups in flight. A new request counts from the edge after its acceptance, and a reinstall or replay from its issue, until 10 edges after its issue (the edge at which the steer register takes it). Discovery registers a lookup's notice 7 edges after the steer register, changes its tables one edge later and registers its free counts (``free_trackers``, ``free_holds``) 9 edges after the steer register. The top's copy of the counts takes the notice at 10 edges, the edge at which the lookup leaves the count. An answer taken at edge a frees its back-invalidation's tracker at a + 2. Discovery registers the free count at a + 3 and the top's copy takes it at a + 4, so the ``req_ready`` flop counts the tracker free from edge a + 5. The rules are:
 
 * A new request is admitted by the ``req_ready`` flop only while, for trackers and hold entries alike, free minus in flight minus the requests accepted at this and the previous edge minus a reinstall or replay waiting in the top is at least 2.
 * A reinstall or replay issues only when no other reinstall or replay has issued in the last 10 edges, and free minus in flight minus the requests accepted at this and the previous edge is at least 1 for each.
@@ -752,7 +752,7 @@ Each outstanding silent drop in a set turns every miss in that set into a discov
 
 In the RTL the change is three flops in ``sf_bank_regs`` (written at offset 0x20, reset to 7 by the synchronous reset, read back in bits 2:0) and two lines of ``sf_bank_compare``. The drop condition ``counter != 3'd7`` becomes ``counter < drop_limit``, and the saturation event ``counter == 3'd7`` becomes ``counter >= drop_limit``. The counter is the one that compare already uses, read or forwarded, so a lookup sees one limit and one counter. A limit that drops below a set's counter leaves that counter standing. Misses in the set discover while the counter is nonzero, whatever the limit, and only reinstalls that find a holder count it down. No other unit changes, and the limit never reaches a port.
 
-With DROP_LIMIT = 0 every victim is back-invalidated, and each back-invalidation holds a tracker until its targets answer. The credits already cover this case, because a lookup can start at most one tracker whatever the limit, so the limit changes only how often the tracker credit runs short. The full rate needs at most 10 busy trackers, so back-invalidations must be answered within about 7 cycles of their snoop transfer. The bench measures the round-robin throughput with the limit at 0 in every bank and its mesh stop's answer delay, and checks the 9-cycle bound and the return of ``req_ready`` with slow answers.
+With DROP_LIMIT = 0 every victim is back-invalidated, and each back-invalidation holds a tracker until its targets answer. The credits already cover this case, because a lookup can start at most one tracker whatever the limit, so the limit changes only how often the tracker credit runs short. The full rate needs at most 10 busy trackers, so back-invalidations must be answered within 6 cycles of their snoop transfer. The bench measures the round-robin throughput with the limit at 0 in every bank and its mesh stop's answer delay, and checks the 9-cycle bound and the return of ``req_ready`` with slow answers.
 
 ECO plan
 --------

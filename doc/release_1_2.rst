@@ -95,6 +95,7 @@ What stays open
 * The bank's margins on the new read path are smaller than the release's (943 ps: setup +12.3 ps,
   hold +9.5 ps at FF; 833 ps: setup +10.1 ps), inside the limits.
 * One scan chain of each grade changes polarity (integration notes, section Release 1.2, the drop limit).
-* Throughput with DROP_LIMIT = 0 in every bank is 999 per 1000 cycles (tracker credit, answers 2 to 12
-  cycles late).
+* Throughput with DROP_LIMIT = 0 in every bank is 999 per 1000 cycles on round-robin traffic over 16
+  sets a bank with 12 tags each (bench run drop_limit, case no_drops), held back by the tracker credit
+  with answers 2 to 12 cycles late.
 * The README's list of open items has the rest, with their causes.

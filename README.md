@@ -119,7 +119,7 @@ signed-off layouts byte for byte. The ECO routes the bank inside the frozen top'
 | start databases | the released ones | every level's final DEF and GDS equal the release's (SHA-256) | the same | ECO stage, `runs/release_hashes.csv` |
 | function: patched bench on the patched RTL and every ECO'd netlist | passes | bench 15 of 15 and gatesim 24 of 24 at every level (runs 23 and 24) | the same (synthesized and final netlist, 4 starts each; runs 23 and 24) | sign-off bench, gatesim |
 | 9-cycle bound, one request a cycle at the reset value | 1000 per 1000 cycles | 1000 | 1000 | bench run workload |
-| throughput with DROP_LIMIT = 0 in every bank | measured | 999 per 1000 cycles: the tracker credit, with the mesh stop's answers 2 to 12 cycles late | 999 | bench run drop_limit, case no_drops |
+| throughput with DROP_LIMIT = 0 in every bank, round-robin over 16 sets a bank with 12 tags each | measured | 999 per 1000 cycles: the tracker credit, with the mesh stop's answers 2 to 12 cycles late | 999 | bench run drop_limit, case no_drops |
 | mutants on the patched RTL | 85% of 30, 70% of 20 in control | bank 28 of 30, 19 of 20; discovery 26 of 30, 20 of 20; slice 28 of 30, 20 of 20 (runs 23 and 24) | the same at every level (runs 23 and 24) | sign-off mutants |
 | coverage on the patched RTL | 90% of lines and branches | lines 100% at every level; branches 98.5%, 99.2% and 98.8% at the bank, discovery and slice (runs 23 and 24) | the same (runs 23 and 24) | sign-off coverage |
 | equivalence of each ECO'd netlist | proved against the re-synthesized patched RTL and the patched RTL | both proofs pass at every level (runs 23 and 24) | the same; bank: 2,266 registers, 164 outputs, 460 macro inputs (runs 23 and 24) | sign-off equiv, rtl |
@@ -151,7 +151,7 @@ the design review.
 | releases 1.0 to 1.2 still built by their own commands | the recorded layouts | every final DEF and GDS of both releases equal to `runs/release_hashes.csv` (run 26, clean checkouts at `fce16e9` and again at `7a49352`) | the same | `scripts/release_hashes.py` |
 | the second base rebuilt | run 26's layouts | every final DEF and GDS equal to `runs/base2_hashes.csv` (written from run 26's build folders; rebuilt at `7a49352`) | the same | `scripts/release_hashes.py` |
 | function: 1.2's bench on every level's synthesized and final netlist | passes | bench 12 of 12 runs, gatesim 24 of 24 at every level | the same at every level | sign-off bench, gatesim |
-| 9-cycle bound, one request a cycle at the reset value; DROP_LIMIT = 0 | 1000 per 1000 cycles; measured | 1000; 999 with DROP_LIMIT = 0 | 1000; 999 with DROP_LIMIT = 0 | bench runs workload, drop_limit |
+| 9-cycle bound, one request a cycle at the reset value; DROP_LIMIT = 0, round-robin over 16 sets a bank with 12 tags each | 1000 per 1000 cycles; measured | 1000; 999 with DROP_LIMIT = 0 | 1000; 999 with DROP_LIMIT = 0 | bench runs workload, drop_limit (case no_drops) |
 | equivalence | `equiv` and `rtl` at every level | pass at every level (the top's 9 spare flops are not among its 731 proved registers) | pass at every level | sign-off equiv, rtl |
 | mutants, coverage | 85% of 30, 70% of 20 in control; 90% | bank 28 of 30 (one more equivalent), 19 of 20; discovery 26, 20; slice 28, 20: release 1.2's survivors exactly; lines 100%, branches 98.5%, 99.2%, 98.8% | the same mutants, counts and survivors; the same coverage | sign-off mutants, coverage |
 | setup at SS, hold at SS and FF, 5% OCV, both modes | 0 ps | bank +23.3 ps, +13.0 ps at FF; discovery +21.3 ps, +14.6 ps; top +38.5 ps, +8.8 ps; flat +19.1 ps, +22.7 ps at SS, +9.2 ps at FF (`rsp_data[26]` out, release 1.2 +9.1 ps) | bank +19.9 ps, +14.7 ps; discovery +8.5 ps, +15.9 ps; top +31.1 ps, +15.3 ps; flat +15.9 ps, +33.0 ps at SS, +14.9 ps at FF (release 1.1 +14.8 ps) | sign-off slack, flat timing |
@@ -258,8 +258,8 @@ to F18 of the design review. Figures are from run 27 (943 ps, commit `9a856f3`) 
 - Release 1.2: no mutant of the sign-off command's draws falls in the drop-limit logic; hand-planted
   faults in that logic, run with the simulator outside the command, were all caught (doc/mutant_survivors.rst).
   The bench case limit_forwarding checks both forwarding distances since run 24 (it had stopped at the
-  first). Throughput with
-  DROP_LIMIT = 0 is 999 per 1000 cycles (tracker credit, answers 2 to 12 cycles late).
+  first). Throughput with DROP_LIMIT = 0 is 999 per 1000 cycles on round-robin traffic over 16 sets a
+  bank with 12 tags each (tracker credit, answers 2 to 12 cycles late).
 - Release 1.2: CI took 791 s with the ECO's source checks on a lightly loaded machine, and 1,291 s
   under a whole sign-off run; the 20-minute target holds only while CI does not share the machine.
 - The grade's slice counts its partitions' power as measured on their routed layouts in run 17 (39.0 and
