@@ -72,7 +72,10 @@ reason = "asynchronous assertion through the reset synchronizer's clear; the rel
 
 [[crossing]]
 scheme = "static"
-from = ["u_bank*.rs_rsp"]
+from = [
+  "u_bank*.rs_rsp[39]", "u_bank*.rs_rsp[40]", "u_bank*.rs_rsp[41]", "u_bank*.rs_rsp[42]", "u_bank*.rs_rsp[43]",
+  "u_bank*.rs_rsp[44]", "u_bank*.rs_rsp[45]", "u_bank*.rs_rsp[46]", "u_bank*.rs_rsp[47]"
+]
 to = ["u_response_merge.merge_rsp"]
 reason = "bits 47:39 of a bank response are reserved and tied low inside the bank, so its timing view has no arc to them"
 
