@@ -4,12 +4,16 @@
 # with the settings of flow/LEVEL/base2.mk read after the level's and the grade's. Every change of the
 # second base lives in those files and in the variables below, which are left alone when BASE is unset,
 # so that the releases' flows and layouts stay as they were.
+#
+# BASE=3 builds the third base (release 3.0) the same way and with the same settings, from the sources of
+# release 2.1 with the third base's patches (eco/base3), under build[/GRADE]/base3.
 BASE ?=
-SPIN_SUFFIX = $(if $(filter 2,$(BASE)),_base2)
-SPIN_SOURCES = build/eco1/src
+SPIN_SUFFIX = $(if $(filter 2 3,$(BASE)),_base$(BASE))
+SPIN_PATCHES = $(if $(filter 3,$(BASE)),base3,eco1)
+SPIN_SOURCES = build/$(SPIN_PATCHES)/src
 
-ifeq ($(BASE),2)
-GRADE_BUILD = build$(if $(GRADE),/$(GRADE))/base2
+ifneq ($(filter 2 3,$(BASE)),)
+GRADE_BUILD = build$(if $(GRADE),/$(GRADE))/base$(BASE)
 
 RELEASE_RTL.sf_bank := $(RTL_FILES.sf_bank)
 RELEASE_RTL.sf_discovery := $(RTL_FILES.sf_discovery)
@@ -25,11 +29,12 @@ FLOW_CONFIG = flow/$(LEVEL)/config.mk $(if $(GRADE),flow/$(LEVEL)/grade_$(GRADE)
 STAGE_HOOKS.floorplan += $(wildcard flow/$(LEVEL)/pin_edge_keepout.tcl)
 STAGE_HOOKS.place += flow/common/spares.tcl
 
-TOP_CONFIG = $(CURDIR)/flow/sf_slice/base2.mk
+TOP_CONFIG = $(CURDIR)/flow/sf_slice/base$(BASE).mk
 TOP_STAGE_COMMON += $(CURDIR)/flow/sf_slice/config.mk $(CURDIR)/flow/common/base2.mk \
-  $(CURDIR)/flow/sf_slice/base2_place.tcl $(CURDIR)/flow/common/spares.tcl
+  $(CURDIR)/flow/sf_slice/base2_place.tcl $(CURDIR)/flow/common/spares.tcl \
+  $(if $(filter 3,$(BASE)),$(CURDIR)/flow/sf_slice/base2.mk $(CURDIR)/flow/sf_slice/route_repair.tcl)
 
-SLICE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sf_slice_base2.json'))['files']))")
+SLICE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sf_slice$(SPIN_SUFFIX).json'))['files']))")
 
 include flow/common/base2.mk
 endif

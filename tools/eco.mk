@@ -34,9 +34,9 @@ eco: eco-sources eco-overlay eco-start
 	$(MAKE) --no-print-directory top-typical-views GRADE_BUILD=$(ECO_BUILD)
 
 # PATCHED SOURCES
-# Release 2.1's patches apply on top of release 1.2's. The copy is replaced only when the patched text
-# differs, so that the stages behind it stay up to date.
-ECO_PATCHES = $(if $(filter eco2,$(ECO)),eco1) $(ECO)
+# Release 2.1's patches apply on top of release 1.2's, and the third base's on top of both. The copy is
+# replaced only when the patched text differs, so that the stages behind it stay up to date.
+ECO_PATCHES = $(if $(filter eco2,$(ECO)),eco1)$(if $(filter base3,$(ECO)),eco1 eco2) $(ECO)
 eco-sources:
 	rm -rf $(ECO_SOURCES).new && mkdir -p $(ECO_SOURCES).new
 	cp -r rtl tb model $(ECO_SOURCES).new/

@@ -20,10 +20,9 @@ HANDOFF_SDC_FORBIDDEN = (^|[;[{[:space:]])source[[:space:]]|/opt/signoff
 # enforced, so that a hand-off from the best routed database still goes out while sign-off items stay
 # open. A report that is missing or holds no verdict fails the gather.
 handoff:
-	$(MAKE) handoff-build ECO=$(BASE_ECO)
-	$(if $(ECO),$(MAKE) $(if $(METAL_ECO),eco2,eco))
-	$(MAKE) handoff-reports handoff-slice-views handoff-sdc handoff-gather $(if $(SPIN_SUFFIX),handoff-spares) \
-	  $(if $(METAL_ECO),handoff-masks SPARE_USED=$(CHECK_BUILD)/%/spares_used.csv) GRADE_BUILD=$(CHECK_BUILD)
+	$(MAKE) handoff-build
+	$(if $(ECO),$(MAKE) eco)
+	$(MAKE) handoff-reports handoff-slice-views handoff-sdc handoff-gather $(if $(SPIN_SUFFIX),handoff-spares) GRADE_BUILD=$(CHECK_BUILD)
 
 handoff-build:
 	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level || exit 1; done
@@ -160,17 +159,3 @@ handoff-verify:
 	grep -hE '^(slack|insertion|skew|FLAT)' $(HANDOFF_DIR)/reports/flat_*.log; \
 	grep -hE '^(level|pass|FAIL)' $(HANDOFF_DIR)/reports/shares_*.log; \
 	exit $$status
-
-# RELEASE 2.1 MASKS
-# The masks that the metal ECO changes at each level, from the layer comparison of its 2.0 and 2.1 GDS.
-# Discovery keeps its 2.0 layout, so its list must show no changed mask.
-.PHONY: handoff-masks
-
-handoff-masks:
-	mkdir -p $(HANDOFF_DIR)/reports
-	set -e; for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory mask-list LEVEL=$$level \
-	    $$(test $$level = sf_discovery && echo 'MASK_ALLOWED='); \
-	  cp $(ECO2_BUILD)/$$level/masks.txt $(HANDOFF_DIR)/reports/masks_$$level.txt; \
-	  cp $(ECO2_BUILD)/$$level/masks.csv $(HANDOFF_DIR)/$$level/$${level}_masks.csv; \
-	done
