@@ -1,7 +1,7 @@
 LEVELS = sf_bank sf_discovery sf_slice
 PARTITIONS = sf_bank sf_discovery
 
-.PHONY: all lint model ci ci-bench ci-eco ci-base2 ci-eco2 ci-flow ci-early ci-floorplan signoff own-checks power-sources release-pins handoff pictures clean
+.PHONY: all lint model ci ci-bench ci-eco ci-base2 ci-base3 ci-flow ci-early ci-floorplan signoff own-checks power-sources release-pins handoff pictures clean
 
 all: place
 
@@ -13,9 +13,6 @@ include tools/ci.mk
 include tools/eco.mk
 include mk/model.mk
 include tools/base2.mk
-include tools/eco2_checks.mk
-include tools/eco2.mk
-include tools/eco2_layout.mk
 
 # LINT
 SLICE_RTL = $(RTL_FILES.sf_slice)
@@ -28,7 +25,7 @@ lint:
 # Sign-off's source checks at every level, the bank placed and proved equal to its RTL, the early
 # constraint checks at every level and the floorplan check on the placed bank. The levels' source checks
 # and the bank's flow run side by side (make -j 4 ci), four threads each.
-ci: ci-bench ci-eco ci-base2 ci-eco2 ci-early ci-floorplan
+ci: ci-bench ci-eco ci-base2 ci-base3 ci-early ci-floorplan
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_THREADS ?= 4
@@ -61,15 +58,15 @@ ci-base2: ci-eco
 ci-base2-%:
 	signoff run signoff/$*.toml --only $(BASE2_CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$*.ci
 
-# Release 2.1's patches apply after release 1.2's, and the bank's and slice's ECO configurations of both
-# grades run their lock, design and bench checks on the patched RTL and bench.
-ECO2_CONFIGS = $(foreach level,sf_bank sf_slice,$(level)_eco2 $(level)_1200_eco2)
+# The third base's patches apply after release 2.1's, and its configurations of both grades run their lock,
+# design and bench checks on the patched RTL and bench.
+BASE3_CONFIGS = $(addsuffix _base3,$(LEVELS) $(addsuffix _1200,$(LEVELS)))
 
-ci-eco2:
-	$(MAKE) eco-sources ECO=eco2
-	$(MAKE) $(addprefix ci-eco2-,$(ECO2_CONFIGS))
+ci-base3:
+	$(MAKE) eco-sources ECO=base3
+	$(MAKE) $(addprefix ci-base3-,$(BASE3_CONFIGS))
 
-ci-eco2-%:
+ci-base3-%:
 	signoff run signoff/$*.toml --only $(ECO_CI_CHECKS) -j $(CI_THREADS) --out build/signoff/$*.ci
 
 ci-flow:
@@ -89,25 +86,19 @@ ci-floorplan: ci-flow
 # SIGN-OFF
 # Every level of the grade (GRADE, empty for the 943 ps release) from a clean checkout to GDS, then the
 # command and the project's own checks. With ECO (eco1), the ECO is taken on the rebuilt databases and the
-# ECO's configurations and checks judge its overlay. With BASE=2 ECO=eco2 (release 2.1), the second base is
-# rebuilt as release 2.0 built it, the metal ECO is taken on it, and the bank and the slice are judged by
-# their ECO configurations after discovery's 2.0 run, which the slice's levels check reads. Each step runs
-# even when an earlier one failed, so one pass shows every miss; the target fails at the end.
+# ECO's configurations and checks judge its overlay. With BASE=2 or BASE=3 the second or third base is
+# built from its patched sources. Each step runs even when an earlier one failed, so one pass shows every
+# miss; the target fails at the end.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?= --record
-METAL_ECO = $(filter eco2,$(ECO))
-BASE_ECO = $(if $(METAL_ECO),,$(ECO))
-CHECK_BUILD = $(if $(METAL_ECO),$(ECO2_BUILD),$(if $(ECO),$(ECO_BUILD),$(GRADE_BUILD)))
-SIGNOFF_CONFIGS = $(if $(METAL_ECO),sf_discovery$(GRADE_SUFFIX)$(SPIN_SUFFIX) \
-  $(foreach level,$(ECO2_LEVELS),$(level)$(GRADE_SUFFIX)_$(METAL_ECO)),\
-  $(foreach level,$(LEVELS),$(level)$(GRADE_SUFFIX)$(ECO_SUFFIX)$(SPIN_SUFFIX)))
+CHECK_BUILD = $(if $(ECO),$(ECO_BUILD),$(GRADE_BUILD))
+SIGNOFF_CONFIGS = $(foreach level,$(LEVELS),$(level)$(GRADE_SUFFIX)$(ECO_SUFFIX)$(SPIN_SUFFIX))
 
 signoff:
-	$(if $(SPIN_SUFFIX),$(MAKE) eco-sources ECO=eco1)
-	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level ECO=$(BASE_ECO) || exit 1; done
-	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views power-sources \
-	  ECO=$(BASE_ECO)
-	$(if $(ECO),$(MAKE) $(if $(METAL_ECO),eco2,eco) THREADS=$(THREADS))
+	$(if $(SPIN_SUFFIX),$(MAKE) eco-sources ECO=$(SPIN_PATCHES))
+	for level in $(PARTITIONS); do $(MAKE) final views LEVEL=$$level || exit 1; done
+	$(MAKE) top-synth top-abstracts top-floorplan top-place top-cts top-route top-finish top-typical-views power-sources
+	$(if $(ECO),$(MAKE) eco)
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -115,8 +106,8 @@ signoff:
 	$(MAKE) own-checks GRADE_BUILD=$(CHECK_BUILD) || status=1; \
 	exit $$status
 
-# The project's own checks on a grade's build folder or an ECO's overlay, and on the second base the spare
-# clusters of every level, with release 2.1's used spares held to the mapping's list.
+# The project's own checks on a grade's build folder or an ECO's overlay, and on a base with spares the
+# spare clusters of every level.
 own-checks:
 	status=0; \
 	$(MAKE) flat-views flat-timing || status=1; \
@@ -128,7 +119,7 @@ own-checks:
 	$(MAKE) shares LEVEL=sf_slice SHARES_DEF=$(GRADE_BUILD)/sf_slice/final.def || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(if $(SPIN_SUFFIX),for level in $(LEVELS); do \
-	  $(MAKE) spare-report LEVEL=$$level $(if $(METAL_ECO),SPARE_USED=$(GRADE_BUILD)/%/spares_used.csv) || status=1; \
+	  $(MAKE) spare-report LEVEL=$$level || status=1; \
 	done;) \
 	exit $$status
 
