@@ -414,7 +414,7 @@ A request to a line under discovery is parked on the discovery's tracker and get
 A request just after a reinstall
 --------------------------------
 
-The reinstall's tracker matches its line until it closes, at least 6 cycles after the notice of its last reinstall or replay reached the discovery partition (plan, section Discovery). Counted at the pins, every request to the line accepted up to 4 cycles after the response of the tracker's last reinstall or replay is parked, and later ones may be parked too. A parked request replays behind every request held before it and is answered with ``discovered`` = 1. A park that reaches the discovery partition after the tracker has closed opens a tracker of its own and replays at once. A request that is not parked is answered as an ordinary request within the bound, and it can leave before such a late park's replay. Every response reflects the reinstalled entry.
+The reinstall's tracker matches its line until it closes, at least 7 cycles after the notice of its last reinstall or replay reached the discovery partition and never while a park that its match produced is on its way (plan, section Discovery). Counted at the pins, every request to the line accepted up to 4 cycles after the response of the tracker's last reinstall or replay is parked, whether or not it waits a cycle for its bank slot. A request accepted 5 cycles after that response is parked if it goes to its bank without waiting. One accepted later is parked only behind an older request of the line that is still parked or discovering. A parked request replays behind every request held before it and is answered with ``discovered`` = 1, so no request takes effect before an older parked request of its line. An evict followed by a read of the same line from one cluster therefore takes effect in that order. A request that is not parked is answered as an ordinary request within the bound. Every response reflects the reinstalled entry.
 
 An overtaken reinstall
 ----------------------

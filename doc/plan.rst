@@ -130,9 +130,9 @@ The reinstall then passes through the bank as a lookup of its own:
 
 There is at most one discovery per line. A lookup whose line is under discovery is cancelled at compare and parked on that discovery's tracker. It learns this from the discovery partition's match, from the bank's own notice window, or (for two lookups that both start a discovery of one line) from the discovery partition when the second discover notice arrives. A parked lookup writes nothing but its corrected rows and sends no response. A tracker's own reinstall and its replays never match it, because the steering bus carries the source and tracker number of every lookup.
 
-A tracker matches its line from the time it opens until it closes. It closes once its hold list is empty, no reinstall or replay of it is in flight, and at least 6 cycles have passed since the notice of its last reinstall or replay reached the discovery partition. Held requests replay one at a time, in the order they arrived, after the reinstall's 6 cycles. A newer request to the line that is steered while the tracker is open parks behind them, so no request overtakes an older held one. The protocol models document (section Findings) shows the trace that this rule closes. A tracker that stopped matching 6 cycles after its reinstall let a new request discover the line again and be parked ahead of a request still held.
+A tracker matches its line from the time it opens until it closes. It closes once its hold list is empty, no reinstall or replay of it is in flight, at least 7 cycles have passed since the notice of its last reinstall or replay reached the discovery partition, and no park that its match produced is still on its way. Held requests replay one at a time, in the order they arrived, after the reinstall's 7 cycles. A newer request to the line that is steered while the tracker is open parks behind them, so no request overtakes an older held one. The protocol models document (section Findings) shows the trace that this rule closes. A tracker that stopped matching 6 cycles after its reinstall let a new request discover the line again and be parked ahead of a request still held.
 
-The match is taken at steering and the park notice reaches the discovery partition 6 cycles later, so a park can arrive after its tracker has closed. A park notice that finds no open tracker for its line opens a tracker with the request held, and the request replays at once. That tracker then matches and closes like any other. A request to the line steered between the close and the opening of the new tracker is not parked, and it is answered before the late park's replay.
+A request's match is taken one edge after its steering, and its park notice reaches the discovery partition 6 edges after that. Each tracker therefore counts 5 cycles from every edge at which its match hits, and it cannot close at that edge or while the count runs. Every park finds its tracker open and joins the hold list behind the requests held before it, and a younger request of the line that is steered meanwhile is matched and parks behind it. This order matters most when both requests come from one cluster. A cluster that evicts a line and reads it again must see the evict take effect first, or the evict's replay would remove the cluster from an entry that the read has just filled, while the cluster holds the line. The 7 cycles are one more than a request steered without delay needs, so a request that waits a cycle for its bank slot is matched as well. A park notice that finds no open tracker for its line would open a tracker with the request held and replay it at once. With these rules no park reaches a closed tracker (protocol models document, pipeline model), and that path is kept only as a safe default.
 
 A replay that misses and needs a discovery restarts the tracker it was parked on. The tracker is still open, since it cannot close while its replay is in flight. It broadcasts again, and its remaining held requests wait for the second reinstall. Every replay response has ``discovered`` set, because the request met a discovery and has no latency bound.
 
@@ -870,3 +870,19 @@ ECO plan
 *Masks.* A metal ECO is priced by the masks that it changes. M1 holds the cells' pins and rails, and signal wiring starts on M2, so the spares' tie connections are V1 and M2 shapes, and cutting an input from its tie net changes V1 and M2. M2 runs horizontally and M3 vertically, so a connection between rows also needs V2 and M3. The expected set is V1, M2, V2 and M3, four masks. The touched nets are routed on M2 and M3; M4 and V3 are allowed only where the router cannot close a net on those, and such a net is named in the run record, since it adds two masks. The layers above the highest used, the supply layers M5 and M6 of the bank and M5 to M9 of the slice among them, are kept by ``frozen``. The masks that change are read from a layer-by-layer comparison of the 2.0 and 2.1 GDS of each level and grade and recorded in the run record, the README and the hand-off.
 
 *Checks.* ``frozen`` keeps the base layers, placement, clock tree, pins, pin order, outline and ports against the rebuilt 2.0 database, which the start check has shown equal to the released one, and the layers above the change, with the used spare flops excepted as new clock sinks. The kept layers are set from the layers that the change may use, and the configuration is committed before the judged run. Its goals are no cell added, removed, moved or resized, and no more nets rerouted than the touched nets. The spare check knows the used spares from the mapping's list (instance, cell, function and pins) and fails on any other spare that is not as inserted. Equivalence (``equiv`` against the re-synthesized patched RTL, and ``rtl``), the 2.1 bench on the patched RTL and on each ECO'd netlist, mutants and coverage, and every target of release 2.0 are held at the bank and the slice. Discovery keeps its 2.0 layout, views, configuration and runs, which the 2.1 slice's ``levels`` check reads.
+
+
+Release 3.0, the third base
+===========================
+
+Change
+------
+
+In releases 1.0 to 2.1 a tracker closed once its window had run, even while a park that its match had produced was still on its way to the discovery partition. The park then opened a tracker of its own and replayed at once, and a younger request of the line accepted after the close was answered ahead of it. That breaks the filter's order when both requests come from one cluster. A cluster that evicts a line 3 or 4 cycles after a reinstall's response and reads it again a few cycles later is filled by the read, and the evict's late replay then removes it from the entry while it holds the line. A later read_unique does not name it, and its copy goes stale. The same window missed a request accepted 4 cycles after the response that waited a cycle for its bank slot.
+
+Release 3.0 mends both with the tracker rule of section Discovery: a tracker does not close while a park that its match produced can still arrive, and its window after a reinstall or replay is 7 cycles. The rule is carried by every one of the 24 trackers (a 3-bit count each, fed by the match's hit vector), so it is a base-layer change (section Release 2.0, spare cells), and release 3.0 is the third base: every level of both grades is synthesized and laid out afresh.
+
+* Function: release 2.1's, with the first-error log in every bank, and the mend. ``ID`` reads 0x5F5F_0003, layout revision 3. The sources are ``rtl/`` with release 1.2's, 2.1's and the third base's patches (``eco/base3/``: RTL, bench and protocol models), applied to copies in the build folder. ``rtl/``, ``tb/`` and the earlier patches stay as they are.
+* Release 2.1's metal ECO is not needed, since the third base carries its change in its base layers. Its mapping and metal-routing scripts stay in the tree, outside the build and CI.
+* Layout: the second base's settings at every level (``flow/LEVEL/base2.mk``), the spares with the same mix and placement among them. The top's ``flow/sf_slice/base3.mk`` adds one step after detailed routing, which routes a route that ends with violations again from its own result. Outlines, pins, port budgets, the partitions' clock-tap assumptions, the 600-flop chain limit and every limit of both grades are the releases'.
+* Bench: the cases park_evict and park_slot (bench run park_order) at the pins, and every case of releases 1.2 and 2.1. ``signoff/LEVEL[_1200]_base3.toml`` judge ``build[/1200]/base3`` and include the locked limits of their name. ``make signoff BASE=3 [GRADE=1200]`` builds every level and runs the sign-off command and the own checks.

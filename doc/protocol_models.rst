@@ -41,9 +41,11 @@ The model checks:
 Pipeline model
 --------------
 
-One rule is one clock edge. A lookup moves through steer (edge 1), bank input, read (edge 3), check, compare and update (edge 6), and its notice reaches discovery at edge 8. The SRAM is read at edge 3 and written with the rebuilt row at edge 6. Compare takes the row from the update register of the lookup one ahead, else from the delayed copy of the lookup two ahead, else the read data. The discovery match is sampled at edge 3 from the tracker state before that edge. The bank window holds back-invalidation and discover notices for 8 cycles after the update. A tracker matches for 6 cycles after its reinstall's update, and a park that reaches a closed tracker replays at once. Steering never issues a lookup three cycles behind another one, and new requests take the steering slot before reinstalls and replays.
+One rule is one clock edge. A lookup moves through steer (edge 1), bank input, read (edge 3), check, compare and update (edge 6), and its notice reaches discovery at edge 8. The SRAM is read at edge 3 and written with the rebuilt row at edge 6. Compare takes the row from the update register of the lookup one ahead, else from the delayed copy of the lookup two ahead, else the read data. The discovery match is sampled at edge 3 from the tracker state before that edge. The bank window holds back-invalidation and discover notices for 8 cycles after the update. A tracker matches until it closes, 7 cycles after its reinstall's update or when its last held request has replayed, whichever is later. It stays open while the park notice of any lookup that its match hit is on its way, so a park never reaches a closed tracker, and the model makes one an error. Steering never issues a lookup three cycles behind another one, and new requests take the steering slot before reinstalls and replays.
 
-The set has one way, 2 lines, 2 clusters, a stash counter that saturates at 1, 3 trackers, 3 hold slots and 4 window entries. The mesh answers a whole snoop message in one cycle, at any time after it is sent. The model checks the same invariants as the message model in every cycle, and also that compare always sees the row that a one-lookup-at-a-time bank would hold, that no edge has both a read and a write, and that the bank window never overflows.
+The set has one way, 2 lines, 2 clusters, a stash counter that saturates at 1, 3 trackers, 3 hold slots and 4 window entries. A cluster has one request at a time, except that cluster 0 can read a line again while its own evict of that line is unanswered. The mesh answers a whole snoop message in one cycle, at any time after it is sent. The model checks the same invariants as the message model in every cycle, and also that compare always sees the row that a one-lookup-at-a-time bank would hold, that no edge has both a read and a write, and that the bank window never overflows.
+
+In the pipeline models that ``make model`` and ``make model ECO=eco1`` run, a tracker matches for 6 cycles after its reinstall's update, a park that reaches a closed tracker replays at once, and every cluster has one request at a time.
 
 Results
 -------
@@ -82,6 +84,44 @@ Results
      - 150 s
      - fails as expected (replay order), not yet rerun at the sizes above
 
+``make model ECO=base3`` checks the models of release 3.0. It applies release 1.2's model patch and then ``eco/base3/model.patch`` to a copy in ``build/base3/model``. It runs the four checks of release 1.2 and one more variant, in which a tracker closes without waiting for the parks of its match (``PARK_HOLDS_CLOSE`` off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, ``make model ECO=base3``
+     - states
+     - rules fired
+     - time
+     - result
+   * - messages
+     - 5,404,102
+     - 14,349,696
+     - 177 s
+     - no error, liveness proved
+   * - pipeline
+     - 2,025,100
+     - 4,132,754
+     - 224 s
+     - no error
+   * - messages, tracker stops matching after its reinstall
+     - 1,704,078
+     - 4,797,108
+     - 17 s
+     - fails as expected (replay order)
+   * - pipeline, back-invalidate notices kept 2 cycles only
+     - 16,139
+     - 22,690
+     - 1 s
+     - fails as expected (ownership)
+   * - pipeline, parks do not hold the tracker open
+     - 711,891
+     - 1,303,215
+     - 16 s
+     - fails as expected (park reached a closed tracker)
+
+The pipeline run spends most of its time in the liveness check, which rumur runs on one thread.
+
 What the models leave out
 -------------------------
 
@@ -91,6 +131,9 @@ What the models leave out
 - The message model runs without uncorrectable tag errors to stay within five minutes. With them on (a valid way is lost and the lost bit set) and 3 clusters it reached 14 million states without finishing, and found no fault other than the order fault below.
 - The steering wait of one cycle, the 16-cycle replay priority, register accesses and error counters are left out. Presence parity and meta-word errors are left out.
 - The pipeline model has one way, so every allocation has a victim, and one bank, so the slot calendar only meets its own lookups.
+- Only cluster 0 reads a line behind its own evict. The clusters are symmetric in the pipeline model, so this leaves out only the traces in which both clusters do it at once. With both, the run did not finish within five minutes.
+- The pipeline model closes a tracker sooner than the RTL. It counts the 7 cycles from the reinstall's update rather than from the notice at discovery, and it closes the tracker as soon as its last replay is done. Which requests are parked therefore differs from the RTL.
+- The message model has no park rule. It takes each lookup in one step, a park that reaches a closed tracker replays at once, and every cluster has one request at a time.
 
 Decisions taken in the models
 -----------------------------
@@ -126,6 +169,15 @@ F4, lookup four cycles behind the eviction of its line (pipeline variant with ba
 The 8-cycle bank window covers this. Testbench case: read_unique to a shared victim 3, 4 and 5 cycles after the request that evicts it, with snoop_ready low.
 
 F5, read_unique overtaking a discovery's tracker creation (pipeline variant with discover notices kept only 2 cycles). The variant did not fail. A lookup that misses the new tracker and becomes a second discovery sends a discover notice, and discovery parks it on the open tracker of its line. The case is covered twice, and we keep the window for it because it saves a needless discover notice. Testbench case: read_unique to a line 3, 4 and 5 cycles after a read_shared of it that becomes a discovery.
+
+F7, evict overtaken by a read from its own cluster (pipeline model with cluster 0's read behind its own evict, and a late park replayed at once):
+
+#. c1 read_shared X allocates X. c0 read_unique Y takes the way and drops X silently, and c0 read_shared X then misses with the counter set and becomes a discovery. c1 answers that it holds X, and the reinstall lists c0 and c1.
+#. c0 evicts X 3 cycles after the reinstall's update. Its match hits the tracker, so the evict is parked.
+#. The tracker closes before the evict's park notice arrives. The park finds no tracker and replays at once.
+#. c0 read_shared X, steered after the close, is not parked. It hits the entry one cycle ahead of the evict's replay, so c0 holds X again, and the replay then removes c0 from the entry.
+
+A tracker stays open until the park notice of every lookup that its match hit has arrived (``PARK_HOLDS_CLOSE``). The read is then matched and parked behind the evict, and a park never reaches a closed tracker. With ``PARK_HOLDS_CLOSE`` off the pipeline run stops at the first park that reaches a closed tracker, as in step 3. Testbench case: bench run park_order, with an evict and then a read of the line from one cluster, accepted 3 and 4 cycles after a reinstall's response (case park_evict), and a request accepted 4 cycles after the response that waits for its bank slot (case park_slot).
 
 Release 1.2, the drop limit
 ---------------------------

@@ -269,9 +269,7 @@ to F18 of the design review. Figures are from run 27 (943 ps, commit `9a856f3`) 
   that bit 0 of the matched tracker number is never read.
 - The partitions' tap assumptions (260 ps at SS) were kept in both grades; the taps land 3 to 11 ps under
   them by design.
-- A park that reaches a tracker just after it closed replays at once, so a request steered just after
-  the close may be answered first (order free, coherence unaffected), and the mesh stop must deliver
-  snoops to each cluster in issue order (doc/plan.rst).
+- The mesh stop must deliver snoops to each cluster in issue order (doc/plan.rst).
 - Release 2.0, 943 ps: discovery drops 0.20% at VDD (release 0.13%), its worst point a clock leaf buffer
   inside the die, not under the pin edge; discovery's setup is +21.3 ps (releases +29.6 ps) on `rst_n`
   into `u_registers.request`, traced to hold buffers that repair put on a stretch shared with the
