@@ -67,8 +67,7 @@
       "+test=random +seed=1",
       "+test=random_stalls +seed=2",
       "+test=workload",
-      "+test=drop_limit",
-      "+test=park_order"
+      "+test=drop_limit"
     ],
     "instance": "dut.u_discovery"
   },

@@ -885,4 +885,4 @@ Release 3.0 mends both with the tracker rule of section Discovery: a tracker doe
 * Function: release 2.1's, with the first-error log in every bank, and the mend. ``ID`` reads 0x5F5F_0003, layout revision 3. The sources are ``rtl/`` with release 1.2's, 2.1's and the third base's patches (``eco/base3/``: RTL, bench and protocol models), applied to copies in the build folder. ``rtl/``, ``tb/`` and the earlier patches stay as they are.
 * Release 2.1's metal ECO is not needed, since the third base carries its change in its base layers. Its mapping and metal-routing scripts stay in the tree, outside the build and CI.
 * Layout: the second base's settings at every level (``flow/LEVEL/base2.mk``), the spares with the same mix and placement among them. The top's ``flow/sf_slice/base3.mk`` adds one step after detailed routing, which routes a route that ends with violations again from its own result. Outlines, pins, port budgets, the partitions' clock-tap assumptions, the 600-flop chain limit and every limit of both grades are the releases'.
-* Bench: the cases park_evict and park_slot (bench run park_order) at the pins, and every case of releases 1.2 and 2.1. ``signoff/LEVEL[_1200]_base3.toml`` judge ``build[/1200]/base3`` and include the locked limits of their name. ``make signoff BASE=3 [GRADE=1200]`` builds every level and runs the sign-off command and the own checks.
+* Bench: the cases park_evict and park_slot (run by bench run discovery after its own cases, or alone as park_order) at the pins, and every case of releases 1.2 and 2.1. ``signoff/LEVEL[_1200]_base3.toml`` judge ``build[/1200]/base3`` and include the locked limits of their name. ``make signoff BASE=3 [GRADE=1200]`` builds every level and runs the sign-off command and the own checks.

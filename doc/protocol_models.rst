@@ -177,7 +177,7 @@ F7, evict overtaken by a read from its own cluster (pipeline model with cluster 
 #. The tracker closes before the evict's park notice arrives. The park finds no tracker and replays at once.
 #. c0 read_shared X, steered after the close, is not parked. It hits the entry one cycle ahead of the evict's replay, so c0 holds X again, and the replay then removes c0 from the entry.
 
-A tracker stays open until the park notice of every lookup that its match hit has arrived (``PARK_HOLDS_CLOSE``). The read is then matched and parked behind the evict, and a park never reaches a closed tracker. With ``PARK_HOLDS_CLOSE`` off the pipeline run stops at the first park that reaches a closed tracker, as in step 3. Testbench case: bench run park_order, with an evict and then a read of the line from one cluster, accepted 3 and 4 cycles after a reinstall's response (case park_evict), and a request accepted 4 cycles after the response that waits for its bank slot (case park_slot).
+A tracker stays open until the park notice of every lookup that its match hit has arrived (``PARK_HOLDS_CLOSE``). The read is then matched and parked behind the evict, and a park never reaches a closed tracker. With ``PARK_HOLDS_CLOSE`` off the pipeline run stops at the first park that reaches a closed tracker, as in step 3. Testbench case: bench run discovery (cases park_evict and park_slot of release 3.0), with an evict and then a read of the line from one cluster, accepted 3 and 4 cycles after a reinstall's response (case park_evict), and a request accepted 4 cycles after the response that waits for its bank slot (case park_slot).
 
 Release 1.2, the drop limit
 ---------------------------

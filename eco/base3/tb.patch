@@ -333,7 +333,19 @@
      have_current = 0;
      idle_left = 0;
      generate_mode = 0;
-@@ -2794,6 +3081,9 @@
+@@ -2767,7 +3054,10 @@
+     case (test_name)
+       "ops": run_ops();
+       "collisions": run_collisions();
+-      "discovery": run_discovery();
++      "discovery": begin
++        run_discovery();
++        run_park_order();
++      end
+       "back_invalidation": run_back_invalidation();
+       "ecc": run_ecc();
+       "reset_phases": run_reset_phases();
+@@ -2794,6 +3084,9 @@
        "log_forwarded": log_forwarded();
        "log_inject": log_inject();
        "log_same_edge": log_same_edge();
