@@ -36,7 +36,7 @@
        current = script.pop_front();
        if (current.idle)
          idle_left = current.cycles;
-@@ -2633,6 +2637,287 @@
+@@ -2633,6 +2637,338 @@
        $display("clear and error at one edge with the lookup accepted %0d cycles after reg_req rose", same_edge);
    endtask
  
@@ -130,6 +130,10 @@
 +
 +  // Cluster 3 holds line X, which was dropped silently. Cluster 0 discovers it, and cluster 3 evicts it and
 +  // reads it again just after the reinstall's response, so the evict is parked and the read must follow it.
++  // The last passes put the evict's match on the window's last cycle, accepted 5 edges after the response with
++  // its slot free or 4 edges after behind a lookup of another line that holds the slot. A read 11 edges after the
++  // response is matched at the edge at which the evict's park notice arrives, the first edge at which a tracker that
++  // counted the park one cycle short would already be closed.
 +  task automatic run_park_evict();
 +    int pass;
 +    mesh.min_delay = 1;
@@ -138,14 +142,24 @@
 +    for (int unique_read = 0; unique_read < 2; unique_read++)
 +      for (int lead = 3; lead <= 4; lead++)
 +        for (int distance = 1; distance <= 3; distance++) begin
-+          park_evict_pass(pass, lead, distance, unique_read != 0);
++          park_evict_pass(pass, lead, distance, unique_read != 0, 0);
++          pass++;
++        end
++
++    // window's end
++    for (int unique_read = 0; unique_read < 2; unique_read++)
++      for (int slot_taken = 0; slot_taken < 2; slot_taken++)
++        for (int step = 0; step < 3; step++) begin
++          int lead;
++          lead = slot_taken != 0 ? 4 : 5;
++          park_evict_pass(pass, lead, step < 2 ? step + 1 : 11 - lead, unique_read != 0, slot_taken != 0);
 +          pass++;
 +        end
 +    mesh.min_delay = 2;
 +    mesh.max_delay = 12;
 +  endtask
 +
-+  task automatic park_evict_pass(int pass, int lead, int distance, bit unique_read);
++  task automatic park_evict_pass(int pass, int lead, int distance, bit unique_read, bit slot_taken);
 +    int bank;
 +    int set;
 +    int id;
@@ -153,18 +167,37 @@
 +    int evict_id;
 +    int read_id;
 +    int final_id;
++    int first_control;
++    int second_control;
++    int other_id;
 +    int errors_before;
 +    int earlier[$];
 +    longint since;
 +    logic [39:0] line;
++    logic [39:0] other;
 +    logic [34:0] key;
 +    logic [15:0] holding;
 +    string label;
++    string slot_note;
 +
 +    errors_before = errors;
 +    bank = pass % 4;
-+    set = 40 + pass;
++    set = pass < 12 ? 40 + pass : 200 + pass;   // park_slot primes sets 60 to 71
 +    label = $sformatf("park_evict pass %0d", pass);
++    other = make_line(bank, 160 + pass, 9);
++
++    // with no discovery, a lookup 3 edges behind the other line's in one bank loads its response at t + 9
++    if (slot_taken) begin
++      first_control = send(OP_QUERY, 11, other);
++      gap(2);
++      second_control = send(OP_QUERY, 12, make_line(bank, set, 100));
++      wait_quiet();
++      if (accepted_at(second_control) - accepted_at(first_control) != 3 || load_edge(first_control) != 8 ||
++          load_edge(second_control) != 9)
++        fail($sformatf("%s: queries accepted %0d apart in one bank loaded their responses at t + %0d and t + %0d",
++                       label, accepted_at(second_control) - accepted_at(first_control), load_edge(first_control),
++                       load_edge(second_control)));
++    end
 +
 +    // line X dropped silently from cluster 3, and a free way for its reinstall
 +    prime_set(bank, set, 100, 1, 3);
@@ -182,8 +215,13 @@
 +    reinstall_id = send(OP_READ_SHARED, 0, line);
 +    wait_accepted(reinstall_id, since);
 +    hold_script(reinstall_id);
-+    if (lead > 1)
++    other_id = -1;
++    if (slot_taken) begin
++      other_id = send(OP_QUERY, 11, other);
++      gap(lead - 2);
++    end else if (lead > 1) begin
 +      gap(lead - 1);
++    end
 +    evict_id = send(OP_EVICT, 3, line);
 +    if (distance > 1)
 +      gap(distance - 1);
@@ -203,9 +241,17 @@
 +      fail($sformatf("%s: evict accepted %0d edges after the reinstall's response and the read %0d after the evict, not %0d and %0d",
 +                     label, edges_after(evict_id, reinstall_id), accepted_at(read_id) - accepted_at(evict_id), lead,
 +                     distance));
++    if (slot_taken && edges_after(other_id, reinstall_id) != 1)
++      fail($sformatf("%s: the other line's query accepted %0d edges after the reinstall's response, not 1", label,
++                     edges_after(other_id, reinstall_id)));
 +
 +    // responses
 +    expect_answer(reinstall_id, 1, 1, 16'h0008, 0, {label, ", reinstall"});
++    if (slot_taken) begin
++      expect_answer(other_id, 0, 0, 16'h0000, 0, {label, ", other line"});
++      if (load_edge(other_id) != 8)
++        fail($sformatf("%s: the other line's response loaded at t + %0d", label, load_edge(other_id)));
++    end
 +    expect_answer(evict_id, 1, 1, 16'h0000, 0, {label, ", evict"});
 +    earlier = '{reinstall_id, evict_id};
 +    expect_answer(read_id, must_park(read_id, earlier) ? 1 : -1, 1, 16'h0001, 0, {label, ", read"});
@@ -217,8 +263,13 @@
 +      fail($sformatf("%s: read_unique from cluster 9 names %h while clusters %h hold the line", label,
 +                     holders_of(final_id), holding));
 +
-+    $display("%s: evict then %s by cluster 3, accepted %0d and %0d edges after the reinstall's response; answered at +%0d (discovered %0d) and +%0d (discovered %0d, holders %h); cluster 9's read_unique names %h, holders %h: %s",
-+             label, unique_read ? "read_unique" : "read_shared", edges_after(evict_id, reinstall_id),
++    slot_note = "";
++    if (slot_taken)
++      slot_note = $sformatf("control loads t + %0d and t + %0d; other line accepted %0d edges after the reinstall's response, answered at +%0d, discovered %0d; ",
++                            load_edge(first_control), load_edge(second_control), edges_after(other_id, reinstall_id),
++                            answered_after(other_id, reinstall_id), discovered_bit(other_id));
++    $display("%s: %sevict then %s by cluster 3, accepted %0d and %0d edges after the reinstall's response; answered at +%0d (discovered %0d) and +%0d (discovered %0d, holders %h); cluster 9's read_unique names %h, holders %h: %s",
++             label, slot_note, unique_read ? "read_unique" : "read_shared", edges_after(evict_id, reinstall_id),
 +             edges_after(read_id, reinstall_id), answered_after(evict_id, reinstall_id), discovered_bit(evict_id),
 +             answered_after(read_id, reinstall_id), discovered_bit(read_id), holders_of(read_id),
 +             holders_of(final_id), holding, outcome(errors_before));
@@ -324,7 +375,7 @@
    // COUNTERS AGAINST THE BENCH
    task automatic check_counts();
      logic [31:0] value;
-@@ -2714,6 +2999,8 @@
+@@ -2714,6 +3050,8 @@
      cycle = 0;
      errors = 0;
      next_id = 0;
@@ -333,7 +384,7 @@
      have_current = 0;
      idle_left = 0;
      generate_mode = 0;
-@@ -2767,7 +3054,10 @@
+@@ -2767,7 +3105,10 @@
      case (test_name)
        "ops": run_ops();
        "collisions": run_collisions();
@@ -345,7 +396,7 @@
        "back_invalidation": run_back_invalidation();
        "ecc": run_ecc();
        "reset_phases": run_reset_phases();
-@@ -2794,6 +3084,9 @@
+@@ -2794,6 +3135,9 @@
        "log_forwarded": log_forwarded();
        "log_inject": log_inject();
        "log_same_edge": log_same_edge();
