@@ -149,22 +149,25 @@ clean:
 
 # LAYOUT PICTURES
 # Placement with SRAM and partition outlines, names and pin edges over the faint routing, drawn from each
-# level's final DEF and GDS. Qt draws the text, so KLayout runs with an offscreen display.
+# level's final DEF and GDS (with BASE=3 under names of their own). Qt draws the text, so KLayout runs with
+# an offscreen display.
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram7_256x32.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 DRAW_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_WIDTH=640 \
   klayout -z -nc -rx -r scripts/layout_picture.py
 
-pictures: doc/images/kinloss_sf_slice$(GRADE_SUFFIX).png doc/images/sf_bank$(GRADE_SUFFIX).png \
-  doc/images/sf_discovery$(GRADE_SUFFIX).png
+PICTURE_SUFFIX = $(GRADE_SUFFIX)$(if $(filter 3,$(BASE)),_base3)
 
-doc/images/kinloss_sf_slice$(GRADE_SUFFIX).png: $(GRADE_BUILD)/sf_slice/final.def $(GRADE_BUILD)/sf_slice/final.gds \
+pictures: doc/images/kinloss_sf_slice$(PICTURE_SUFFIX).png doc/images/sf_bank$(PICTURE_SUFFIX).png \
+  doc/images/sf_discovery$(PICTURE_SUFFIX).png
+
+doc/images/kinloss_sf_slice$(PICTURE_SUFFIX).png: $(GRADE_BUILD)/sf_slice/final.def $(GRADE_BUILD)/sf_slice/final.gds \
   $(GRADE_BUILD)/sf_bank/final.def $(GRADE_BUILD)/sf_discovery/final.def scripts/layout_picture.py $(PICTURE_LEFS)
 	mkdir -p doc/images
 	PICTURE_DEF=$(GRADE_BUILD)/sf_slice/final.def PICTURE_GDS=$(GRADE_BUILD)/sf_slice/final.gds \
 	  PICTURE_PARTITIONS="$(GRADE_BUILD)/sf_bank/final.def $(GRADE_BUILD)/sf_discovery/final.def" PICTURE=$@ $(DRAW_PICTURE)
 
-doc/images/%$(GRADE_SUFFIX).png: $(GRADE_BUILD)/%/final.def $(GRADE_BUILD)/%/final.gds scripts/layout_picture.py $(PICTURE_LEFS)
+doc/images/%$(PICTURE_SUFFIX).png: $(GRADE_BUILD)/%/final.def $(GRADE_BUILD)/%/final.gds scripts/layout_picture.py $(PICTURE_LEFS)
 	mkdir -p doc/images
 	PICTURE_DEF=$(GRADE_BUILD)/$*/final.def PICTURE_GDS=$(GRADE_BUILD)/$*/final.gds PICTURE=$@ $(DRAW_PICTURE)
 
