@@ -1198,7 +1198,7 @@ Layout changes
 Release 2.1, the first error in metal
 =====================================
 
-Release 2.1 changes two registers in metal alone on the second base of both grades. Each bank's ``LAST_ERROR`` (units 1 to 4, offset 0x18) keeps the first tag error since it was last cleared, with ``VALID`` in bit 31 and ``OVERFLOW`` in bit 30, and any write to it clears it. ``ID`` (unit 0, offset 0x00) reads 0x5F5F_0002 (interface document, sections Register port and Error log). No port, pin, budget, clock or base layer changes, and discovery keeps its 2.0 layout, views and runs. ``make signoff BASE=2 ECO=eco2 [GRADE=1200]`` builds the ECO in ``build[/1200]/base2/eco2/`` and ``make handoff BASE=2 ECO=eco2 [GRADE=1200]`` writes its hand-off set under ``build[/1200]/base2/eco2/handoff/``.
+Release 2.1 changes two registers in metal alone on the second base of both grades. Each bank's ``LAST_ERROR`` (units 1 to 4, offset 0x18) keeps the first tag error since it was last cleared, with ``VALID`` in bit 31 and ``OVERFLOW`` in bit 30, and any write to it clears it. ``ID`` (unit 0, offset 0x00) reads 0x5F5F_0002 (interface document, sections Register port and Error log). No port, pin, budget, clock or base layer changes, and discovery keeps its 2.0 layout, views and runs. At commit ``6e4eacd``, ``make signoff BASE=2 ECO=eco2 [GRADE=1200]`` builds the ECO in ``build[/1200]/base2/eco2/`` and ``make handoff BASE=2 ECO=eco2 [GRADE=1200]`` writes its hand-off set under ``build[/1200]/base2/eco2/handoff/``. Release 3.0 carries the change in its base layers, so later commits keep the ECO's scripts outside the build.
 
 What an integrator swaps
 ------------------------

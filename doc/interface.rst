@@ -270,7 +270,7 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
    * - 0x00
      - ID
      - RO
-     - 0x5F5F_0002 from release 2.1 (0x5F5F_0001 in releases 1.0 to 2.0). Bits 7:0 are the layout revision, which every metal or base-layer change from release 2.1 on raises.
+     - 0x5F5F_0003 from release 3.0 (0x5F5F_0002 in release 2.1, 0x5F5F_0001 in releases 1.0 to 2.0). Bits 7:0 are the layout revision, which every metal or base-layer change from release 2.1 on raises.
    * - 0x04
      - SLICE_ID
      - RW

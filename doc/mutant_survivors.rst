@@ -123,3 +123,51 @@ We also put faults into the new logic by hand, in a scratch copy of the patched 
 * the log event without compare's mask for forwarded rows (log_forwarded: OVERFLOW after one error)
 * the clear decoded without ``rg_write``, so that a read clears (log_clear)
 * the highest way in error logged instead of the lowest (log_two_ways, in the three banks whose ways in error are both corrected or both uncorrectable)
+
+Release 3.0
+-----------
+
+Release 3.0 keeps release 2.1's function and mends the parking order after a reinstall in discovery's trackers (interface document, section A request just after a reinstall). Its configurations (``signoff/LEVEL_base3.toml``) draw their mutants from the RTL with release 1.2's, 2.1's and the third base's patches, and run the bench with all three, whose discovery run goes on to the cases park_evict and park_slot. The figures below are from run 29's whole runs of the three 943 ps configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 12 38
+
+   * - Level
+     - Coverage (lines, branches)
+     - All (at least 26 of 30)
+     - Control (at least 14 of 20)
+     - Survivors
+   * - ``sf_bank``
+     - 393 of 393, 137 of 139
+     - 28 of 30
+     - 19 of 20
+     - window pointer reset, LOST_SETS bit 25, ``served`` never set
+   * - ``sf_discovery``
+     - 316 of 316, 127 of 129
+     - 26 of 30
+     - 19 of 20
+     - matched tracker bit 0 (now ``sf_discovery_match.sv:68``), ``after_last[15]`` (``:412``), tracker 18's state compare (``:408``), tracker 21's op bit 2 (``:355``); control: tracker 23's park count without its reset
+   * - ``sf_slice``
+     - 976 of 976, 341 of 346
+     - 28 of 30
+     - 19 of 20
+     - clock gate test enable, bank 1's sweep row bit 7; control: tracker 3's park count loaded with 7 instead of 5
+
+The survivors of the draw over all logic are release 2.1's, for the reasons in the first table. Two control survivors are new, both in the park count, and the sign-off command proved neither equivalent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - Level
+     - Mutant
+     - Why no test catches it
+   * - ``sf_discovery`` (control)
+     - ``sf_discovery_tracker.sv:308``, tracker 23's park count loses its reset
+     - The count loads only at a match of its tracker and otherwise runs down to 0, so from any power-up or pre-reset value it is 0 within 7 cycles. A tracker can be matched only after a request has been accepted, and ``req_ready`` stays low for at least the bank sweep after ``rst_n`` rises (interface document, section Reset), so the count is 0 before the tracker could be opened or matched.
+   * - ``sf_slice`` (control)
+     - ``sf_discovery_tracker.sv:310``, tracker 3's park count loaded with 7
+     - The count holds the close for 7 cycles after a match instead of 5. Every match of a discovery tracker produces a park, which joins the tracker's hold list 6 edges after the match, and a tracker with a held request does not close until it has replayed it, which takes longer than the window. So the tracker is open at every cycle that the longer count covers, with either count, and nothing at the pins changes. The count's lower bound is what matters, and a count one short fails the bench (below).
+
+Two drawn mutants in the new close term are caught, both by the back_invalidation run: the tracker's close condition inverted (``:317``, at discovery) and tracker 0's ``~match_hit`` term held low (``:317``, control). Faults put by hand into scratch copies of the mended RTL, run with the simulator (not by the sign-off command), are caught by bench run discovery: ``PARK_CYCLES`` 4 (16 errors, in the park_evict passes at the window's end) and a close without its same-edge ``~match_hit`` term (48 errors). Release 2.1's RTL fails the same run with 64 errors (run 28).

@@ -40,7 +40,8 @@ How it is taken
 
 * The RTL and bench changes are patches in ``eco/eco2/``, applied after release 1.2's to copies under the
   build folder. ``rtl/``, ``tb/`` and ``eco/eco1/`` are unchanged.
-* ``make signoff BASE=2 ECO=eco2 [GRADE=1200]`` rebuilds the second base with release 2.0's commands,
+* At commit ``6e4eacd`` (later commits keep these steps outside the build, since release 3.0 carries
+  the change in its base layers), ``make signoff BASE=2 ECO=eco2 [GRADE=1200]`` rebuilds the second base with release 2.0's commands,
   compares every level's final DEF and GDS with ``runs/base2_hashes.csv`` and stops on any difference,
   maps the change onto spare cells (``scripts/eco2_spares.py``), routes the touched nets alone with every
   other net held, and judges the bank and the slice by ``signoff/sf_bank[_1200]_eco2.toml`` and
