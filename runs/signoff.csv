@@ -39,6 +39,20 @@ sf_bank_1200_base2,setup_slack_ns,0.019875
 sf_bank_1200_base2,synth_cells,11004
 sf_bank_1200_base2,timed_endpoints,10296
 sf_bank_1200_base2,wire_length_um,109090
+sf_bank_1200_base3,bench_requests_per_1000_cycles,1000
+sf_bank_1200_base3,bench_requests_per_1000_cycles_no_drops,1000
+sf_bank_1200_base3,cell_area_um2,1983.65
+sf_bank_1200_base3,core_area_um2,12615.8
+sf_bank_1200_base3,die_area_um2,12615.8
+sf_bank_1200_base3,excepted_endpoints,0
+sf_bank_1200_base3,exceptions,4
+sf_bank_1200_base3,hold_slack_ns,0.013665
+sf_bank_1200_base3,period_ns,0.833
+sf_bank_1200_base3,power_mw,39.0001
+sf_bank_1200_base3,setup_slack_ns,0.007234
+sf_bank_1200_base3,synth_cells,11138
+sf_bank_1200_base3,timed_endpoints,10304
+sf_bank_1200_base3,wire_length_um,109030
 sf_bank_1200_eco1,bench_requests_per_1000_cycles,1000
 sf_bank_1200_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_bank_1200_eco1,cell_area_um2,1984.45
@@ -67,6 +81,20 @@ sf_bank_base2,setup_slack_ns,0.02328
 sf_bank_base2,synth_cells,11008
 sf_bank_base2,timed_endpoints,10296
 sf_bank_base2,wire_length_um,108323
+sf_bank_base3,bench_requests_per_1000_cycles,1000
+sf_bank_base3,bench_requests_per_1000_cycles_no_drops,1000
+sf_bank_base3,cell_area_um2,1952.26
+sf_bank_base3,core_area_um2,12615.8
+sf_bank_base3,die_area_um2,12615.8
+sf_bank_base3,excepted_endpoints,0
+sf_bank_base3,exceptions,4
+sf_bank_base3,hold_slack_ns,0.014178
+sf_bank_base3,period_ns,0.943
+sf_bank_base3,power_mw,34.343
+sf_bank_base3,setup_slack_ns,0.015259
+sf_bank_base3,synth_cells,11075
+sf_bank_base3,timed_endpoints,10304
+sf_bank_base3,wire_length_um,110066
 sf_bank_eco1,bench_requests_per_1000_cycles,1000
 sf_bank_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_bank_eco1,cell_area_um2,1988.77
@@ -121,6 +149,20 @@ sf_discovery_1200_base2,setup_slack_ns,0.008475
 sf_discovery_1200_base2,synth_cells,16686
 sf_discovery_1200_base2,timed_endpoints,17956
 sf_discovery_1200_base2,wire_length_um,125038
+sf_discovery_1200_base3,bench_requests_per_1000_cycles,1000
+sf_discovery_1200_base3,bench_requests_per_1000_cycles_no_drops,1000
+sf_discovery_1200_base3,cell_area_um2,3240.75
+sf_discovery_1200_base3,core_area_um2,5453.07
+sf_discovery_1200_base3,die_area_um2,5453.07
+sf_discovery_1200_base3,excepted_endpoints,0
+sf_discovery_1200_base3,exceptions,4
+sf_discovery_1200_base3,hold_slack_ns,0.015117
+sf_discovery_1200_base3,period_ns,0.833
+sf_discovery_1200_base3,power_mw,3.60331
+sf_discovery_1200_base3,setup_slack_ns,0.017982
+sf_discovery_1200_base3,synth_cells,17090
+sf_discovery_1200_base3,timed_endpoints,18244
+sf_discovery_1200_base3,wire_length_um,126868
 sf_discovery_1200_eco1,bench_requests_per_1000_cycles,1000
 sf_discovery_1200_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_discovery_1200_eco1,cell_area_um2,3128.39
@@ -149,6 +191,20 @@ sf_discovery_base2,setup_slack_ns,0.021272
 sf_discovery_base2,synth_cells,16423
 sf_discovery_base2,timed_endpoints,17956
 sf_discovery_base2,wire_length_um,123865
+sf_discovery_base3,bench_requests_per_1000_cycles,1000
+sf_discovery_base3,bench_requests_per_1000_cycles_no_drops,1000
+sf_discovery_base3,cell_area_um2,3164.72
+sf_discovery_base3,core_area_um2,5453.07
+sf_discovery_base3,die_area_um2,5453.07
+sf_discovery_base3,excepted_endpoints,0
+sf_discovery_base3,exceptions,4
+sf_discovery_base3,hold_slack_ns,0.013557
+sf_discovery_base3,period_ns,0.943
+sf_discovery_base3,power_mw,3.00372
+sf_discovery_base3,setup_slack_ns,0.034167
+sf_discovery_base3,synth_cells,16694
+sf_discovery_base3,timed_endpoints,18244
+sf_discovery_base3,wire_length_um,133221
 sf_discovery_eco1,bench_requests_per_1000_cycles,1000
 sf_discovery_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_discovery_eco1,cell_area_um2,3201.18
@@ -206,6 +262,21 @@ sf_slice_1200_base2,setup_slack_ns,0.031114
 sf_slice_1200_base2,synth_cells,2347
 sf_slice_1200_base2,timed_endpoints,4536
 sf_slice_1200_base2,wire_length_um,218947
+sf_slice_1200_base3,bench_requests_per_1000_cycles,1000
+sf_slice_1200_base3,bench_requests_per_1000_cycles_no_drops,1000
+sf_slice_1200_base3,cell_area_um2,878.445
+sf_slice_1200_base3,core_area_um2,126829
+sf_slice_1200_base3,die_area_um2,126829
+sf_slice_1200_base3,excepted_endpoints,176
+sf_slice_1200_base3,exceptions,11
+sf_slice_1200_base3,hold_slack_ns,0.018134
+sf_slice_1200_base3,max_delays_ns,1.1662
+sf_slice_1200_base3,period_ns,0.833
+sf_slice_1200_base3,power_mw,162.142
+sf_slice_1200_base3,setup_slack_ns,0.026589
+sf_slice_1200_base3,synth_cells,2344
+sf_slice_1200_base3,timed_endpoints,4536
+sf_slice_1200_base3,wire_length_um,216130
 sf_slice_1200_eco1,bench_requests_per_1000_cycles,1000
 sf_slice_1200_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_slice_1200_eco1,cell_area_um2,870.601
@@ -236,6 +307,21 @@ sf_slice_base2,setup_slack_ns,0.038536
 sf_slice_base2,synth_cells,2342
 sf_slice_base2,timed_endpoints,4536
 sf_slice_base2,wire_length_um,209560
+sf_slice_base3,bench_requests_per_1000_cycles,1000
+sf_slice_base3,bench_requests_per_1000_cycles_no_drops,1000
+sf_slice_base3,cell_area_um2,874.333
+sf_slice_base3,core_area_um2,126829
+sf_slice_base3,die_area_um2,126829
+sf_slice_base3,excepted_endpoints,176
+sf_slice_base3,exceptions,11
+sf_slice_base3,hold_slack_ns,0.012535
+sf_slice_base3,max_delays_ns,1.3202
+sf_slice_base3,period_ns,0.943
+sf_slice_base3,power_mw,142.886
+sf_slice_base3,setup_slack_ns,0.041493
+sf_slice_base3,synth_cells,2344
+sf_slice_base3,timed_endpoints,4536
+sf_slice_base3,wire_length_um,215495
 sf_slice_eco1,bench_requests_per_1000_cycles,1000
 sf_slice_eco1,bench_requests_per_1000_cycles_no_drops,999
 sf_slice_eco1,cell_area_um2,850.86
