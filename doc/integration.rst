@@ -1218,6 +1218,112 @@ Masks
 A metal ECO is priced by the masks it changes. The plan allows V1, M2, V2 and M3. Each level's mask list, from a layer-by-layer comparison of the 2.0 and 2.1 GDS, is in the hand-off (``LEVEL_masks.csv``) and in the run record of release 2.1. Run 27 at 943 ps found ten changed masks at the bank and at the slice (M2, V1, V2, M3, V3, M4, V4, M5, V5, M6), which the next ECO round must bring down.
 
 
+Release 3.0, the third base
+===========================
+
+Release 3.0 has release 2.1's function and registers with the mended parking order after a reinstall (interface document, section A request just after a reinstall; plan, section Release 3.0, the third base), synthesized and laid out afresh at every level of both grades. ``ID`` (unit 0, offset 0x00) reads 0x5F5F_0003. ``make signoff BASE=3 [GRADE=1200]`` builds it in ``build[/1200]/base3/`` and judges ``signoff/LEVEL[_1200]_base3.toml``, and ``make handoff BASE=3 [GRADE=1200]`` writes its hand-off set under ``build[/1200]/base3/handoff/``, with the files of the section Hand-off views and each level's spare list.
+
+What the LLC sees
+-----------------
+
+* Every request to a line accepted up to 4 cycles after the response of its tracker's last reinstall or replay is parked and answered with ``discovered`` = 1, and one accepted 5 cycles after it is parked unless it waits for its bank slot. Releases 1.0 to 2.1 parked the first of these and could answer a later one first; release 3.0 answers a cluster's evict and its following read of the line in their order.
+* A discovery tracker closes 1 cycle later than in release 2.1 after its last reinstall or replay, and not while a park that its match produced is on its way. A tracker returns to the credit that much later, and a request of the line accepted in that cycle is parked. Requests that meet no discovery in flight keep the 9-cycle bound; the bench's round-robin workload runs at 1000 requests per 1000 cycles, with DROP_LIMIT = 0 too (release 2.0: 999).
+
+What an integrator swaps
+------------------------
+
+* Every file of every level: netlists, SPEF, GDS, abstracts and Liberty views, since every level is laid out afresh. Outlines, pins (positions, layers, sizes and order) and port budgets are the releases'.
+* Against the second base at 943 ps (``scripts/view_diff.py`` on both bases' routed views, run 29), 162 of the bank's 321 abstract pins and 285 of discovery's 438 are reshaped in place (a routed stub of other length at the same pin), and the obstructions change. In the Liberty views, 281 of the bank's 319 timed pins move by more than 2 ps at SS (274 at FF) and 389 of discovery's 436 (364). The largest moves are output transitions of the scan outputs (124 ps on the bank's ``scan_out[2]`` and 244 ps on discovery's ``scan_out[0]`` at SS).
+* Release 2.1's metal ECO is not taken: the error log's logic and its two flops in each bank are synthesized with the rest, and every spare cell stands as inserted.
+
+Scan chains
+-----------
+
+Each level stitches its own flops afresh in the netlist's order, as in release 2.0. Discovery has 72 flops more (the trackers' park counts), so its chains change length and polarity; test patterns must be taken from the third base's netlists.
+
+.. list-table:: Scan chains of the third base (run 29; the same in both grades)
+   :header-rows: 1
+   :widths: 18 20 32 30
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains of
+     - Flops a chain
+     - Inverting
+   * - 3:0, 7:4, 11:8, 15:12
+     - ``u_bank0`` to ``u_bank3``
+     - 567, 567, 567, 567
+     - all
+   * - 23:16
+     - ``u_discovery``
+     - 552 on bits 16 to 22, 548 on bit 23
+     - none (release 2.0: all)
+   * - 27:24
+     - top
+     - 183, 183, 183, 180
+     - bits 24 to 26
+
+The 14,213 scan flops are 4 x 2,268 in the banks (release 2.1's two error-log flops each among them), 4,412 in discovery and 729 in the top, besides the spare flops. ``make scan-shift`` shifted a pattern through all 28 chains of each grade's routed slice with no wrong bit (run 29).
+
+Spare cells
+-----------
+
+.. list-table:: Spare cells on the routed layouts (run 29; 15 cells a cluster, the tie cell included)
+   :header-rows: 1
+   :widths: 16 12 12 14 16 14 16
+
+   * - Level, grade
+     - Clusters
+     - Cells
+     - Share of cells, of cell area
+     - Farthest register from its nearest cluster
+     - Four clusters within
+     - Utilization with them
+   * - ``sf_bank``, 943 ps
+     - 14
+     - 210
+     - 1.57%, 1.17% (22.9 um2)
+     - 18.1 um
+     - 53.1 um
+     - 52.1%
+   * - ``sf_discovery``, 943 ps
+     - 16
+     - 240
+     - 1.21%, 0.83% (26.1 um2)
+     - 18.2 um
+     - 47.9 um
+     - 58.5%
+   * - ``sf_slice``, 943 ps
+     - 13
+     - 195
+     - 2.64%, 2.43% (21.2 um2)
+     - 18.6 um
+     - 81.2 um
+     - 78.9% of the L
+   * - ``sf_bank``, 833 ps
+     - 14
+     - 210
+     - 1.55%, 1.15% (22.9 um2)
+     - 18.3 um
+     - 49.1 um
+     - 52.3%
+   * - ``sf_discovery``, 833 ps
+     - 18
+     - 270
+     - 1.31%, 0.91% (29.4 um2)
+     - 18.1 um
+     - 47.5 um
+     - 59.9%
+   * - ``sf_slice``, 833 ps
+     - 11
+     - 165
+     - 2.15%, 2.04% (18.0 um2)
+     - 18.6 um
+     - 95.0 um
+     - 78.9% of the L
+
+Clusters, cells and their use are as in release 2.0 (section Release 2.0, the second base, Spare cells).
+
+
 Hand-off views
 ==============
 

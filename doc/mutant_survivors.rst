@@ -127,7 +127,7 @@ We also put faults into the new logic by hand, in a scratch copy of the patched 
 Release 3.0
 -----------
 
-Release 3.0 keeps release 2.1's function and mends the parking order after a reinstall in discovery's trackers (interface document, section A request just after a reinstall). Its configurations (``signoff/LEVEL_base3.toml``) draw their mutants from the RTL with release 1.2's, 2.1's and the third base's patches, and run the bench with all three, whose discovery run goes on to the cases park_evict and park_slot. The figures below are from run 29's whole runs of the three 943 ps configurations.
+Release 3.0 keeps release 2.1's function and mends the parking order after a reinstall in discovery's trackers (interface document, section A request just after a reinstall). Its configurations (``signoff/LEVEL_base3.toml``) draw their mutants from the RTL with release 1.2's, 2.1's and the third base's patches, and run the bench with all three, whose discovery run goes on to the cases park_evict and park_slot. The figures below are from run 29's whole runs of the three 943 ps configurations; its 833 ps runs drew the same mutants and left the same survivors and coverage at every level.
 
 .. list-table::
    :header-rows: 1

@@ -100,4 +100,24 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 27   slice_eco2     flat timing    -343 ps   -      +9.2 ps   0         -      -           flat fail at SS, skew 93.3 ps
 27   bank_1200_e2   metal ECO      -         -      -         0         0      -           frozen FAIL, routing, DRC, LVS PASS (--only)
 27   slice_1200_e2  metal ECO      -         -      -         -         -      -           ECO stage stops (no pin access)
+28   slices         crossings      -         -      -         -         -      -           PASS 6 of 6 in each of 7 configurations (--only)
+28   all_base3      development    -         -      -         -         -      -           mend, bench, models; 2.1's RTL fails the new cases
+28   bank_base3     GDS            +15.3 ps  0      +14.2 ps  0         0      1952.3 um2  PASS (clean checkout at dae247e; record not kept)
+28   disc_base3     GDS            +34.2 ps  0      +13.6 ps  0         0      3164.7 um2  PASS (clean checkout at dae247e; record not kept)
+28   slice_base3    GDS            +41.5 ps  0      +12.5 ps  0         0      874.3 um2   PASS (clean checkout at dae247e; record not kept)
+29   bank_base3     GDS            +15.3 ps  0      +14.2 ps  0         0      1952.3 um2  PASS (clean checkout, recorded)
+29   disc_base3     GDS            +34.2 ps  0      +13.6 ps  0         0      3164.7 um2  PASS (clean checkout, recorded)
+29   slice_base3    GDS            +41.5 ps  0      +12.5 ps  0         0      874.3 um2   PASS (clean checkout, recorded)
+29   slice_base3    flat timing    +16.3 ps  0      +5.5 ps   0         -      -           flat pass, skew 99.2 ps
+29   bank_1200_b3   GDS            +7.2 ps   0      +13.7 ps  0         0      1983.7 um2  PASS (clean checkout, recorded)
+29   disc_1200_b3   GDS            +18.0 ps  0      +15.1 ps  0         0      3240.8 um2  PASS (clean checkout, recorded)
+29   slice_1200_b3  GDS            +26.6 ps  0      +18.1 ps  0         0      878.4 um2   PASS (clean checkout, recorded)
+29   slice_1200_b3  flat timing    +10.8 ps  0      +12.2 ps  0         -      -           flat pass, skew 89.8 ps
+29   bank_base3     release        +15.3 ps  0      +14.2 ps  0         0      1952.3 um2  PASS (--release)
+29   disc_base3     release        +34.2 ps  0      +13.6 ps  0         0      3164.7 um2  PASS (--release)
+29   slice_base3    release        +41.5 ps  0      +12.5 ps  0         0      874.3 um2   PASS (--release)
+29   bank_1200_b3   release        +7.2 ps   0      +13.7 ps  0         0      1983.7 um2  PASS (--release)
+29   disc_1200_b3   release        +18.0 ps  0      +15.1 ps  0         0      3240.8 um2  PASS (--release)
+29   slice_1200_b3  release        +26.6 ps  0      +18.1 ps  0         0      878.4 um2   PASS (--release)
+29   releases       eco1 frozen    -         -      -         -         -      -           'tool:' rows: frozen still stops at 1.6d
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========

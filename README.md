@@ -4,7 +4,10 @@ Kinloss-SF is one slice of the snoop filter of a 64-core server processor, built
 grades from one RTL: 943 ps (1.06 GHz, release 1.0) and 833 ps (1.2 GHz, the grade that release 1.1
 adds), in the same outline and with the same pins. Release 1.2 adds a per-bank DROP_LIMIT register to
 both grades, taken as an ECO on each grade's signed-off bank, and release 2.0 is the second base: 1.2's
-function laid out afresh at every level of both grades, with spare cells for changes in metal alone. Release 2.1 takes the first such change: each bank's LAST_ERROR keeps the first tag error, with VALID and OVERFLOW, and ID reads 0x5F5F_0002. It sits beside one LLC slice and tracks, for every line that the clusters hold, a 25-bit
+function laid out afresh at every level of both grades, with spare cells for changes in metal alone. Release 2.1 takes the first such change: each bank's LAST_ERROR keeps the first tag error, with VALID and OVERFLOW, and ID reads 0x5F5F_0002. Release 3.0 is the third base: 2.1's function
+with the mend of the parking order after a reinstall (a request parked around a tracker's close could
+be overtaken by a younger request of its line, so an evict followed by a read from one cluster lost that
+cluster from the entry), laid out afresh at every level of both grades, and ID reads 0x5F5F_0003. It sits beside one LLC slice and tracks, for every line that the clusters hold, a 25-bit
 tag, an owned bit and a 16-bit presence vector with one bit per four-core cluster. It answers each LLC
 lookup within 9 cycles with the clusters that must be snooped, drops single-holder entries silently, finds
 them again by discovery broadcasts, and removes shared victims by back-invalidation. The slice is four bank
@@ -32,8 +35,12 @@ ECO on the second base, is **not signed off**: in run 27, one `make signoff BASE
 checkout of `9a856f3` with an empty build folder, the 943 ps bank and slice fail `slack` (the clear path,
 -315 ps at SS) and `frozen` (V3 and above change), and the slice's `levels` follows the bank; every other
 check and every own check but flat setup at SS passed. The 833 ps grade's top does not route yet, and no
-833 ps sign-off run was made (section Release 2.1). Every run is recorded in
-[runs/](runs/README.rst).
+833 ps sign-off run was made (section Release 2.1). Release 3.0, the third base with the mended parking
+order after a reinstall, is **signed off**: run 29 built each grade with one `make signoff BASE=3 [GRADE=1200]` from a clean checkout of `24e1e03` with an
+empty build folder; its record runs gave SIGNOFF PASS at all six levels with every own check passing,
+and its release runs (`--release`, at `742cd5c`, which holds the record) gave SIGNOFF PASS at all six
+levels (section Release 3.0). Releases 1.0 to 2.1 carry the
+parking fault that release 3.0 mends (open items). Every run is recorded in [runs/](runs/README.rst).
 
 | release | grade | period | built and judged | release runs | verdicts |
 |---|---|---|---|---|---|
@@ -45,6 +52,8 @@ check and every own check but flat setup at SS passed. The 833 ps grade's top do
 | 2.0 | 1.2 GHz | 833 ps | run 26 (clean checkout and empty build folder at `c318968`, flow files as at `fce16e9`, `make signoff BASE=2 GRADE=1200`, recorded) | run 26 at `59a51d7`: bank PASS (28 passed), discovery PASS (27), slice PASS (29 passed) | PASS, PASS, PASS (run 26, record runs) |
 | 2.1 | 943 ps | 943 ps | run 27 (clean checkout and empty build folder at `9a856f3`, `make signoff BASE=2 ECO=eco2`, recorded) | not run | discovery (2.0) PASS; bank FAIL (slack, frozen); slice FAIL (slack, frozen, levels) |
 | 2.1 | 1.2 GHz | 833 ps | ECO stage only (run 27): the top's touched nets do not route | not run | not judged |
+| 3.0 | 943 ps | 943 ps | run 29 (clean checkout and empty build folder at `24e1e03`, `make signoff BASE=3`, recorded); before it run 28 at `dae247e` | run 29 at `742cd5c` (`--release`, the record's commit, same build folder): bank PASS (28 passed), discovery PASS (27), slice PASS (29) | PASS, PASS, PASS (run 29, record runs) |
+| 3.0 | 1.2 GHz | 833 ps | run 29 (clean checkout and empty build folder at `24e1e03`, `make signoff BASE=3 GRADE=1200`, recorded) | run 29 at `742cd5c` (`--release`, the record's commit, same build folder): bank PASS (28 passed), discovery PASS (27), slice PASS (29) | PASS, PASS, PASS (run 29, record runs) |
 
 ### The 943 ps release (1.0)
 
@@ -194,8 +203,62 @@ to F18 of the design review. Figures are from run 27 (943 ps, commit `9a856f3`) 
 | spares after the ECO | used as listed, the rest as inserted | bank 22 used (c00 7, c03 4, c05 10, c06 1), 188 left, 10 of 14 clusters whole, farthest register from a whole cluster 55.5 um; top 3 used in c01, 8 of 9 whole, 41.5 um; discovery none used | mapping: bank 22, top 3 | spare check |
 | hold buffers, SLVT, IR, DRC, LVS, four-state | as 2.0 | bank 3.3%, 2.6%, 0.47%; clean; pass | not run | `make shares`, sign-off |
 
+### Release 3.0: the third base (both grades)
+
+Release 2.1's function, the first-error log of every bank included, with the mended parking order after
+a reinstall: every request to a line accepted up to 4 cycles after the response of its tracker's last
+reinstall or replay is parked, whether or not it waits for its bank slot, and no request takes effect
+before an older parked request of its line (interface, section A request just after a reinstall). A
+discovery tracker stays open while a park that its match produced is on its way, and its window is 7
+cycles. The change is in each of the 24 trackers, so every level of both grades is synthesized and laid
+out afresh from the sources with the patches of `eco/eco1`, `eco/eco2` and `eco/base3`, built with
+`BASE=3` into `build/base3/` and `build/1200/base3/` and judged by `signoff/LEVEL[_1200]_base3.toml`,
+which include the locked limits of their name. `ID` reads 0x5F5F_0003. The plan's section Release 3.0,
+the integration notes' section Release 3.0 and [doc/release_3_0.rst](doc/release_3_0.rst) hold the
+design, the figures for an integrator and the release note. Figures are from run 29 (record runs from
+clean checkouts of `24e1e03`) unless named.
+
+![The 943 ps slice of the third base (make pictures BASE=3 on run 28's layouts; run 29's layouts draw it byte for byte)](doc/images/kinloss_sf_slice_base3.png)
+
+| target | limit | 943 ps | 833 ps | check |
+|---|---|---|---|---|
+| sign-off command, third base's configurations | SIGNOFF PASS at every level, then release runs | PASS, PASS, PASS (27, 26 and 28 passed; recorded); release runs PASS, PASS, PASS (28, 27 and 29 passed) | PASS, PASS, PASS (27, 26 and 28 passed; recorded); release runs PASS, PASS, PASS (28, 27 and 29 passed) | `make signoff BASE=3 [GRADE=1200]`, `signoff run --release` |
+| the mend: bench run discovery (cases park_evict, park_slot) | fails before, passes after | 64 errors on release 2.1's RTL; pass on 3.0's (976 responses, 36 park passes); faults planted by hand (park count one short, close without its same-edge match) fail it | the same RTL and bench | simulator (run 28), sign-off bench |
+| function: 3.0's bench on every level's RTL, synthesized and final netlist | passes | bench 15 of 15, gatesim 24 of 24 at every level | bench 15 of 15, gatesim 24 of 24 at every level | sign-off bench, gatesim |
+| protocol models with the mended rule | pass; the variant without it fails | messages 5,404,102 states, pipeline 2,025,100; the variant stops at the first park that reaches a closed tracker | - | `make model ECO=base3` (run 28) |
+| 9-cycle bound, one request a cycle; the same with DROP_LIMIT = 0, round-robin over 16 sets a bank with 12 tags each | 1000 per 1000 cycles; measured | 1000; 1000 | 1000; 1000 | bench runs workload, drop_limit (case no_drops) |
+| equivalence | `equiv` and `rtl` at every level | pass at every level (discovery `rtl`: 4,402 of 4,412 registers proved, 10 on 20,000 random cycles) | pass at every level (discovery `rtl` as at 943 ps) | sign-off equiv, rtl |
+| mutants, coverage | 85% of 30, 70% of 20 in control; 90% | bank 28/30, 19/20; discovery 26/30, 19/20; slice 28/30, 19/20; two new control survivors in the park count, which change nothing at the pins (reasoned, not proved, in [doc/mutant_survivors.rst](doc/mutant_survivors.rst)); lines 100%, branches 98.6%, 98.4%, 98.6% | the same mutants, counts and survivors; the same coverage | sign-off mutants, coverage |
+| setup at SS, hold at SS and FF, 5% OCV, both modes | 0 ps | bank +15.3 ps, +14.2 ps at FF; discovery +34.2 ps, +13.6 ps; top +41.5 ps, +12.5 ps; flat +16.3 ps, +30.0 ps at SS, +5.5 ps at FF (`rsp_data[43]` out) | bank +7.2 ps, +13.7 ps at FF; discovery +18.0 ps, +15.1 ps; top +26.6 ps, +18.1 ps; flat +10.8 ps, +36.2 ps at SS, +12.2 ps at FF (`reg_rdata[9]` out) | sign-off slack, flat timing |
+| insertion, skew with SRAM pins, latencies against the assumptions | 595 ps, 100 ps, 20 ps | 524.4 ps, 99.2 ps at SS over 14,247 sinks (59.6 ps at FF); taps 247.3 to 256.4 ps against 260, SRAM pins 490.2 to 500.3 ps against 500 | 514.8 ps, 89.8 ps at SS (59.8 ps at FF); taps 249.1 to 252.4 ps against 260, SRAM pins 494.4 to 503.9 ps against 495 | flat timing |
+| hold buffers, SLVT | under 10% of cell area; at most 28% of cells | bank 3.2%, discovery 1.6%, top 3.7%; SLVT 3.0%, 6.2%, 0% | bank 4.0%, discovery 2.3%, top 7.0%; SLVT 8.1%, 10.6%, 15.0% | `make shares` |
+| static IR drop | 1% each partition, 2% top | bank 0.47%, discovery 0.17%, top 1.58% | bank 0.53%, discovery 0.16%, top 1.80% | sign-off ir |
+| spare cells | a cluster within 30 um of every register | bank 14 clusters (210 cells), discovery 16 (240), top 13 (195); farthest register 18.1, 18.2 and 18.6 um | bank 14 (210), discovery 18 (270), top 11 (165); 18.3, 18.1 and 18.6 um | spare check (`make spare-report BASE=3`) |
+| utilization | bank 52% to 54%, discovery 58% | 52.1%, 58.5% | 52.3%, 59.9% (routed; the die keeps the 5,453 um2 that 58% gives; release 2.0: 58.7%) | sign-off figures |
+| scan chains | 600 flops, all shifting | bank 4 x 567 (inverting); discovery 7 x 552, 548 (not inverting); top 183, 183, 183, 180; all 28 shift | the same | `make scan-shift` |
+| four-state run, DRC, LVS | none unknown; no marker; clean | pass; clean at every level | pass; clean at every level | `make four-state`, sign-off drc, lvs |
+| hand-off set | every file present and checked | every file of every level present and checked; the 12 stand-alone constraint sets read back alike; flat timing, shares and spare lists pass | the same at 833 ps | `make handoff BASE=3 [GRADE=1200]` |
+
 ### Open items and known weaknesses
 
+- Releases 1.0 to 2.1 carry the parking fault that release 3.0 mends: a request parked around a
+  tracker's close can be overtaken by a younger request of its line, so an evict followed by a read of
+  the line from one cluster, accepted 3 or 4 cycles after a reinstall's or replay's response, can lose
+  that cluster from the entry and leave its copy stale; a request accepted 4 cycles after the response
+  that waits for its bank slot is not parked. Their RTL, benches and layouts stay as released; release
+  3.0 is the one to integrate.
+- Release 3.0, 943 ps: flat skew is 99.2 ps at SS against the 100 ps limit (release 2.0: 93.3 ps). The
+  earliest sink is `u_bank3`'s tag SRAM clock pin and the latest a discovery tracker flop, at 524.4 ps
+  of insertion (2.0: 519.0 ps); discovery now clocks 72 more flops. Inside the limit with 0.8 ps to
+  spare; the cause inside discovery's tree was not traced, and a later base should bring its deepest
+  leaves in.
+- Release 3.0, 943 ps: flat hold at FF is +5.5 ps (release 2.0: +9.2 ps), on the `rsp_data` outputs
+  (`u_response_merge.rsp_data[43]`, clock at 253.5 ps, against the output budget's reference register,
+  `u_bank3`'s `rg_rdata[16]`, at 304.7 ps). Inside the limit.
+- Release 3.0: two control mutants in the new park count survive (tracker 23's count without its
+  reset, tracker 3's count loaded with 7). Both change nothing at the pins, for the reasons in
+  doc/mutant_survivors.rst; the sign-off command did not prove them equivalent. Hand faults on the
+  count's lower bound and on the close's match term fail the bench.
 - Release 2.1 is not signed off (run 27). The clear path misses setup at SS by 315 ps: it starts at the
   register port's access strobe after `rg_req` has spent 60% of the period, and passes six x1 spare
   gates before the fields' hold term. The mapping must take the clear off that input path, which spares
@@ -203,7 +266,8 @@ to F18 of the design review. Figures are from run 27 (943 ps, commit `9a856f3`) 
   because nets that lose a pin are routed anew; keeping their upper wiring was tried once and the router
   rerouted them anyway. The 833 ps top's ECO does not route, and no 833 ps 2.1 sign-off run exists.
   Release runs, the 2.1 hand-off, the clean rebuild of releases 1.0 to 2.0 from the final commit and CI
-  with the 2.1 checks were not run. Each miss stands in `signoff/pending`.
+  with the 2.1 checks were not run. Each miss stands in `signoff/pending`. Release 3.0 carries 2.1's change in its base
+  layers; 2.1's metal ECO steps stay in the tree outside the build and CI, and run at commit `6e4eacd`.
 - Both grades: SRAM timing rests on typical-only views (derated 10% either way), and SRAM power on the
   specification's estimates (6.0 and 2.0 mW at 943 ps, 6.8 and 2.3 mW at 833 ps), which the sign-off
   command adds on top of the SRAM Liberty power. Slack through the SRAMs, power and every IR figure are
@@ -311,7 +375,10 @@ Release 1.1 ([doc/release_1_1.rst](doc/release_1_1.rst)) adds the 1.2 GHz grade 
 buildable and signed off beside it (run 18). Release 1.2 ([doc/release_1_2.rst](doc/release_1_2.rst)) adds
 the DROP_LIMIT register to both grades as an ECO on their signed-off banks. Release 2.0
 ([doc/release_2_0.rst](doc/release_2_0.rst)) is the second base: 1.2's function laid out afresh with spare
-cells (`make signoff BASE=2`, `make handoff BASE=2`, with `GRADE=1200` for the grade). `make handoff` (or `make handoff GRADE=1200`) writes each
+cells (`make signoff BASE=2`, `make handoff BASE=2`, with `GRADE=1200` for the grade). Release 2.1
+([doc/release_2_1.rst](doc/release_2_1.rst)) takes the first error log in metal on the second base and is
+not signed off. Release 3.0 ([doc/release_3_0.rst](doc/release_3_0.rst)) is the third base: 2.1's function
+with the mended parking order, laid out afresh (`make signoff BASE=3`, `make handoff BASE=3`). `make handoff` (or `make handoff GRADE=1200`) writes each
 grade's set (routed databases, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, stand-alone
 constraints by mode and corner, flat reports) under `build/handoff/` or `build/1200/handoff/`, from the
 signed-off layouts and without laying any level out again; the files, the targets that make them and the
@@ -336,15 +403,16 @@ the bench, with their reasons, in [doc/mutant_survivors.rst](doc/mutant_survivor
 | `make signoff` | every level of the 943 ps release from a clean checkout to GDS, the sign-off command at every level (figures recorded), flat timing and the project's own checks |
 | `make signoff GRADE=1200` | the same for the 1.2 GHz grade, into `build/1200/` (every target takes `GRADE`) |
 | `make signoff ECO=eco1` | release 1.2: the grade's release rebuilt and checked against its hashes, the drop-limit ECO taken on its bank, and the ECO's configurations and own checks run on the ECO's overlay `build[/1200]/eco1/` |
-| `make signoff BASE=2 ECO=eco2` | release 2.1: the grade's second base rebuilt and held to `runs/base2_hashes.csv`, the metal-only ECO taken on the bank and the top in `build[/1200]/base2/eco2/`, discovery's 2.0 configuration and the bank's and slice's `_eco2` configurations run, then the own checks with the used spares held to the mapping's list (`make handoff BASE=2 ECO=eco2` adds the mask list of every level) |
-| `make eco2 BASE=2` | the metal-only ECO alone on a built second base (`make eco2-map`, `make eco2-layout` and `make mask-list LEVEL=...` are its steps) |
+| `make signoff BASE=2` | release 2.0, the second base of the grade, into `build[/1200]/base2/` |
+| `make signoff BASE=3` | release 3.0, the third base: every level from the sources with the patches of `eco/eco1`, `eco/eco2` and `eco/base3`, into `build[/1200]/base3/`, the sign-off command on `signoff/LEVEL[_1200]_base3.toml` and every own check (`make handoff BASE=3` writes its hand-off set) |
+| release 2.1 at commit `6e4eacd` | `make signoff BASE=2 ECO=eco2` and `make eco2 BASE=2` (with `make eco2-map`, `make eco2-layout`, `make mask-list`) take the metal-only ECO on the second base; the third base carries its change in its base layers, so these steps and their scripts (`tools/eco2*.mk`, `flow/common/eco_metal*.tcl`, `scripts/eco2_*.py`, `scripts/eco_splice.py`, `scripts/eco_wire_diff.py`, `scripts/mask_diff.py`) stay in the tree outside the build and CI, and run at that commit |
 | `make eco ECO=eco1` | the ECO alone, on a grade's built release (`make eco-picture ECO=eco1` draws its corner) |
 | `make handoff` | the hand-off set of every level under `build/handoff/` (`GRADE=1200`: `build/1200/handoff/`; `ECO=eco1`: the ECO'd set under `build[/1200]/eco1/handoff/`), from the routed layouts, laying out nothing whose inputs are unchanged |
 | `make path-classes LEVEL=... CLASSES_STAGE=...` | the worst setup path of each class (ports by class, register to register, SRAM in and out, clock-gate enables) of a saved stage |
 | `make release-pins` | the release's partition pin positions for the grade, from a 943 ps build's placed layouts |
 | `make hold-classes LEVEL=...` | a routed level's hold buffers by path class and corner |
 | `make pictures` | the layout pictures in `doc/images` from the routed levels |
-| `make model` | the two protocol models (outside CI; needs the `rumur` package) |
+| `make model` | the two protocol models (outside CI; needs the `rumur` package); `make model ECO=base3` checks release 3.0's, with the park rule and its must-fail variant |
 
 `build/` is expected to be a link to a folder outside the checkout. Stages are redone when the content
 of their inputs changes.
@@ -371,7 +439,7 @@ and rumur for the protocol models.
 | `scripts/` | floorplan check, flat timing, scan shift, four-state run, shares, layout picture, layout hashes, spare report and pictures, view comparison, scan order |
 | `signoff/` | sign-off configuration of every level and grade, the locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
-| `eco/` | release 1.2's patches of the RTL, the bench and the protocol models, applied to copies under `build/eco1/src` |
-| `runs/` | the table of runs, a record of each run that decided something, the record figures, the released layouts' hashes and the second base's |
-| `doc/` | specification, interface, integration notes, review record, protocol models, release notes (1.0, 1.1, 1.2, 2.0) |
+| `eco/` | the patches of the RTL, the bench and the protocol models of release 1.2 (`eco1`), release 2.1 (`eco2`) and the third base (`base3`), applied in that order to copies under `build/ECO/src` |
+| `runs/` | the table of runs, a record of each run that decided something, the record figures, the released layouts' hashes and the second and third bases' |
+| `doc/` | specification, interface, integration notes, review record, protocol models, release notes (1.0, 1.1, 1.2, 2.0, 2.1, 3.0) |
 | `tools/` | tool includes, synthesis script, equivalence job and tool notes |
