@@ -164,3 +164,11 @@ every layout stage up to date. The release bars add the ``record`` check, which 
    own checks: FLAT PASS in all four runs, SCAN SHIFT PASS at every level, FOUR STATE PASS, spares pass
 
 Release 3.0 is signed off at every level of both grades.
+
+CI
+--
+
+``.ci/run`` from a clean checkout of ``742cd5c`` with an empty build folder and an empty HOME, on an
+otherwise idle machine (08:51 to 08:59 UTC), passed in 450 s. It ran the source checks of every level and
+the third base's lock, design and bench checks of both grades (``make ci-base3``), each SIGNOFF PARTIAL
+as ``--only`` runs are, and failed nothing.

@@ -120,4 +120,5 @@ run  level          stage reached  WNS       TNS    hold      overflow  DRC    a
 29   disc_1200_b3   release        +18.0 ps  0      +15.1 ps  0         0      3240.8 um2  PASS (--release)
 29   slice_1200_b3  release        +26.6 ps  0      +18.1 ps  0         0      878.4 um2   PASS (--release)
 29   releases       eco1 frozen    -         -      -         -         -      -           'tool:' rows: frozen still stops at 1.6d
+29   all            CI             -         -      -         -         -      -           pass, 450 s at 742cd5c, machine idle
 ===  =============  =============  ========  =====  ========  ========  =====  ==========  ===========

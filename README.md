@@ -238,6 +238,7 @@ clean checkouts of `24e1e03`) unless named.
 | scan chains | 600 flops, all shifting | bank 4 x 567 (inverting); discovery 7 x 552, 548 (not inverting); top 183, 183, 183, 180; all 28 shift | the same | `make scan-shift` |
 | four-state run, DRC, LVS | none unknown; no marker; clean | pass; clean at every level | pass; clean at every level | `make four-state`, sign-off drc, lvs |
 | hand-off set | every file present and checked | every file of every level present and checked; the 12 stand-alone constraint sets read back alike; flat timing, shares and spare lists pass | the same at 833 ps | `make handoff BASE=3 [GRADE=1200]` |
+| CI with the third base's lock, design and bench checks | 20 minutes | 450 s at `742cd5c` (`.ci/run` from a clean checkout, empty build folder and HOME, machine otherwise idle) | | `.ci/run` |
 
 ### Open items and known weaknesses
 
