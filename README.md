@@ -26,7 +26,7 @@ SIGNOFF_FLAGS=--release` per grade from a clean checkout with an empty build fol
 the release bars, and discovery and the top pass every check but `frozen`, its `goals` and the top's
 `levels`, which stop because those layouts are byte for byte the release's, as the ECO requires; these
 are 'tool:' rows in `signoff/pending` (section Release 1.2), and the sign-off command at 1.6d still
-stops on them (tried again in run 26). Run 24 gave run 23's verdicts and figures exactly. Release 2.0,
+stops on them (tried again in runs 26 and 29). Run 24 gave run 23's verdicts and figures exactly. Release 2.0,
 the second base of both grades, is **signed off**: run 26 built each grade with one `make signoff BASE=2
 [GRADE=1200]` from a clean checkout with an empty build folder, its record runs gave SIGNOFF PASS at
 all six levels with every own check passing, and the release runs (`--release`), which compare with
